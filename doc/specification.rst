@@ -1,0 +1,451 @@
+Pectolite-DIG specification
+===========================
+
+Pectolite-DIG is a digitizer controller for active styluses on large
+interactive displays. It receives two 12-bit ADC lanes from external analog
+front ends, one for the 128 X electrodes and one for the 128 Y electrodes of
+the panel, correlates every electrode against the Walsh codes of 16 pens,
+removes the cross-talk between pens with the inverse of their 16x16
+cross-correlation matrix, and reports each pen's position, data bit and code
+offset over SPI. The chip is built flat in IHP SG13G2 as one level named
+``pectolite`` (top module ``pectolite_chip``), with 64 pads, 12 SRAM macros,
+seal ring and fill, and runs at 133.33 MHz.
+
+This document is the plan. Ports, registers and their behaviour at the pins
+are in the interface description (doc/interface.rst), the findings of the
+plan's review in doc/design_review.rst.
+
+Rates
+-----
+
+We count everything in core_clk cycles (7.5 ns).
+
+* Each lane delivers one 12-bit word per adc_clk cycle (30 ns). 128 words
+  make one code chip, one word per electrode, so the chip rate is 260.4 kchip/s.
+* core_clk runs at exactly four times adc_clk, with an unknown phase. Both
+  lanes together give two samples every four core cycles.
+* One chip is 512 core cycles, one frame (64 chips) is 32,768 core cycles.
+* A frame is processed after its last sample, while the next frame is
+  accumulated. The reports of a frame must be ready within 28,672 cycles of
+  its last sample.
+
+Sample stream
+-------------
+
+ADC words are 12-bit two's complement. In each lane, word ``i`` of chip ``n``
+is the sample of electrode ``i`` (0 to 127) at chip ``n`` (0 to 63). The frame
+marker (``adc_a_frame``, ``adc_b_frame``) is high with word 0 of chip 0 and low
+with every other word. Lane A carries the X electrodes, which use bank
+addresses 0 to 127. Lane B carries the Y electrodes at addresses 128 to 255.
+Both lanes are clocked by adc_clk and carry the same word index in the same
+cycle.
+
+Frame synchronisation
+~~~~~~~~~~~~~~~~~~~~~
+
+Each receiver counts words from its last marker. A marker at any count other
+than 0 is a misplaced marker, a count of 0 without a marker is a missing
+marker. Both set the lane's sticky error bit in STATUS. The correlator keeps
+its own word and chip counters and applies these rules, using lane A's marker
+(lane B's is only checked):
+
+* After reset, after MBIST, after ``CTRL.enable`` rises and after a misplaced
+  marker, the correlator discards words until the next word with a lane A
+  marker, and starts a frame with it.
+* A misplaced marker aborts the frame in progress. Nothing of it is processed
+  or reported, and a new frame starts with the marked word.
+* A missing marker lets the counters run on. The frame that should have started
+  there is invalid, so it is accumulated but not processed or reported.
+* A FIFO overflow, a lane B marker error or a soft reset makes the frame in
+  progress invalid.
+
+A frame is processed only if it is valid and if processing of the previous
+frame has ended. A valid frame that meets a busy processor is dropped and
+counted in ``STATUS.dropped``. The planned schedule never drops a frame.
+
+Pen codes
+---------
+
+Pen ``p`` (0 to 15) is assigned a 6-bit Walsh code index ``code[p]`` in its
+CODE register. Its chip value at chip ``n`` is
+
+    c_p(n) = +1 if parity(code[p] AND (n mod 64)) is 0, else -1.
+
+The default code set, loaded at reset, is 10, 11, 14, 15, 18, 19, 26, 27, 34,
+35, 42, 43, 50, 51, 58 and 59 for pens 0 to 15. These codes have a one-chip
+autocorrelation of at most 16 of 64, and no code shifted by one chip equals
+another code or its negative. (Codes 2 and 3 are such a pair, and so are codes
+1 and 0.)
+
+A pen transmits its code delayed by its offset, and inverts the whole frame
+for a data bit of 1. A pen's offset is held in 1/256 of a chip, as a 14-bit
+unsigned number ``k * 256 + f`` where ``k`` (0 to 63) is the whole-chip delay
+and ``f`` (0 to 255) the fraction. All offset arithmetic wraps modulo 16,384.
+
+Correlator
+----------
+
+Accumulators
+~~~~~~~~~~~~
+
+For every electrode ``e`` (0 to 255) and every reference code ``r`` (0 to 15),
+the accumulator ``acc[e][r]`` is a 20-bit two's complement number. For each
+sample ``s`` of electrode ``e`` at chip ``n``:
+
+    acc[e][r] = (n == 0 ? 0 : acc[e][r]) + c_r(n) * s,   modulo 2^20
+
+so after chip 63, ``acc[e][r]`` is the frame's correlation of the electrode
+with code ``r``. It cannot overflow (64 * 2048 < 2^19).
+
+Word layout
+~~~~~~~~~~~
+
+One bank word of 320 bits holds the 16 accumulators of one electrode. Pen
+``r``'s accumulator is bits ``20r`` to ``20r+19`` of the word. The word is
+split over five 256x64 macros. Macro ``k`` of a set holds bits ``64k`` to
+``64k+63``. The accumulators of pens 3, 6, 9 and 12 span two macros:
+
+==== ============ ====================== ======================
+pen  word bits    low part               high part
+==== ============ ====================== ======================
+3    60 to 79     macro 0 bits 60 to 63  macro 1 bits 0 to 15
+6    120 to 139   macro 1 bits 56 to 63  macro 2 bits 0 to 11
+9    180 to 199   macro 2 bits 52 to 63  macro 3 bits 0 to 15
+12   240 to 259   macro 3 bits 48 to 63  macro 4 bits 0 to 3
+==== ============ ====================== ======================
+
+The correlator is built as five 64-bit slices, one per macro. The adder of a
+split pen passes its carry from the low slice to the high slice in the same
+cycle (the carry links). The add of a subtraction is ``a + NOT(s) + 1`` with
+the carry-in at the field's lowest bit, in the low slice.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Two bank sets, A (macros A0 to A4) and B (B0 to B4), swap roles each frame. On
+frame number ``f`` (counted from the first frame after reset), set A
+accumulates when ``f`` is even and set B when it is odd. The other set holds
+the previous frame for processing.
+
+The accumulating set runs a four-cycle group for each pair of lane words, with
+no free slot:
+
+===== ================ ================ ================= =================
+cycle 0                1                2                 3
+===== ================ ================ ================= =================
+bank  read word e      read word 128+e  write word e      write word 128+e
+===== ================ ================ ================= =================
+
+The read data is held in the SRAM wrapper's output register at the end of the
+cycle after the read. The 20-bit add or subtract runs in the following cycle
+straight into the write data pins. Read to write-back is exactly two cycles. A
+group starts only when both FIFOs hold a word. A group without words makes no
+access.
+
+Offset tracker
+--------------
+
+The tracker estimates each pen's offset from its X peak electrode.
+
+* At the start of each frame, ``peak[p]`` is loaded from the X peak electrode
+  of the latest published report (0 after reset, soft reset and MBIST). So
+  frame ``f`` tracks on the peak found in frame ``f-2`` or earlier.
+* For each chip ``n``, ``x_p(n)`` is the lane A sample of electrode
+  ``peak[p]``. Two pens may share an electrode, and each gets the sample.
+* The whole-chip delay used in frame ``f`` is ``k_p``, the top six bits of the
+  offset after the loop update of frame ``f-1``.
+* The early and late sums are 20-bit two's complement:
+
+      E_p = sum over n of c_p(n - k_p) * x_p(n)
+      L_p = sum over n of c_p(n - k_p - 1) * x_p(n)
+
+  with chip indices taken modulo 64. Both are stored in T.
+
+Loop update
+~~~~~~~~~~~
+
+After the last sample of a valid frame, for each pen in turn:
+
+1. ``S = E + L`` (21 bits). If ``S`` is 0 the offset is left as it is.
+2. ``q = trunc(256 * L / S)`` from the divider, clamped to -128 to 383.
+3. ``target = (k * 256 + q) mod 16384``, where ``k`` is the frame's ``k_p``.
+4. ``err`` is ``target - offset`` modulo 16,384, read as a signed 14-bit
+   number (-8,192 to 8,191).
+5. ``offset = (offset + (err >>> CTRL.gain)) mod 16384``, with ``>>>`` an
+   arithmetic shift.
+
+An invalid frame leaves the offsets unchanged, and so does a frame processed
+with ``CTRL.track`` at 0. The offsets can also be written over SPI (OFFSET
+registers) while the correlator is disabled. The loop update of frame ``f``
+ends before the tracker adds frame ``f+1``'s chip 0 into T, which happens
+after chip 1 at the latest.
+
+Matrix unit
+-----------
+
+Cross-correlation matrix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the loop update, the matrix unit builds ``C[r][p]``, the correlation of
+reference code ``r`` with pen ``p``'s delayed code, from the new offsets. With
+``R_rp(k) = sum over n of c_r(n) * c_p(n - k)`` (periodic, modulo 64) and pen
+``p``'s offset ``k * 256 + f``:
+
+    C[r][p] = ((256 - f) * R_rp(k) + f * R_rp(k + 1)) * 16
+
+This is exact in the matrix format, signed 24-bit Q6.18 (1.0 is 2^18), and lies
+in -1.0 to 1.0. ``C[r][p]`` is stored in M at address ``16r + p``, sign
+extended to 32 bits. Rows are reference codes (correlator outputs), columns are
+pens.
+
+Inversion
+~~~~~~~~~
+
+M is inverted in place by Gauss-Jordan elimination with partial pivoting. No
+data moves in M. A 16-entry row map in registers records which row serves as
+each pen's pivot row. For pen (column) ``p`` from 0 to 15:
+
+1. Search. Of the rows not yet used as a pivot row, find the one with the
+   largest ``|M[r][p]|``. On a tie the lower row wins.
+2. If no row is left or the largest magnitude is below ``PIVOT_FLOOR``, column
+   ``p`` is not swept and pen ``p`` is invalid. Go on with the next column.
+3. Otherwise ``rowmap[p] = r``, the row is marked used, and
+   ``inv = sat24(trunc(2^36 / piv))`` is taken from the divider.
+4. Pivot row. For each column ``c``, ``M[r][c] = (c == p) ? inv :
+   sat24((M[r][c] * inv) >>> 18)``. The new row is also kept in registers.
+5. Every other row ``t``: with ``g = M[t][p]`` read first, for each column
+   ``c``, ``M[t][c] = sat24((c == p ? 0 : M[t][c]) - ((g * prow[c]) >>> 18))``,
+   where ``prow`` is the new pivot row.
+
+``>>>`` is an arithmetic shift (rounding toward minus infinity) and ``sat24``
+saturates to -2^23 and 2^23-1. Magnitudes are taken in 25 bits, so
+``|-2^23|`` is 2^23.
+
+After the 16 columns, each swept pen ``q`` is checked against each column
+``p`` that was not swept. If ``|M[rowmap[q]][p]| >= PIVOT_FLOOR``, pen ``q``'s
+estimate depends on a pen that can't be separated, and pen ``q`` is invalid
+too. The valid pens are the swept pens that pass this check.
+
+Why this holds: each sweep exchanges a correlator output for a pen amplitude.
+After the sweeps, pen ``i`` with pivot row ``rowmap[i]`` satisfies
+
+    x_i = sum over swept q of M[rowmap[i]][q] * y[rowmap[q]]
+          + sum over unswept p of M[rowmap[i]][p] * x_p
+
+where ``y`` are the correlator outputs. The decorrelator uses the first sum
+only. The second sum is the error that the final check bounds. Correlators
+left without a pivot are never used.
+
+Examples that the bench checks against the model, with the default offsets of
+zero unless stated:
+
+* pen 1 on code 1 half a chip late: its column is zero, pen 1 is invalid.
+* pen 2 on code 2 one chip late and pen 3 on code 3: columns 2 and 3 are equal,
+  one pen is swept, the other is not, and the final check makes both invalid.
+* all pens one chip late: the matrix is orthogonal but has zeros on its
+  diagonal. Pivoting finds a full set of pivots and every pen stays valid.
+
+Divider
+-------
+
+One iterative divider is shared by the loop update, the reciprocals and the
+interpolation, which never run at the same time. It takes a 40-bit signed
+numerator and a 24-bit signed denominator and returns
+``sat24(trunc(N / D))``, truncating toward zero. A zero denominator sets the
+zero flag and returns 2^23-1 for ``N >= 0`` and -2^23 otherwise. It divides the
+magnitudes one bit a cycle and takes 42 cycles from start to result.
+
+Decorrelator
+------------
+
+``MAC_LANES`` lanes (planned 6, accepted 4 to 7) each hold one electrode's
+correlation vector and multiply it by the inverse, one coefficient broadcast
+to every lane per cycle.
+
+* Electrodes are taken in groups of ``MAC_LANES``, X electrodes (0 to 127)
+  first, then Y (128 to 255). A group never holds both axes, so the last group
+  of an axis may leave lanes idle. An axis has ``G = ceil(128 / MAC_LANES)``
+  groups.
+* Loading a group reads its words from the processing set. Lane ``k`` keeps
+  ``x[j] = sat16(acc[e][j] >>> CTRL.xshift)`` for ``j`` from 0 to 15.
+* Pen ``i`` of the group takes 16 cycles. In cycle ``q`` the coefficient is
+  ``sat16(M[rowmap[i]][q] >>> 8)`` (Q6.10) if pen ``i`` is valid and column
+  ``q`` was swept, else 0, and each lane multiplies it by ``x[rowmap[q]]``
+  (by ``x[0]`` where ``q`` was not swept).
+* The 36-bit sum of the 16 products gives ``y[e][i] = sat16(sum >>> 10)``.
+
+The coefficient goes from M's output register to every lane's input register
+in one cycle. Each lane multiplies in two pipeline stages.
+
+Position unit
+-------------
+
+For each pen and each axis, the position unit searches the decorrelator's
+output in electrode order. With ``e'`` the electrode within the axis (0 to
+127) and ``|y|`` taken as 32,767 for -32,768:
+
+* If ``e'`` is 0 or ``|y|`` is larger than the best so far, the electrode
+  becomes the peak: ``best = y``, ``left`` = the previous electrode's ``y`` (0
+  at ``e' = 0``), ``right = 0``, and the next electrode's ``y`` will become
+  ``right``. A tie keeps the earlier peak.
+* At the end of the axis the peak is interpolated. If it lies at ``e'`` 0 or
+  127, or ``D = left - 2*best + right`` is 0, the fraction ``d`` is 0.
+  Otherwise ``d`` is the divider's ``trunc(128 * (left - right) / D)``, clamped
+  to -128 to 127.
+* The position is ``e' * 256 + d``, in 1/256 of an electrode pitch.
+
+The data bit is 1 if the X peak's ``best`` is negative. The amplitude is the X
+peak's ``best``. The X peak electrode is also kept for the tracker.
+
+Reports
+-------
+
+Each pen's report is one 64-bit word:
+
+======== ============= ===================================================
+bits     field         meaning
+======== ============= ===================================================
+15:0     x_pos         X position, 1/256 electrode
+31:16    y_pos         Y position, 1/256 electrode
+45:32    offset        code offset after this frame's loop update
+46       data          data bit
+47       valid         the pen passed the matrix check
+63:48    amplitude     decorrelated value at the X peak, signed
+======== ============= ===================================================
+
+An invalid pen's report is still written. Its decorrelated values are all 0,
+so its positions, data bit and amplitude are 0.
+
+T holds two report copies per pen. A frame is written to one copy, and then
+published: that copy becomes the newest, ``frame_seq`` counts up and the
+interrupt is raised. A frame is always written to the copy that no SPI
+transfer has locked (doc/interface.rst, Reports).
+
+Processing schedule
+-------------------
+
+Processing follows the frame's last sample in these phases. Cycle counts are
+upper bounds with no SPI traffic, and each phase starts when the one before it
+ends, except that the X peaks are interpolated while the Y groups are
+decorrelated.
+
+================= ============================================== ==============
+phase             work                                           cycles
+================= ============================================== ==============
+loop update       16 x (T read, divide, T write)                 720
+matrix build      16 offset reads, 256 elements                  300
+inversion         16 x (search 16, reciprocal 42 with the pivot  9,104
+                  row read under it, 16 writes, 15 x 33)
+final check       one read per unswept column and swept pen      300
+decorrelation     2 G groups of (MAC_LANES + 4 + 256)            2 G (260 + L)
+Y peaks           16 interpolations and report writes            704
+publish                                                          10
+================= ============================================== ==============
+
+With ``G = ceil(128 / MAC_LANES)`` and ``L = MAC_LANES`` the latency is at most
+``11,138 + 2 G (260 + L)`` cycles:
+
+========= === ========= ===================
+MAC_LANES G   latency   margin to 28,672
+========= === ========= ===================
+4         32  28,034    638
+5         26  24,918    3,754
+6         22  22,842    5,830
+7         19  21,284    7,388
+========= === ========= ===================
+
+Decorrelation begins no earlier than 8,192 and no later than 10,424 cycles
+after the frame's last sample, and lasts at least ``2 G x 256`` cycles. The
+bench uses this to mark the peak-power window, in which the correlator runs at
+full rate while the decorrelator runs. It measures ``report_latency_cycles``
+for the lane count that is built.
+
+Resets
+------
+
+================ ========================== =================================
+reset            clears                     minimum length
+================ ========================== =================================
+rst_n (pad)      everything but the TAP     60 ns (two adc_clk cycles)
+soft reset       the core datapath          8 core cycles (self-timed)
+trst_n (pad)     the TAP and its registers  one tck period (100 ns)
+spi_cs_n high    the SPI bit counter,       50 ns between transfers
+                 command and shift register
+================ ========================== =================================
+
+rst_n asserts asynchronously everywhere and is released through a two-flop
+synchronizer in core_clk and in adc_clk. It is long enough at 60 ns because
+every flop that it clears has an asynchronous reset, and the FIFO pointers of
+both sides are cleared together. After release, the core refuses SPI requests
+until its own synchronizer has released. The SPI side is released by the fall
+of spi_cs_n. A latch set by rst_n and cleared only while spi_cs_n is high keeps
+a transfer that overlapped rst_n in reset until it ends. The SPI request,
+address and write data registers are reset by rst_n only, so a rising spi_cs_n
+never clears a request before the core has taken it.
+
+The soft reset (``CTRL.soft_reset``) clears the correlator, tracker, matrix
+unit, decorrelator, position unit, sequencer, divider, interrupt and
+``frame_seq``. The configuration registers, the SPI side, the receivers and the
+TAP and MBIST logic keep their state. After any reset of the core datapath, and
+after MBIST, T is written with zeros in all 64 words before tracking or report
+reads resume (64 cycles), and the correlator waits for the next frame marker.
+
+Clocks and crossings
+--------------------
+
+======== ========= ========================================================
+clock    period    use
+======== ========= ========================================================
+core_clk 7.5 ns    all processing, MBIST, register file
+adc_clk  30 ns     lane receivers, FIFO write side, AFE control outputs
+spi_sclk >= 50 ns  SPI shift registers, runs only during a transfer
+tck      100 ns    TAP
+======== ========= ========================================================
+
+All four are asynchronous to each other. Every crossing uses the project's
+synchronizer wrapper (two flops):
+
+* lane words: an asynchronous FIFO per lane, depth 8, Gray pointers;
+* SPI requests and responses: toggle handshakes with held address and data;
+* ``spi_cs_n`` into core_clk, for the end of a transfer;
+* the AFE control value: a held register with a toggle;
+* MBIST start (tck to core_clk) and status (held, qualified by ``done``);
+* the two reset synchronizers.
+
+Test modes
+----------
+
+In ``test_mode`` the reset synchronizers are bypassed, tdi and tms are held
+ahead of the TAP, the tdo enable is off, and the SRAM output registers load 0.
+``adc_b_data[5:0]`` carry ``scan_in[5:0]`` and ``afe_ctrl[5:0]`` carry
+``scan_out[5:0]``. ``scan_en`` shifts the six chains and enables every clock
+gate. Each clock comes from its own pad at 25 MHz.
+
+Memory BIST
+-----------
+
+The TAP starts a run. The controller asks the correlator to stop after the
+write-back that ends a four-cycle group and blocks the processing ports. Then
+``MEN`` and ``BIST_MEN`` stay 0 for a cycle, ``BIST_EN`` rises, and after
+another idle cycle all 12 macros run March C- in parallel:
+
+    {up/down}(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {up/down}(r0)
+
+under four data backgrounds, for bit ``b`` of word ``a``: solid (0),
+checkerboard (``a[0] XOR b[0]``), row stripes (``a[0]``) and column stripes
+(``b[0]``). w1 writes the complement. That is 10 N operations a background,
+10,240 cycles for the 256-word macros. Reads are compared from the output
+register two cycles later. Each collar keeps a fail flag and the first failing
+address. Leaving MBIST uses the same idle cycles around the fall of
+``BIST_EN``. Both the frame in progress and the frame in processing are then
+invalid, T is cleared and the correlator waits for a frame marker.
+
+Size and floorplan
+------------------
+
+The core's cell estimate is about 34,000 at six lanes before the clock tree,
+repair and scan. ``MAC_LANES`` is set at the first synthesis to bring the
+placed count nearest 33,000 within 4 to 7 (runs/, Sizing).
+
+The floorplan, with its derivation of the core and die size, is in the
+section Floorplan below. Core utilization is 56%.
