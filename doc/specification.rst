@@ -440,12 +440,69 @@ address. Leaving MBIST uses the same idle cycles around the fall of
 ``BIST_EN``. Both the frame in progress and the frame in processing are then
 invalid, T is cleared and the correlator waits for a frame marker.
 
-Size and floorplan
-------------------
+Size
+----
 
 The core's cell estimate is about 34,000 at six lanes before the clock tree,
-repair and scan. ``MAC_LANES`` is set at the first synthesis to bring the
-placed count nearest 33,000 within 4 to 7 (runs/, Sizing).
+repair and scan, and each lane is about 2,100 cells. ``MAC_LANES`` is set at
+the first synthesis to bring the placed count nearest 33,000 within 4 to 7.
+The count, the area and the choice are recorded in runs/ (Sizing).
 
-The floorplan, with its derivation of the core and die size, is in the
-section Floorplan below. Core utilization is 56%.
+Floorplan
+---------
+
+The die is square and core-limited. The core holds six rows of two macros
+with a vertical channel of 100 um between the columns, and three logic bands
+between the rows.
+
+================== ============== ============ ==================
+from the top       left column    right column pins face
+================== ============== ============ ==================
+row 1 (core edge)  A0             A1           down, band alpha
+band alpha         correlator slices 0 and 1, lane B receiver
+row 2              B0             B1           up, band alpha
+row 3              A2             M            down, band beta
+band beta          slice 2, decorrelator lanes around M's pins,
+                   matrix unit, tracker, position unit, sequencer,
+                   lane A receiver (West), SPI, TAP and MBIST (East)
+row 4              B2             T            up, band beta
+row 5              A3             A4           down, band gamma
+band gamma         slices 3 and 4, AFE output registers
+row 6 (core edge)  B3             B4           up, band gamma
+================== ============== ============ ==================
+
+Rows 2 and 3, and rows 4 and 5, stand back to back. A slice ``k`` serves both
+``A_k`` and ``B_k``, which face each other across one band. Pen 6 and pen 9
+carries cross from one band to the next through the central channel, as do
+the North and South pad signals, the core_clk trunk and the vector gather to
+the decorrelator. The macros block Metal1 to Metal4, so nothing crosses a
+macro row except in the channel or above it on Metal5.
+
+Sizes
+~~~~~
+
+* Macros: ten 256x64 (784.48 x 118.78 um), M (416.64 x 118.78 um) and T
+  (784.48 x 64.36 um), 1.032 mm2 together.
+* Macro rows: 5 x 118.78 + 118.78 = 712.7 um of height. Width: 2 x 784.48 +
+  100 = 1,669 um.
+* Bands: beta carries about four fifths of the cells and gets about 480 um,
+  alpha and gamma about 270 um each, so the core is about 1,733 um high.
+* The core side follows from 56% utilization of the core by macros and cells.
+  It is fixed at RTL freeze from the synthesized cell area (runs/, Sizing).
+* Each side of the die adds the core ring (30 um), the I/O cell (180 um) and
+  140 um outside it for a 70 x 70 um bond pad of our own and the seal ring,
+  so the die is the core plus 700 um, about 2.43 mm.
+* Sixteen pads of 80 um on a 1.73 mm side leave room for fillers, so the pad
+  ring does not set the die.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+core_clk enters on the South side and runs up the central channel to a root
+at the core centre. The SRAM clock pins hang on a shorter branch that arrives
+about 0.6 ns before the register leaves, because the SRAM inputs need up to
+1.05 ns of hold at the slow corner and the read data needs all the time it can
+get. Leaf clusters stay at 8 or fewer. adc_clk feeds the lane A receiver
+(West), the lane B receiver (North) and the AFE outputs (South), with
+insertion under 1.5 ns at the slow corner so that the 2 ns input hold needs
+no delay cells. spi_sclk and tck have small trees at the East side.

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements in two rounds. Each finding was
+shown with a worked case, the plan was corrected, and the test or run in the
+last column covers it. Bench runs are named as ``test=NAME``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At the 40 ns test clocks a 40 ns JTAG input budget leaves about -1.5 ns
+       of setup on tdi and tms, and a falling-edge tdo misses a 40 ns output
+       budget by about 26 ns.
+     - serious
+     - JTAG and SPI budgets bind in func and mbist only. In test_mode tdi and
+       tms are held inside the chip and the tdo enable is off, by case
+       analysis with a written reason. At 10 MHz a falling-edge tdo leaves
+       about 7 ns, so its flop sits at the 16 mA tri-state pad.
+     - timing in shift and capture; scan shift simulation with the JTAG inputs
+       toggling
+   * - R2
+     - A two-flop reset synchronizer on spi_sclk releases only on edges 1 and 2
+       of the first transfer, so the first command is shifted by two bits.
+     - serious
+     - No synchronizer on spi_sclk. SPI flops are reset while rst_n is low or
+       spi_cs_n is high and are released by the fall of spi_cs_n. A latch set
+       by rst_n and cleared while spi_cs_n is high holds a transfer that
+       overlapped rst_n in reset until it ends.
+     - ``test=spi``: a write as the first transfer after reset, rst_n in
+       mid-transfer
+   * - R3
+     - With codes 0 to 15, code 1 half a chip late gives a zero column, code 2
+       one chip late equals code 3, and with every pen one chip late a
+       Gauss-Jordan in row order divides by zero at its first pivot.
+     - serious
+     - Partial pivoting through a row map in registers, a pivot floor below
+       which a pen is invalid, a divider that flags a zero divisor and
+       saturates, and a default code set with no coinciding one-chip shifts.
+     - ``test=singular``: the three matrices against the reference model
+   * - R4
+     - A TAP start at an arbitrary cycle puts a correlator write one cycle
+       before BIST_EN rises, which the macro's datasheet forbids. The kit's
+       model does not check it.
+     - serious
+     - The correlator stops at the end of a four-cycle group, processing
+       stops, and MEN and BIST_MEN are 0 one cycle either side of every
+       BIST_EN change.
+     - assertion in the SRAM wrapper, active in every run;
+       ``test=mbist_traffic``
+   * - R5
+     - irq timed against spi_sclk fails its 25 ns output budget by about 27 ns,
+       and declared asynchronous it is an unbounded output.
+     - serious
+     - irq is timed against core_clk with its 25 ns output delay and a setup
+       multicycle of 5 (hold 4). The register holds every level for at least
+       8 cycles.
+     - bench assertion on the irq pin; timing
+   * - R6
+     - The in-place inversion on a single-port M needs 8,192 accesses, so the
+       fixed part of processing is near 10,000 cycles. Re-reading the pivot
+       row for every row adds 3,840 and misses the latency at four lanes.
+     - minor
+     - The pivot row and its reciprocal are held in registers, and the pivot
+       row is read while the reciprocal is computed. The specification's
+       latency bound meets 28,672 cycles at every lane count from 4 to 7.
+     - ``report_latency_cycles`` from ``test=workload``
+   * - R7
+     - Pens 3, 6, 9 and 12 span two macros. Slices built apart lose their
+       carries, and pens 6 and 9 also cross from one band to the next.
+     - minor
+     - Carry links between the slices, split fields at the pin ends facing
+       the central channel, channel tracks reserved, path budgeted.
+     - ``test=split_carry``; placed timing of the carry links
+   * - R8
+     - A 2.16 mm die leaves 33 um outside the I/O cell, where the core ring,
+       a bond pad of our own and the seal ring need about 170 um.
+     - serious
+     - Die derived as core + 2 x (core ring + 180 um + 140 um), about 2.43 mm.
+     - outline in the specification; drc on the sealed GDS
+   * - R9
+     - Three equal bands of 340 um put band beta, with about 27,000 cells,
+       near 87% local density.
+     - minor
+     - Band beta about 480 um high, alpha and gamma about 270 um.
+     - congestion and overflow at global route
+   * - R10
+     - With no full-adder cell, a 16x16 Booth and Wallace multiplier takes 6 to
+       7 ns at the slow corner against about 6.2 ns of logic budget.
+     - minor
+     - Two pipeline stages in every lane from the first RTL.
+     - placed timing of the decorrelator lanes
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - spi_cs_n may rise 0 to 20 ns after the last edge of a write word. If it
+       resets the request and its data, the write can vanish, land as zeros,
+       or be seen twice.
+     - serious
+     - spi_cs_n clears only the bit counter, command and shift register. The
+       request toggle, address and data are reset by rst_n alone and held
+       until the next request, at least 16 spi_sclk cycles later.
+     - ``test=spi``: spi_cs_n rising at once and 20 ns after a write word,
+       write seen exactly once
+   * - S2
+     - Pen 2 on code 2 one chip late and pen 3 on code 3: dropping pen 3 leaves
+       pen 2 decorrelated from a column that also holds pen 3, yet reported
+       valid.
+     - serious
+     - After the sweeps, every swept pen with an entry at or above the pivot
+       floor in a column that was not swept is invalid. Correlators left
+       without a pivot are never used.
+     - ``test=singular`` (case b): both pens invalid, as in the model
+   * - S3
+     - MBIST overwrites T, so the next frame would track from test patterns and
+       SPI could read them as reports. T had no defined start after reset.
+     - serious
+     - After rst_n, soft reset and MBIST, all 64 words of T are cleared before
+       tracking or report reads resume, and both the accumulating and the
+       processing frame are invalid after MBIST.
+     - ``test=mbist_traffic``: no report for the frames MBIST met, reports read
+       0 until a new frame is published
+   * - S4
+     - A 2 MHz report read lasts over two frames. Strictly alternating copies
+       overwrite the one being read, and choosing the copy per access mixes
+       frames.
+     - serious
+     - The first report read of a transfer locks the newest copy for the
+       transfer. Frames are written to the other copy, and while a frame is
+       written to the newest copy it stops counting as newest.
+     - ``test=spi``: a 2 MHz read across frames returns one frame
+   * - S5
+     - A report interrupt rises and falls for every frame, so the irq register
+       can change more often than once a frame. A late clear can erase the
+       next frame's interrupt or leave a 15 ns low pulse.
+     - serious
+     - A pending flag that a publication sets and a clear naming the current
+       ``frame_seq`` clears, where a publication wins. The irq output holds
+       each level for at least 8 cycles, which also carries the multicycle.
+     - ``test=spi``: a clear naming an older frame; irq pin assertion
