@@ -132,7 +132,9 @@ bits   field            meaning
 
 CODE, OFFSET, PIVOT_FLOOR, and CTRL's xshift, gain and track are written only
 while ``CTRL.enable`` is 0 and no processing is in progress (``STATUS.busy`` is
-0). Writes at other times are ignored. This keeps every frame's correlation,
+0). Writes at other times are ignored, and the rule uses ``enable`` as it was
+before the write, so a CTRL write that clears ``enable`` leaves the other CTRL
+fields unchanged. This keeps every frame's correlation,
 loop update and processing on one set of settings. OFFSET reads and writes go
 to the pen's offset word in T, so they also wait for T as report reads do,
 and read 0 while T is being cleared. An offset written there is used from the

@@ -43,7 +43,7 @@ cycle.
 Frame synchronisation
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each receiver counts words from its last marker. A marker at any count other
+Each receiver counts words from its last marker, modulo 8,192. A marker at any count other
 than 0 is a misplaced marker, a count of 0 without a marker is a missing
 marker. Both set the lane's sticky error bit in STATUS. The correlator keeps
 its own word and chip counters and applies these rules, using lane A's marker
@@ -74,8 +74,7 @@ CODE register. Its chip value at chip ``n`` is
 The default code set, loaded at reset, is 10, 11, 14, 15, 18, 19, 26, 27, 34,
 35, 42, 43, 50, 51, 58 and 59 for pens 0 to 15. These codes have a one-chip
 autocorrelation of at most 16 of 64, and no code shifted by one chip equals
-another code or its negative. (Codes 2 and 3 are such a pair, and so are codes
-1 and 0.)
+another code or its negative. (Codes 2 and 3 are such a pair.)
 
 A pen transmits its code delayed by its offset, and inverts the whole frame
 for a data bit of 1. A pen's offset is held in 1/256 of a chip, as a 14-bit
@@ -174,6 +173,11 @@ After the last sample of a valid frame, for each pen in turn:
 5. ``offset = (offset + (err >>> CTRL.gain)) mod 16384``, with ``>>>`` an
    arithmetic shift.
 
+The loop is biased where a code's one-chip autocorrelation is not zero. With
+the default codes (up to 16 of 64) it settles up to about 85/256 of a chip
+from the true offset, which the matrix then carries as cross-talk. Early
+frames after reset also track on electrode 0, before a peak is known.
+
 An invalid frame leaves the offsets unchanged, and so does a frame processed
 with ``CTRL.track`` at 0. The offsets can also be written over SPI (OFFSET
 registers) while the correlator is disabled. The loop update of frame ``f``
@@ -242,8 +246,9 @@ zero unless stated:
 * pen 1 on code 1 half a chip late: its column is zero, pen 1 is invalid.
 * pen 2 on code 2 one chip late and pen 3 on code 3: columns 2 and 3 are equal,
   one pen is swept, the other is not, and the final check makes both invalid.
-* all pens one chip late: the matrix is orthogonal but has zeros on its
-  diagonal. Pivoting finds a full set of pivots and every pen stays valid.
+* all pens one chip late: the matrix is orthogonal, but pens 2 and 3 have zeros
+  on the diagonal, so elimination in row order would divide by zero. Pivoting
+  finds a full set of pivots and every pen stays valid.
 
 Divider
 -------
@@ -388,7 +393,7 @@ unit, decorrelator, position unit, sequencer, divider, interrupt and
 ``frame_seq``. The configuration registers, the SPI side, the receivers and the
 TAP and MBIST logic keep their state. After any reset of the core datapath, and
 after MBIST, T is written with zeros in all 64 words before tracking or report
-reads resume (64 cycles), and the correlator waits for the next frame marker.
+reads resume (64 cycles), which also sets every offset and peak to 0, and the correlator waits for the next frame marker.
 
 Clocks and crossings
 --------------------
