@@ -1,0 +1,16 @@
+# DERATES
+
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# PADS
+
+# The pads are driven from the board, which no cell of the kit models, so the
+# inputs get an edge rate instead of a driving cell.
+set_input_transition 0.7 [all_inputs]
+set_load 10.0 [all_outputs]
+
+# DESIGN RULES
+
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]

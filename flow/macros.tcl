@@ -1,0 +1,133 @@
+source flow/settings.tcl
+set results $::env(DESIGN_DIR)
+
+read_db $results/2_pads.odb
+set block [ord::get_db_block]
+
+# MACROS BY QUERY
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $macro_masters} {
+        lappend macros $inst
+    }
+}
+
+proc find_macro {unit} {
+    set found {}
+    foreach inst $::macros {
+        if {[string match "*.$unit.u_macro" [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "expected one macro in $unit, found [llength $found]" }
+    return [lindex $found 0]
+}
+
+# Edge that holds the signal pins in R0, read from the LEF.
+proc pin_edge {master} {
+    set low 0
+    set high 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [$mterm getBBox]
+        if {[$box yMin] + [$box yMax] < [$master getHeight]} { incr low } else { incr high }
+    }
+    expr {$low >= $high ? "down" : "up"}
+}
+
+# ROWS
+
+# Macro rows stack from the top edge of the core to the bottom edge. Where the
+# pins of two rows face each other a logic band lies between them, and where
+# they face away the rows stand back to back.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_bottom [$core yMin]
+set core_top [$core yMax]
+set core_left [$core xMin]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set half_channel [expr {[ord::microns_to_dbu $channel_width] / 2}]
+
+set row_units {}
+set row_faces {}
+set row_heights {}
+foreach row $macro_rows {
+    lassign $row left right face
+    set units [list [find_macro $left] [find_macro $right]]
+    lappend row_units $units
+    lappend row_faces $face
+    lappend row_heights [tcl::mathfunc::max {*}[lmap inst $units {[$inst getMaster] getHeight}]]
+}
+set free [expr {$core_top - $core_bottom - [tcl::mathop::+ {*}$row_heights]}]
+set band_total [tcl::mathop::+ {*}$band_heights]
+
+# Edges are planned without rounding and each row is then put on the nearest
+# row boundary, so the rounding does not pile up in the last band.
+proc on_rows {y} {
+    expr {$::core_bottom + round(double($y - $::core_bottom) / $::row_height) * $::row_height}
+}
+set edge $core_top
+set limit $core_top
+set band 0
+set row_count [llength $macro_rows]
+for {set i 0} {$i < $row_count} {incr i} {
+    set face [lindex $row_faces $i]
+    set height [lindex $row_heights $i]
+    if {$i == $row_count - 1} {
+        set bottom $core_bottom
+        set top [expr {$core_bottom + $height}]
+    } elseif {$face eq "down"} {
+        set bottom [on_rows [expr {$edge - $height}]]
+        if {$bottom + $height > $limit} { set bottom [expr {$bottom - $row_height}] }
+        set top [expr {$bottom + $height}]
+    } else {
+        set top [on_rows $edge]
+        if {$top > $limit} { set top [expr {$top - $row_height}] }
+        set bottom [expr {$top - $height}]
+    }
+    set edge [expr {$edge - $height}]
+    set limit $bottom
+
+    foreach inst [lindex $row_units $i] column {left right} {
+        set master [$inst getMaster]
+        set orient [expr {[pin_edge $master] eq $face ? "R0" : "MX"}]
+        set y [expr {$face eq "down" ? $bottom : $top - [$master getHeight]}]
+        if {$column eq "left"} {
+            set x [expr {$core_middle - $half_channel - [$master getWidth]}]
+            set x [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}]
+        } else {
+            set x [expr {$core_middle + $half_channel}]
+            set x [expr {$core_left + (($x - $core_left + $site_width - 1) / $site_width) * $site_width}]
+        }
+        place_macro -macro_name [$inst getName] -orientation $orient -exact \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        $inst setPlacementStatus FIRM
+    }
+
+    set next_face [lindex $row_faces [expr {$i + 1}]]
+    if {$face eq "down" && $next_face eq "up"} {
+        set edge [expr {$edge - $free * [lindex $band_heights $band] / $band_total}]
+        incr band
+    }
+}
+
+# KEEP-OUTS
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The channel beside the macro rows carries the wires between the bands, so
+# its cells are thinned out.
+set halo [ord::microns_to_dbu $macro_halo]
+set channel_left [expr {$core_middle - $half_channel + $halo}]
+set channel_right [expr {$core_middle + $half_channel - $halo}]
+foreach units $row_units {
+    set low [tcl::mathfunc::min {*}[lmap inst $units {[$inst getBBox] yMin}]]
+    set high [tcl::mathfunc::max {*}[lmap inst $units {[$inst getBBox] yMax}]]
+    set low [expr {max($low - $halo, $core_bottom)}]
+    set high [expr {min($high + $halo, $core_top)}]
+    create_blockage -max_density $channel_density -region [lmap value \
+        [list $channel_left $low $channel_right $high] {ord::dbu_to_microns $value}]
+}
+
+write_db $results/3_macros.odb
+write_def $results/3_macros.def
