@@ -66,7 +66,12 @@
   ],
   "bench": {
     "top": "pectolite_tb",
-    "files": [],
+    "files": [
+      "tb/adc_source.sv",
+      "tb/spi_host.sv",
+      "tb/jtag_host.sv",
+      "tb/pectolite_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"

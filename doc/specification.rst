@@ -109,7 +109,7 @@ pen  word bits    low part               high part
 ==== ============ ====================== ======================
 3    60 to 79     macro 0 bits 60 to 63  macro 1 bits 0 to 15
 6    120 to 139   macro 1 bits 56 to 63  macro 2 bits 0 to 11
-9    180 to 199   macro 2 bits 52 to 63  macro 3 bits 0 to 15
+9    180 to 199   macro 2 bits 52 to 63  macro 3 bits 0 to 7
 12   240 to 259   macro 3 bits 48 to 63  macro 4 bits 0 to 3
 ==== ============ ====================== ======================
 

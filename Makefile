@@ -1,0 +1,49 @@
+# Pectolite-DIG build. Every target runs from the project root and writes to build/.
+
+SIGNOFF ?= signoff
+CONFIG = signoff/pectolite.toml
+PLACED_DEF = build/pectolite/6_place.def
+
+include tools/tools.mk
+-include tools/checks.mk
+
+.PHONY: all test model cases cases-check ci ci-flow early signoff signoff-quick clean
+
+all: place
+
+# VERIFICATION
+
+test: model cases-check
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_test
+
+model:
+	python3 model/pectolite_model.py --self-check
+
+cases:
+	python3 model/make_cases.py
+
+# The committed vectors must be what the generator writes today.
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/make_cases.py --output build/cases
+	diff -r -x README.rst -x 'floorplan_*' tests/cases build/cases
+
+# CONTINUOUS INTEGRATION
+
+ci: test ci-flow
+
+ci-flow: place check-placed equiv early check-floorplan check-floorplan-bad check-placed-bad
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+
+# SIGN-OFF
+
+signoff-quick:
+	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff_quick
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff_full
+
+clean:
+	rm -rf build/*
