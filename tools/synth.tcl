@@ -35,9 +35,10 @@ foreach line [split [read $list] \n] {
 }
 close $list
 read_rtl -top pectolite_chip {*}$files
-read_sdc constraints/func.sdc
+read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $report_dir/synth_stages
 write_netlist $netlist
 
 # REPORTS

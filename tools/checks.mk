@@ -1,0 +1,113 @@
+# SETTINGS
+
+CHECK_THREADS ?= 4
+PLACED_STAGE ?= 6_place
+TEST ?= workload
+SEED ?= 1
+
+CHECK_LAYPNR = laypnr -exit -no_splash -threads $(CHECK_THREADS)
+POPPY = poppy sim --seed $(SEED) -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_io/verilog/sg13g2_io.v
+CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PAD_LIB = $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_MODELS = $(wildcard tb/sram_models/*.sv)
+EQUIV = $(PECTOLITE_BUILD)/equiv
+
+.PHONY: equiv check-placed check-placed-bad reset-x reset-x-bad sim
+
+# PLACED NETLIST
+
+PLACED = $(PECTOLITE_BUILD)/$(PLACED_STAGE)
+
+$(PLACED).v: $(PLACED).odb flow/write_netlist.tcl
+	$(STAGE) NETLIST_STAGE=$(PLACED_STAGE) $(CHECK_LAYPNR) -log $(LOGS)/$(PLACED_STAGE)_netlist.log flow/write_netlist.tcl > /dev/null
+
+# EQUIVALENCE
+
+# eqcheck refuses inputs in its own folder and paths through links, so it runs
+# in the real folder with everything it reads copied one folder below.
+# The pad cells are read as logic from a copy of their Liberty without the pad
+# attributes, because as pads they become boxes and the scan_en and test_mode
+# constants never reach the core. Scan data pins left open before stitching
+# are tied low in the compared copy, which scan_en at 0 makes unobservable.
+equiv: $(PLACED).v $(NETLIST) tools/equiv.yaml scripts/tie_open_scan_inputs.py
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	gatesyn ref --top pectolite_chip --threads $(CHECK_THREADS) --three-state \
+		--lib $(CELL_LIB) --lib $(PAD_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+		-o $(EQUIV)/in/ref.v --findings $(EQUIV)/in/ref.findings \
+		$$(cat $(RTL_LIST)) > $(LOGS)/equiv_ref.log 2>&1
+	python3 scripts/tie_open_scan_inputs.py $(PLACED).v $(EQUIV)/in/net.v
+	cp -r $(PECTOLITE_BUILD)/synth_stages $(EQUIV)/in/stages
+	cp $(CELL_LIB) $(MACRO_LIBS) $(EQUIV)/in/
+	sed -e '/pad_cell *:/d' -e '/is_pad *:/d' $(PAD_LIB) > $(EQUIV)/in/pads.lib
+	cp tools/equiv.yaml $(EQUIV)/job.yaml
+	cd $$(realpath $(EQUIV)) || exit 5; \
+		start=$$(date +%s); \
+		timeout 2100 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -E 'Verdict' run.log; \
+		echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+		exit $$status
+
+# PLACED DESIGN CHECKS
+
+PLACED_CHECK = $(STAGE) CHECK_SDC=constraints/func.sdc $(CHECK_LAYPNR) flow/check_placed.tcl
+
+check-placed: $(PLACED).odb flow/check_placed.tcl
+	rm -f $(PLACED)_checks.rpt
+	CHECK_DESIGN=$(PLACED).odb CHECK_REPORT=$(PLACED)_checks.rpt \
+		$(PLACED_CHECK) > $(LOGS)/$(PLACED_STAGE)_checks.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|PASS)' $(LOGS)/$(PLACED_STAGE)_checks.log; exit $$status
+
+check-placed-bad: $(PLACED).odb flow/check_placed.tcl
+	sed -f tests/cases/placed_missing_port/edit.sed constraints/func.sdc > $(PECTOLITE_BUILD)/missing_port.sdc
+	! CHECK_DESIGN=$(PLACED).odb CHECK_REPORT=$(PECTOLITE_BUILD)/missing_port.rpt \
+		$(STAGE) CHECK_SDC=$(PECTOLITE_BUILD)/missing_port.sdc $(CHECK_LAYPNR) flow/check_placed.tcl \
+		> $(PECTOLITE_BUILD)/missing_port.txt 2>&1
+	grep -F -f tests/cases/placed_missing_port/expected.txt $(PECTOLITE_BUILD)/missing_port.txt
+	sed -f tests/cases/placed_off_grid_macro/edit.sed $(PLACED).def > $(PECTOLITE_BUILD)/off_grid_macro.def
+	! CHECK_DESIGN=$(PECTOLITE_BUILD)/off_grid_macro.def CHECK_REPORT=$(PECTOLITE_BUILD)/off_grid_macro.rpt \
+		$(PLACED_CHECK) > $(PECTOLITE_BUILD)/off_grid_macro.txt 2>&1
+	grep -F -f tests/cases/placed_off_grid_macro/expected.txt $(PECTOLITE_BUILD)/off_grid_macro.txt
+
+# RESET SIMULATION
+
+# Poppy exits 1 on $error, and the bench ends on a PASS or FAIL line.
+RESET_BENCH = tb/reset_x_tb.sv $(SRAM_MODELS) $(KIT_MODELS)
+
+reset-x: $(RTL_LIST) $(NETLIST) tb/reset_x_tb.sv
+	mkdir -p $(LOGS)
+	$(POPPY) --top reset_x_tb $(RESET_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/reset_x_rtl.log 2>&1; \
+		status=$$?; echo "RTL: $$(tail -1 $(LOGS)/reset_x_rtl.log)"; [ $$status -eq 0 ]
+	grep -q '^PASS reset_x' $(LOGS)/reset_x_rtl.log
+	$(POPPY) --top reset_x_tb $(RESET_BENCH) $(NETLIST) > $(LOGS)/reset_x_netlist.log 2>&1; \
+		status=$$?; echo "netlist: $$(tail -1 $(LOGS)/reset_x_netlist.log)"; [ $$status -eq 0 ]
+	grep -q '^PASS reset_x' $(LOGS)/reset_x_netlist.log
+
+reset-x-bad: $(NETLIST) tb/reset_x_tb.sv
+	mkdir -p $(LOGS)
+	sed -f tests/cases/reset_x_untied_flop/edit.sed $(NETLIST) > $(PECTOLITE_BUILD)/untied_flop.v
+	! cmp -s $(NETLIST) $(PECTOLITE_BUILD)/untied_flop.v
+	! $(POPPY) --top reset_x_tb $(RESET_BENCH) $(PECTOLITE_BUILD)/untied_flop.v > $(LOGS)/reset_x_untied.log 2>&1
+	grep -F -f tests/cases/reset_x_untied_flop/expected.txt $(LOGS)/reset_x_untied.log
+
+# BENCH
+
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ifeq ($(strip $(BENCH_FILES)),)
+BENCH_FILES = $(wildcard tb/*.sv)
+endif
+
+# The bench reports through BENCH PASS and BENCH FAIL lines and exits 0 either way.
+sim: $(RTL_LIST)
+	mkdir -p $(LOGS)
+	$(POPPY) --top pectolite_tb +test=$(TEST) $(BENCH_FILES) $(filter-out $(BENCH_FILES),$(SRAM_MODELS)) \
+		$$(cat $(RTL_LIST)) $(KIT_MODELS) \
+		> $(LOGS)/sim_$(TEST).log 2>&1; \
+		status=$$?; grep -E '^(BENCH|FIGURE)' $(LOGS)/sim_$(TEST).log; [ $$status -eq 0 ]
+	grep -q '^BENCH PASS' $(LOGS)/sim_$(TEST).log
+	! grep -q '^BENCH FAIL' $(LOGS)/sim_$(TEST).log
