@@ -78,7 +78,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_stuck +stuck_macro=u_sram_b3 +stuck_addr=77 +stuck_bit=13 +stuck_value=1",
+      "+test=mbist_traffic",
+      "+test=singular",
+      "+test=split_carry",
+      "+test=edges",
+      "+test=markers",
+      "+test=resets",
+      "+test=reset_sweep +seed=3",
+      "+test=spi"
     ]
   },
   "spec": "doc/specification.rst",
@@ -86,7 +96,14 @@
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "sg13g2_IOPadIn",
+    "sg13g2_IOPadOut16mA",
+    "sg13g2_IOPadTriOut16mA",
+    "sg13g2_IOPadVdd",
+    "sg13g2_IOPadVss",
+    "sg13g2_IOPadIOVdd",
+    "sg13g2_IOPadIOVss"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
