@@ -379,7 +379,9 @@ spi_cs_n high    the SPI bit counter,       50 ns between transfers
 ================ ========================== =================================
 
 rst_n asserts asynchronously everywhere and is released through a two-flop
-synchronizer in core_clk and in adc_clk. It is long enough at 60 ns because
+synchronizer in core_clk and in adc_clk. The receivers therefore take no word at the
+first two rising edges of adc_clk after rst_n rises, and take every word from
+the third edge on. The 60 ns minimum is enough because
 every flop that it clears has an asynchronous reset, and the FIFO pointers of
 both sides are cleared together. After release, the core refuses SPI requests
 until its own synchronizer has released. The SPI side is released by the fall

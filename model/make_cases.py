@@ -319,9 +319,10 @@ def markers():
     marker_a = np.zeros(lane_a.size, dtype=np.int64)
     marker_a[[0, misplaced, misplaced + 2 * FRAME_WORDS]] = 1
 
-    # lane B keeps its own phase, so its receiver never reports an error
+    # lane B restarts its own phase inside the frame that lane A leaves invalid
+    lane_b_restart = misplaced + FRAME_WORDS + 2808
     marker_b = np.zeros(lane_a.size, dtype=np.int64)
-    marker_b[::FRAME_WORDS] = 1
+    marker_b[[0, FRAME_WORDS, lane_b_restart, lane_b_restart + FRAME_WORDS]] = 1
 
     def check_frames(result):
         starts = [publication.frame.start for publication in result.published]
@@ -332,8 +333,10 @@ def markers():
             f"the one due at word {misplaced + FRAME_WORDS:,} is missing, so that frame is "
             f"accumulated but not reported. The frames starting at words {misplaced:,} and "
             f"{misplaced + 2 * FRAME_WORDS:,} are reported, and the second tracks on the X "
-            f"peaks of the first. Lane B keeps markers every {FRAME_WORDS:,} words from word "
-            f"0, in step with its own receiver count, so only lane A reports marker errors.")
+            f"peaks of the first. Lane B has markers at words 0 and {FRAME_WORDS:,}, then a "
+            f"misplaced one at word {lane_b_restart:,} inside the invalid frame, and the next "
+            f"{FRAME_WORDS:,} words later, so both receivers report a marker error and the "
+            f"reported frames are the same.")
     return Case("markers", note,
                 register_writes(), encode(lane_a, lane_b, marker_a, marker_b), 0, [check_frames])
 

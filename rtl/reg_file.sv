@@ -54,10 +54,17 @@ module reg_file (
 
   localparam logic [15:0] DEVICE_ID = 16'h5D16;
 
-  localparam logic [5:0] DEFAULT_CODE [16] = '{
-    6'd10, 6'd11, 6'd14, 6'd15, 6'd18, 6'd19, 6'd26, 6'd27,
-    6'd34, 6'd35, 6'd42, 6'd43, 6'd50, 6'd51, 6'd58, 6'd59
+  // Pen 0 in the low bits
+  localparam logic [95:0] DEFAULT_CODES = {
+    6'd59, 6'd58, 6'd51, 6'd50, 6'd43, 6'd42, 6'd35, 6'd34,
+    6'd27, 6'd26, 6'd19, 6'd18, 6'd15, 6'd14, 6'd11, 6'd10
   };
+
+  logic [5:0] code_reg [16];
+
+  for (genvar pen = 0; pen < 16; pen++) begin : g_code
+    assign code[6*pen +: 6] = code_reg[pen];
+  end
 
   // SYNCHRONIZERS
 
@@ -252,7 +259,7 @@ module reg_file (
       floor     <= 16'h4000;
       afe_value <= 7'd0;
       for (int pen = 0; pen < 16; pen++)
-        code[6*pen +: 6] <= DEFAULT_CODE[pen];
+        code_reg[pen] <= DEFAULT_CODES[6*pen +: 6];
     end else if (register_write) begin
       case (cmd_addr)
         7'h01: begin
@@ -267,7 +274,7 @@ module reg_file (
         7'h05: afe_value <= cmd_wdata[6:0];
         default: begin
           if (cmd_addr[6:4] == 3'b001 && config_open)
-            code[6*cmd_addr[3:0] +: 6] <= cmd_wdata[5:0];
+            code_reg[cmd_addr[3:0]] <= cmd_wdata[5:0];
         end
       endcase
     end
@@ -350,7 +357,7 @@ module reg_file (
       7'h05: register_data = {9'd0, afe_value};
       default: begin
         if (cmd_addr[6:4] == 3'b001)
-          register_data = {10'd0, code[6*cmd_addr[3:0] +: 6]};
+          register_data = {10'd0, code_reg[cmd_addr[3:0]]};
       end
     endcase
   end

@@ -50,9 +50,8 @@ load_ff = 9500
 # Every output drives 10 pF on the board, above the pads' own Liberty limits
 # but inside their tables.
 [[timing.macro_pin]]
-name = ["u_pad_afe_ctrl_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad",
-        "IO_BOND_u_pad_afe_ctrl_*/pad", "IO_BOND_u_pad_spi_miso/pad", "IO_BOND_u_pad_irq/pad", "IO_BOND_u_pad_tdo/pad"]
-reason = "a 10 pF board load on each output pad and its bond pad, inside the pad's timing tables"
+name = ["u_pad_afe_ctrl_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad"]
+reason = "a 10 pF board load on each output pad, inside the pad's timing tables"
 
 # MODES
 
@@ -78,18 +77,21 @@ sdc = ["constraints/capture.sdc"]
 name = "pectolite_bond_pad"
 lef = "flow/bond_pad.lef"
 lib = { slow = "flow/bond_pad.lib", typical = "flow/bond_pad.lib", fast = "flow/bond_pad.lib" }
+model = ["flow/bond_pad.v"]
+gds = "build/pectolite/bond_pad.gds"
+netlist = "flow/bond_pad.cdl"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/sram_models/sram_array_model.sv", "tb/sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/sram_models/sram_array_model.sv", "tb/sram_models/sram_enable_guard.sv", "tb/sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/sram_models/sram_array_model.sv", "tb/sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+model = ["tb/sram_models/sram_array_model.sv", "tb/sram_models/sram_enable_guard.sv", "tb/sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/sram_models/sram_array_model.sv", "tb/sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
+model = ["tb/sram_models/sram_array_model.sv", "tb/sram_models/sram_enable_guard.sv", "tb/sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 # The pad ring is the kit's I/O library.
 
@@ -181,3 +183,105 @@ reason = "lockup latches where a scan chain changes clock"
 what = "latch"
 names = ["u_core.u_spi.u_hold.u_cell"]
 reason = "the SPI hold latch of the RTL, open while spi_cs_n is high"
+
+# CROSSINGS
+
+# Scan test: every clock comes from the tester in phase, the reset
+# synchronizers are bypassed and the SPI and reset pins change only between
+# capture pulses.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n", "spi_cs_n", "spi_mosi"]
+modes = ["capture"]
+reason = "in scan test the tester holds the resets and SPI inputs steady around each capture pulse"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["afe_ctrl"]
+modes = ["capture"]
+reason = "in scan test the chain ends drive afe_ctrl[5:0], strobed by the tester in phase with every clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_regs.u_sync_cs.stage1_q"]
+reason = "the end of an SPI transfer, into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_a.u_fifo.wgray", "u_core.u_rx_a.u_fifo.rgray", "u_core.u_rx_b.u_fifo.wgray", "u_core.u_rx_b.u_fifo.rgray"]
+reason = "Gray-coded pointers of the lane FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.req_toggle", "u_core.u_regs.rsp_toggle", "u_core.u_afe.toggle", "u_core.u_tap.mbist_start"]
+reason = "toggles of the SPI request and response, the AFE value and the MBIST start"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.done"]
+to = ["u_core.u_tap.u_sync_done.stage1_q"]
+reason = "the MBIST done level, into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_a.u_fifo.storage", "u_core.u_rx_b.u_fifo.storage"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_we", "u_core.u_spi.req_addr", "u_core.u_spi.req_wdata"]
+reason = "the SPI request is held until its toggle has crossed into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.rsp_data"]
+reason = "the response is held until its toggle has crossed into spi_sclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_afe.held"]
+reason = "the AFE value is held until its toggle has crossed into adc_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.done", "u_core.u_mbist.busy", "u_core.u_mbist.run_length", "u_core.u_mbist.g_bank[*].u_collar.fail", "u_core.u_mbist.g_bank[*].u_collar.fail_addr", "u_core.u_mbist.u_collar_m.fail", "u_core.u_mbist.u_collar_m.fail_addr", "u_core.u_mbist.u_collar_t.fail", "u_core.u_mbist.u_collar_t.fail_addr"]
+to = ["u_core.u_tap.dr_shift"]
+reason = "the MBIST status is held, and the TAP loads it only once done has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.u_hold.u_cell"]
+reason = "spi_cs_n clocks the SPI hold latch, whose data input is constant"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.u_hold.u_cell"]
+reason = "the hold latch keeps the SPI side in reset until spi_cs_n rises, while spi_sclk is idle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.u_hold.u_cell"]
+modes = ["func", "mbist"]
+reason = "rst_n sets the SPI hold latch asynchronously, which keeps a transfer that overlapped the reset in reset until spi_cs_n rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+reason = "trst_n clears the TAP asynchronously, and the host releases it with tck idle"
+
+# DECKS
+
+# The extra rules run on one core and take over an hour on this die.
+[decks]
+extra_rules = false

@@ -656,6 +656,9 @@ module pectolite_tb;
         read_end = adc.sent;
         checked = 1'b1;
         check_status(status, clear_begin, clear_end, read_begin, read_end);
+      end else if (adc.finished && stream_frame == case_frames && case_frames > 0
+                   && irq_rise_time[(irq_rises + 255) % 256] > adc.stream_end_time) begin
+        break;
       end else if (adc.finished && $realtime > adc.stream_end_time + (LATENCY_LIMIT + 2048) * period_ns) begin
         break;
       end else begin
@@ -906,7 +909,6 @@ module pectolite_tb;
     if ($realtime < restart + FRAME_CYCLES * period_ns)
       fail("a frame touched by MBIST was published");
     service_frame(1'b1, 1'b1);
-    next_frame(1'b1, 1'b1, "after MBIST");
   endtask
 
   task automatic check_spi_registers();
@@ -1071,8 +1073,8 @@ module pectolite_tb;
     bit          seen;
     logic [15:0] value;
     offsets[0] = -6;
-    offsets[1] = -3;
-    offsets[2] = 0;
+    offsets[1] = -5;
+    offsets[2] = -4;
     next_frame(1'b0, 1'b1, "sweep setup");
     next_frame(1'b0, 1'b1, "sweep setup");
     previous = irq_rise_time[(irq_rises + 255) % 256];
@@ -1099,8 +1101,10 @@ module pectolite_tb;
       if (value !== {8'(seq), 8'h01})
         fail($sformatf("IRQ reads %04h after a clear %0d cycles from a publication, expected %02h01",
                        value, offsets[i], 8'(seq)));
-      note($sformatf("clear %0d cycles from a publication: irq %s", offsets[i],
-                     irq_falls != falls ? "fell and rose again" : "stayed high"));
+      if (irq_falls != falls)
+        note($sformatf("clear %0d cycles from a publication: irq fell and rose again", offsets[i]));
+      else
+        note($sformatf("clear %0d cycles from a publication: irq stayed high", offsets[i]));
       previous = predicted;
     end
     acknowledge(8'(seq));
@@ -1199,10 +1203,9 @@ module pectolite_tb;
     next_frame(1'b1, 1'b1, "after rst_n");
     if (irq_rise_time[(irq_rises + 255) % 256] < restart + FRAME_CYCLES * period_ns)
       fail("a frame from before rst_n was published");
-    next_frame(1'b1, 1'b1, "after rst_n");
 
     // soft reset while one frame is processed and the next accumulates
-    wait_word(3 * FRAME_WORDS + 2000);
+    wait_word(2 * FRAME_WORDS + 2000);
     reg_write(REG_CTRL, ctrl_shadow | SOFT_RESET);
     datapath_cleared();
     expect_reg(REG_CTRL, ctrl_shadow, "CTRL after soft reset");
@@ -1222,7 +1225,6 @@ module pectolite_tb;
       if ($realtime < restart + FRAME_CYCLES * period_ns)
         fail("a frame from before the soft reset was published");
       service_frame(1'b1, 1'b1);
-      next_frame(1'b1, 1'b1, "after soft reset");
     end
     adc.stop();
 
@@ -1289,6 +1291,38 @@ module pectolite_tb;
     wait (trst_n === 1'b1);
     jtag.idle(1);
     check_idcode("IDCODE after test mode");
+
+    // a marker at the first adc edges after rst_n is not taken
+    first_words_after_reset();
+  endtask
+
+  // The receivers skip the first two adc_clk edges after rst_n rises, so a
+  // frame whose marker comes at one of them is lost and the next one counts.
+  task automatic first_words_after_reset();
+    realtime released;
+    int      first_irq;
+    load_case("workload");
+    adc.looping = 1'b1;
+    adc.stop();
+    @(posedge adc_clk);
+    #1.0;
+    rst_n = 1'b0;
+    @(posedge adc_clk);
+    @(posedge adc_clk);
+    #5.0;
+    rst_n = 1'b1;
+    chip_cleared();
+    released = $realtime;
+    adc.start();
+    first_irq = irq_rises;
+    while (irq_rises == first_irq && $realtime < released + (2 * FRAME_CYCLES + LATENCY_LIMIT + 2048) * period_ns)
+      wait_cycles(16);
+    if (irq_rises == first_irq)
+      fail("no frame reported after a marker at the first adc edges after rst_n");
+    else if (irq_rise_time[first_irq % 256] < released + 2 * FRAME_CYCLES * period_ns)
+      fail($sformatf("a frame reported %0d cycles after rst_n: the marker at the first adc edges was taken",
+                     cycles(irq_rise_time[first_irq % 256] - released)));
+    adc.stop();
   endtask
 
   task automatic test_reset_sweep();

@@ -27,6 +27,13 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   wire [63:0] din  = A_BIST_EN ? A_BIST_DIN  : A_DIN;
   wire [63:0] bm   = A_BIST_EN ? A_BIST_BM   : A_BM;
 
+  sram_enable_guard u_guard (
+    .clk      (A_CLK),
+    .men      (A_MEN),
+    .bist_men (A_BIST_MEN),
+    .bist_en  (A_BIST_EN)
+  );
+
   sram_array_model #(
     .WIDTH        (64),
     .ADDRESS_BITS (6)

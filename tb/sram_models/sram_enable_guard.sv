@@ -1,0 +1,26 @@
+// Datasheet rule at a macro's pins: no access in the cycle before, of and after a BIST_EN change.
+module sram_enable_guard (
+  input logic clk,
+  input logic men,
+  input logic bist_men,
+  input logic bist_en
+);
+
+  logic bist_en_q = 1'b0;
+  logic idle_q = 1'b1;
+  logic check_next = 1'b0;
+  logic idle;
+
+  assign idle = !men && !bist_men;
+
+  always @(posedge clk) begin
+    if (bist_en !== bist_en_q && !(idle && idle_q))
+      $display("BENCH FAIL %0t: %m: an enable is high around a change of BIST_EN", $time);
+    if (check_next && !idle)
+      $display("BENCH FAIL %0t: %m: an enable is high in the cycle after a change of BIST_EN", $time);
+    check_next <= (bist_en !== bist_en_q);
+    bist_en_q  <= bist_en;
+    idle_q     <= idle;
+  end
+
+endmodule
