@@ -44,7 +44,7 @@ better test:
       marker at the first adc edges was taken
 
 ============================= ================ ================
-figure                        commit 1803626   commit after it
+figure                        commit 1803626   commit d54604b  
 ============================= ================ ================
 mutants caught, all           23 of 30         26 of 30
 mutants caught, control       passed           passed
