@@ -57,7 +57,8 @@ its own word and chip counters and applies these rules, using lane A's marker
 * A missing marker lets the counters run on. The frame that should have started
   there is invalid, so it is accumulated but not processed or reported.
 * A FIFO overflow, a lane B marker error or a soft reset makes the frame in
-  progress invalid.
+  progress invalid. A lane B marker error on the word that starts a frame belongs to
+  the new frame, which is then invalid.
 
 A frame is processed only if it is valid and if processing of the previous
 frame has ended. A valid frame that meets a busy processor is dropped and

@@ -20,12 +20,15 @@ module spi_host (
   bit          active = 1'b0;
   realtime     start_time = 0.0;
 
-  // spi_cs_n rises once at power-up, so the SPI side sees its own reset as an edge.
+  // A short empty transfer before the chip reset gives the SPI side a falling
+  // edge of its own reset, because spi_sclk does not run to clear it from a random start.
   initial begin
     sclk = 1'b0;
-    cs_n = 1'b0;
+    cs_n = 1'b1;
     mosi = 1'b0;
-    #0.5;
+    #0.1;
+    cs_n = 1'b0;
+    #0.2;
     cs_n = 1'b1;
   end
 

@@ -9,18 +9,22 @@ module sram_enable_guard (
   logic bist_en_q = 1'b0;
   logic idle_q = 1'b1;
   logic check_next = 1'b0;
+  logic armed = 1'b0;
   logic idle;
 
   assign idle = !men && !bist_men;
 
+  // The check starts once the macro has been idle with BIST_EN low, which the
+  // chip reset brings about, so a random start state is not judged.
   always @(posedge clk) begin
-    if (bist_en !== bist_en_q && !(idle && idle_q))
+    if (armed && bist_en !== bist_en_q && !(idle && idle_q))
       $display("BENCH FAIL %0t: %m: an enable is high around a change of BIST_EN", $time);
-    if (check_next && !idle)
+    if (armed && check_next && !idle)
       $display("BENCH FAIL %0t: %m: an enable is high in the cycle after a change of BIST_EN", $time);
     check_next <= (bist_en !== bist_en_q);
     bist_en_q  <= bist_en;
     idle_q     <= idle;
+    armed      <= armed || (idle && bist_en === 1'b0);
   end
 
 endmodule
