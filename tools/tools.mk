@@ -8,9 +8,12 @@ LAYOUT_THREADS ?= 8
 LAYPNR = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 STAGE = DESIGN_DIR=$(PECTOLITE_BUILD) NETLIST=$(NETLIST)
+# The pad nets join their bond pads by abutment, which the extractor takes
+# for opens unless told to go on.
+EXTRACT = EXTRACT_ARGS=-allow_connection_faults
 LOGS = $(PECTOLITE_BUILD)/logs
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route finish gds views check-floorplan check-floorplan-bad
 
 # SYNTHESIS
 
@@ -49,8 +52,15 @@ $(PECTOLITE_BUILD)/5_grid.odb: $(PECTOLITE_BUILD)/4_scan.odb flow/pdn.tcl
 
 place: $(PECTOLITE_BUILD)/6_place_timing.rpt $(PECTOLITE_BUILD)/6_place.png
 
-$(PECTOLITE_BUILD)/6_place.odb: $(PECTOLITE_BUILD)/5_grid.odb flow/place.tcl
-	$(STAGE) $(LAYPNR) -log $(LOGS)/6_place.log flow/place.tcl > /dev/null
+$(PECTOLITE_BUILD)/6_global.odb: $(PECTOLITE_BUILD)/5_grid.odb flow/place.tcl
+	$(STAGE) $(LAYPNR) -log $(LOGS)/6_global.log flow/place.tcl > /dev/null
+
+$(PECTOLITE_BUILD)/6_stitch.odb: $(PECTOLITE_BUILD)/6_global.odb flow/scan_stitch.tcl
+	$(STAGE) $(LAYPNR) -log $(LOGS)/6_stitch.log flow/scan_stitch.tcl > /dev/null
+	grep -E '^(chain|lockup|scan_en)' $(LOGS)/6_stitch.log
+
+$(PECTOLITE_BUILD)/6_place.odb: $(PECTOLITE_BUILD)/6_stitch.odb flow/legalize.tcl
+	$(STAGE) $(LAYPNR) -log $(LOGS)/6_place.log flow/legalize.tcl > /dev/null
 
 $(PECTOLITE_BUILD)/6_place_timing.rpt: $(PECTOLITE_BUILD)/6_place.odb flow/report.tcl
 	$(STAGE) REPORT_STAGE=6_place $(LAYPNR) -log $(LOGS)/6_report.log flow/report.tcl > /dev/null
@@ -58,6 +68,91 @@ $(PECTOLITE_BUILD)/6_place_timing.rpt: $(PECTOLITE_BUILD)/6_place.odb flow/repor
 
 $(PECTOLITE_BUILD)/6_place.png: $(PECTOLITE_BUILD)/6_place.odb flow/picture.tcl
 	$(STAGE) PICTURE_STAGE=6_place $(PICTURE) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
+
+# CLOCK TREES AND REPAIR
+
+cts: $(PECTOLITE_BUILD)/8_hold_timing.rpt
+
+$(PECTOLITE_BUILD)/7_cts.odb: $(PECTOLITE_BUILD)/6_place.odb flow/cts.tcl
+	$(STAGE) $(LAYPNR) -log $(LOGS)/7_cts.log flow/cts.tcl > /dev/null
+	grep -E 'root|SRAM branch taps' $(LOGS)/7_cts.log
+	cat $(PECTOLITE_BUILD)/7_cts_latency.rpt
+
+$(PECTOLITE_BUILD)/8_hold.odb: $(PECTOLITE_BUILD)/7_cts.odb flow/test_hold.tcl flow/hold_modes.tcl
+	$(STAGE) $(LAYPNR) -log $(LOGS)/8_hold.log flow/test_hold.tcl > /dev/null
+	grep -E 'RSZ-00(32|46)' $(LOGS)/8_hold.log
+
+$(PECTOLITE_BUILD)/8_hold_timing.rpt: $(PECTOLITE_BUILD)/8_hold.odb flow/report.tcl
+	$(STAGE) REPORT_STAGE=8_hold CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(LOGS)/8_report.log flow/report.tcl > /dev/null
+	cat $@
+
+# ROUTING
+
+route: $(PECTOLITE_BUILD)/11_eco_timing.rpt
+
+$(PECTOLITE_BUILD)/9_groute.odb: $(PECTOLITE_BUILD)/8_hold.odb flow/groute.tcl
+	$(STAGE) $(LAYPNR) -log $(LOGS)/9_groute.log flow/groute.tcl > /dev/null
+	grep -E 'GRT-9010|GRT-9011|GRT-0015|worst|tns' $(LOGS)/9_groute.log
+
+$(PECTOLITE_BUILD)/10_route.odb: $(PECTOLITE_BUILD)/9_groute.odb flow/route.tcl
+	$(STAGE) $(LAYPNR) -log $(LOGS)/10_route.log flow/route.tcl > /dev/null
+	grep -E 'Number of violations|ANT-000[12]' $(LOGS)/10_route.log | tail -3
+
+$(PECTOLITE_BUILD)/11_eco.odb: $(PECTOLITE_BUILD)/10_route.odb flow/eco_hold.tcl flow/hold_modes.tcl
+	$(STAGE) $(EXTRACT) $(LAYPNR) -log $(LOGS)/11_eco.log flow/eco_hold.tcl > /dev/null
+	grep -E 'RSZ-00(32|33|46)|ECO nets|Number of violations|ANT-000[12]' $(LOGS)/11_eco.log | tail -6
+
+$(PECTOLITE_BUILD)/11_eco_timing.rpt: $(PECTOLITE_BUILD)/11_eco.odb flow/report.tcl
+	$(STAGE) REPORT_STAGE=11_eco CLOCK_TREE_BUILT=1 $(EXTRACT) $(LAYPNR) -log $(LOGS)/11_report.log flow/report.tcl > /dev/null
+	cat $@
+
+# FINISHING
+
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+comma = ,
+GDS_LEFS = $(subst $(eval) ,$(comma),$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM)/lef/sg13g2_io.lef $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef) $(CURDIR)/flow/bond_pad.lef)
+GDS_CELLS = $(subst $(eval) ,$(comma),$(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
+	$(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds) $(CURDIR)/$(PECTOLITE_BUILD)/bond_pad.gds)
+DIE_SIDE = $(shell python3 scripts/die_side.py flow/settings.tcl)
+
+finish: $(PECTOLITE_BUILD)/final.def
+gds: $(PECTOLITE_BUILD)/final.gds
+
+$(PECTOLITE_BUILD)/final.def: $(PECTOLITE_BUILD)/11_eco.odb flow/finish.tcl
+	$(STAGE) $(LAYPNR) -log $(LOGS)/12_finish.log flow/finish.tcl > /dev/null
+
+$(PECTOLITE_BUILD)/bond_pad.gds: flow/bond_pad.py
+	$(KLAYOUT_KIT) -r flow/bond_pad.py -rd output=$@ > $(LOGS)/bond_pad.log 2>&1
+
+$(PECTOLITE_BUILD)/seal_ring.gds: flow/settings.tcl
+	$(KLAYOUT_KIT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+		-rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$@ > $(LOGS)/seal_ring.log 2>&1
+
+$(PECTOLITE_BUILD)/merged.gds: $(PECTOLITE_BUILD)/final.def $(PECTOLITE_BUILD)/bond_pad.gds $(PECTOLITE_BUILD)/seal_ring.gds flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def=$(PECTOLITE_BUILD)/final.def -rd lefs=$(GDS_LEFS) -rd cells=$(GDS_CELLS) \
+		-rd layer_map=$(PLATFORM)/sg13g2.map -rd seal=$(PECTOLITE_BUILD)/seal_ring.gds -rd output=$@ > $(LOGS)/gds_merge.log 2>&1
+	tail -1 $(LOGS)/gds_merge.log
+
+$(PECTOLITE_BUILD)/final.gds: $(PECTOLITE_BUILD)/merged.gds flow/metal_fill.py
+	klayout -zz -r flow/metal_fill.py -rd input=$< -rd output=$@ -rd threads=$(LAYOUT_THREADS) > $(LOGS)/metal_fill.log 2>&1
+	grep -E 'density' $(LOGS)/metal_fill.log
+
+# HAND-OFF VIEWS
+
+VIEWS = $(PECTOLITE_BUILD)/views
+VIEW_CORNERS = slow typ fast
+
+views: $(VIEWS)/pectolite_chip.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pectolite_chip_$(corner).lib) $(PECTOLITE_BUILD)/final.gds
+
+$(VIEWS)/pectolite_chip.lef: $(PECTOLITE_BUILD)/final.def flow/handoff.tcl
+	$(STAGE) HANDOFF_CORNER=design $(LAYPNR) -log $(LOGS)/views_design.log flow/handoff.tcl > /dev/null
+
+$(VIEWS)/pectolite_chip_%.lib: $(PECTOLITE_BUILD)/final.def flow/handoff.tcl
+	$(STAGE) $(EXTRACT) HANDOFF_CORNER=$* $(LAYPNR) -log $(LOGS)/views_$*.log flow/handoff.tcl > /dev/null
 
 # FLOORPLAN CHECK
 
