@@ -26,7 +26,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --output build/cases
-	diff -r -x README.rst -x 'floorplan_*' tests/cases build/cases
+	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' tests/cases build/cases
 
 # CONTINUOUS INTEGRATION
 

@@ -13,10 +13,18 @@ MACRO pectolite_bond_pad
     USE SIGNAL ;
     PORT
       LAYER TopMetal2 ;
-        RECT 0.000 0.000 70.000 77.000 ;
+        RECT 0.000 0.000 70.000 78.000 ;
       LAYER TopMetal1 ;
-        RECT 0.000 0.000 70.000 77.000 ;
+        RECT 0.000 0.000 70.000 78.000 ;
     END
   END pad
+  OBS
+    LAYER Metal3 ;
+      RECT 0.000 0.000 70.000 70.000 ;
+    LAYER Metal4 ;
+      RECT 0.000 0.000 70.000 70.000 ;
+    LAYER Metal5 ;
+      RECT 0.000 0.000 70.000 70.000 ;
+  END
 END pectolite_bond_pad
 END LIBRARY

@@ -19,11 +19,13 @@ library (pectolite_bond_pad) {
   slew_upper_threshold_pct_fall : 80.0 ;
 
   cell (pectolite_bond_pad) {
+    pad_cell : true ;
     area : 5390.0 ;
     dont_use : true ;
     dont_touch : true ;
     pin (pad) {
       direction : inout ;
+      is_pad : true ;
       capacitance : 0.0 ;
     }
   }

@@ -15,15 +15,3 @@ set_dont_use $dont_use
 global_placement -timing_driven -density $place_density
 write_db $results/6_global.odb
 write_def $results/6_global.def
-
-# REPAIR AND LEGALIZATION
-
-estimate_parasitics -placement
-repair_design
-detailed_placement
-repair_timing -setup
-detailed_placement
-check_placement
-
-write_db $results/6_place.odb
-write_def $results/6_place.def

@@ -5,10 +5,19 @@ set stage $::env(REPORT_STAGE)
 
 read_db $results/$stage.odb
 read_timing_views
+if {[info exists ::env(CLOCK_TREE_BUILT)]} { set ::clock_tree_built 1 }
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
-estimate_parasitics -placement
+if {[info exists ::env(EXTRACT_ARGS)]} {
+    # The pad nets join their bond pads by abutment alone, with no routed
+    # wire, and the extractor of the flow may need to be told so.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
+    write_spef $results/${stage}.spef
+    read_spef $results/${stage}.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # SLACK BY PATH GROUP
 

@@ -8,6 +8,15 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set corner slow_1p08V_125C
 set pad_corner slow_1p08V_3p0V_125C
+# cells, pads and SRAMs at each corner of repair; the kit has its fast SRAM
+# views at -55 C only
+set corner_views {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+set handoff_corners {
+    typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
+}
 
 # FLOORPLAN
 
@@ -98,3 +107,25 @@ set scan_enable_pad u_pad_scan_en
 
 set place_density 0.65
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CLOCK TREE
+
+set cts_cluster_size 8              ;# the Liberty fanout limit binds clocks too
+set cts_cluster_diameter 60.0
+set sram_branch_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set sram_clock_lead 0.6             ;# ns at the slow corner, for the SRAM input hold
+
+# REPAIR
+
+set slew_margin 20                  ;# percent, routed reset nets came out slower than estimated
+set cap_margin 10
+set hold_margin 0.1                 ;# the SRAM inputs need up to 1.05 ns of hold
+set test_hold_margin 0.05           ;# shift and capture, clocks in phase
+set eco_hold_margin 0.05            ;# the same on the routed wires
+
+# ROUTING
+
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

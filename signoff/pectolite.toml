@@ -47,6 +47,18 @@ name = "tdo"
 modes = ["func", "mbist"]
 load_ff = 9500
 
+# The same loads in scan test, where irq and spi_miso have a bound but no
+# budget.
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift", "capture"]
+load_ff = 10000
+
+[[timing.port]]
+name = "irq"
+modes = ["shift", "capture"]
+load_ff = 10000
+
 # Every output drives 10 pF on the board, above the pads' own Liberty limits
 # but inside their tables.
 [[timing.macro_pin]]
@@ -100,18 +112,21 @@ name = "sg13g2_IOPadIn"
 model = ["tb/pad_models/sg13g2_IOPadIn.sv"]
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
 name = "sg13g2_IOPadOut16mA"
 model = ["tb/pad_models/sg13g2_IOPadOut16mA.sv"]
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
 name = "sg13g2_IOPadTriOut16mA"
 model = ["tb/pad_models/sg13g2_IOPadTriOut16mA.sv"]
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
 name = "sg13g2_IOPadVdd"

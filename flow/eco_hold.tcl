@@ -1,0 +1,58 @@
+source flow/settings.tcl
+source flow/views.tcl
+source flow/hold_modes.tcl
+set results $::env(DESIGN_DIR)
+set stage_out 11_eco
+
+read_modes $results/10_route.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# PARASITICS OF THE ROUTED DESIGN
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
+write_spef $results/${stage_out}_before.spef
+read_spef $results/${stage_out}_before.spef
+
+# HOLD ON THE ROUTED WIRES
+
+# Hold is mended once more in every mode on the extracted wires, where the
+# clock trees of scan test come out further apart than estimated.
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+# Wires of every net whose pins were added or moved are taken up and routed
+# again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO nets rerouted: [dict size $touched]"
+global_route -end_incremental
+
+filler_placement $filler_cells
+global_connect
+check_placement
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $results/${stage_out}_drc.rpt
+check_antennas -report_file $results/${stage_out}_antenna.rpt
+
+write_db $results/$stage_out.odb
+write_def $results/$stage_out.def

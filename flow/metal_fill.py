@@ -1,0 +1,113 @@
+import time
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(input)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def shapes(layer, datatype=0):
+    return db.Region(top.begin_shapes_rec(layout.layer(layer, datatype)))
+
+
+def tile_cell(name, boxes):
+    cell = layout.create_cell(name)
+    for (layer, datatype), box in boxes:
+        cell.shapes(layout.layer(layer, datatype)).insert(db.DBox(*box))
+    return cell
+
+
+# AREAS
+
+# Fill stays 4 um inside the seal ring and off the SRAMs and the bond pads,
+# whose own layouts set their density. Only Metal2 also fills the pad ring:
+# the I/O cells carry almost none of it, and the other layers are dense there.
+SEAL_INNER = 36.4
+die = top.bbox()
+area = db.Region(die.enlarged(-um(SEAL_INNER + 4.0), -um(SEAL_INNER + 4.0)))
+blocks = db.Region()
+macros = db.Region()
+pad_ring = db.Region()
+cells = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    box = instance.bbox()
+    if name.startswith("RM_IHPSG13"):
+        macros.insert(box.enlarged(um(2.0), um(2.0)))
+    elif name == "pectolite_bond_pad":
+        blocks.insert(box.enlarged(um(2.0), um(2.0)))
+    elif name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Filler") or name == "sg13g2_Corner":
+        pad_ring.insert(box.enlarged(um(2.0), um(2.0)))
+    elif name.startswith("sg13g2_"):
+        cells.insert(box)
+# The seal ring's corners are chamfered into the die, and device fill beside
+# them broke AFil.c, AFil.c1 and GFil.d, so the four die corners are left out.
+corner = um(100.0)
+for x, y in [(die.left, die.bottom), (die.right - corner, die.bottom),
+             (die.left, die.top - corner), (die.right - corner, die.top - corner)]:
+    blocks.insert(db.Box(x, y, x + corner, y + corner))
+blocks.merge()
+pad_ring.merge()
+cells.merge()
+area -= blocks
+macros.merge()
+no_metal_fill = shapes(160)
+
+# METALS
+
+# Layer, tile size in x and y, space to other metal and between tiles, and
+# whether the pad ring is filled. Only Metal5 fills over the SRAMs, which
+# block the layers below and left an 800 um window of Metal5 under 25 %
+# (M5Fil.h). The tiles lie along each layer's direction
+# and are small, so that they fit between the routes and Metal1 fits between
+# the rails of a filler row. Metal2, the emptiest layer, gets two more passes
+# of smaller tiles in what the first one left, at the least space of MFil.c.
+METALS = [
+    ("Metal1", 8, [(3.0, 1.0)], 0.5, 0.6, False, False),
+    ("Metal2", 10, [(0.8, 2.5), (0.5, 1.2), (0.3, 0.6)], 0.42, 0.5, True, False),
+    ("Metal3", 30, [(3.0, 1.0)], 0.5, 0.6, False, False),
+    ("Metal4", 50, [(1.0, 3.0)], 0.5, 0.6, False, False),
+    ("Metal5", 67, [(3.0, 1.0)], 0.5, 0.6, False, True),
+]
+for name, layer, tiles, space, gap, into_pads, over_macros in METALS:
+    start = time.time()
+    existing = shapes(layer) + shapes(layer, 2)
+    allowed = area - existing.sized(um(space)) - shapes(layer, 23) - no_metal_fill
+    if not into_pads:
+        allowed -= pad_ring
+    if not over_macros:
+        allowed -= macros
+    for number, (width, height) in enumerate(tiles):
+        tile = tile_cell(f"fill_{name}_{number}", [((layer, 22), (gap / 2, gap / 2, gap / 2 + width, gap / 2 + height))])
+        remaining = db.Region()
+        top.fill_region(allowed, tile.cell_index(), db.Box(0, 0, um(width + gap), um(height + gap)), None, remaining)
+        allowed = remaining
+    print(f"{name}: filled in {time.time() - start:.0f} s")
+
+# ACTIV AND GATPOLY
+
+# Device fill goes only where no cell stands. One tile holds a strip of Activ
+# and a strip of GatPoly 1.1 um apart, and tiles keep 1.1 um between them.
+start = time.time()
+allowed = area - macros - pad_ring - cells.sized(um(1.5))
+tile = tile_cell("fill_ActivGatPoly", [
+    ((1, 22), (0.55, 0.55, 4.55, 2.15)),
+    ((5, 22), (0.55, 3.25, 4.55, 5.45)),
+])
+top.fill_region(allowed, tile.cell_index(), db.Box(0, 0, um(5.1), um(6.0)), None)
+print(f"Activ and GatPoly: filled in {time.time() - start:.0f} s")
+
+# DENSITY
+
+chip = die.area()
+for name, layer in [("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30),
+                    ("Metal4", 50), ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)]:
+    total = (shapes(layer) + shapes(layer, 22)).merged().area()
+    print(f"{name} density {100.0 * total / chip:.1f} %")
+
+layout.write(output)

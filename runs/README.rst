@@ -1,0 +1,33 @@
+Layout runs
+===========
+
+Each run took the placed database to a routed one with the targets of
+``tools/tools.mk`` on 8 threads. Slack is the slow corner's setup and the
+worst hold of all modes and corners. Where a sign-off run judged it, the
+figures are sign-off's (``--only slack,electrical``), otherwise they are the
+flow's own report on extracted wires. Overflow is the global route's count of
+gcell edges over their adjusted capacity, all of which still had free tracks.
+Area is the placed cell and macro area and the core utilization.
+
+=== ============================== ======== ========= ====== ======== ============ ===== ===================
+run state                          reached  WNS (ns)  TNS    hold     overflow     DRC   area
+=== ============================== ======== ========= ====== ======== ============ ===== ===================
+L1  first routed, SDC of 985b7b7   route    0.603     0      0.055    2042 edges   0     1.95 mm2, 59 %
+L2  reset slew margin, bond pad    route    0.386     0      -0.304   2399 edges   0     1.96 mm2, 59 %
+    overlap, tdo load
+L3  scan-test hold margin 0.3      route    0.503     0      -0.337   2545 edges   0     1.98 mm2, 60 %
+    before routing
+L4  routed hold ECO, scan modes    route    -1.087    -4.98  n/a      2443 edges   0     n/a
+    alone
+L5  all modes in global route      route    -0.986    -5.37  n/a      2463 edges   0     n/a
+L6  normal mode at global route,   route    0.136     0      0.081    2407 edges   0     1.98 mm2, 60 %
+    all modes in routed hold ECO
+L7  as L6, RTL of d54604b         GDS      0.475     0      0.066    2584 edges   0     1.98 mm2, 60 %
+=== ============================== ======== ========= ====== ======== ============ ===== ===================
+
+L4 and L5 were stopped at the flow's report (slow corner, extracted), so
+sign-off did not judge them. L1 to L3 and L6 were judged by sign-off's slack
+and electrical checks, and L7 by the whole sign-off.
+
+Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
+``scan_inputs.rst`` (the chain starts) and ``signoff.rst`` (L7).
