@@ -12,7 +12,7 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcel
 	$(KIT)/sg13g2_io/verilog/sg13g2_io.v
 CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PAD_LIB = $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+MACROS = $(filter RM_IHPSG13_%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'))
 MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 SRAM_MODELS = $(wildcard tb/sram_models/*.sv)
 EQUIV = $(PECTOLITE_BUILD)/equiv
