@@ -7,9 +7,11 @@ PLACED_DEF = build/pectolite/6_place.def
 include tools/tools.mk
 -include tools/checks.mk
 
-.PHONY: all test model cases cases-check ci ci-flow early signoff signoff-quick clean
+.PHONY: all layout picture test model cases cases-check ci ci-flow early signoff signoff-quick clean
 
 all: place
+
+layout: gds
 
 # VERIFICATION
 
@@ -39,11 +41,18 @@ early: $(PLACED_DEF)
 
 # SIGN-OFF
 
-signoff-quick:
+signoff-quick: finish
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff_quick
 
-signoff:
+signoff: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff_full
 
 clean:
 	rm -rf build/*
+
+# PICTURE
+
+# doc/layout.png is generated here from the final layout.
+picture: finish
+	DESIGN_DIR=build/pectolite PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > build/pectolite/logs/final_picture.log 2>&1
+	convert build/pectolite/final.png -resize 720x720 doc/layout.png

@@ -10,12 +10,14 @@ module sram_enable_guard (
   logic idle_q = 1'b1;
   logic check_next = 1'b0;
   logic armed = 1'b0;
+  logic low_q = 1'b0;
   logic idle;
 
   assign idle = !men && !bist_men;
 
-  // The check starts once the macro has been idle with BIST_EN low, which the
-  // chip reset brings about, so a random start state is not judged.
+  // The check starts once BIST_EN has been low for two cycles, which the chip
+  // reset brings about, so a random start state is not judged. It does not wait
+  // for the enables, which a fault may hold high.
   always @(posedge clk) begin
     if (armed && bist_en !== bist_en_q && !(idle && idle_q))
       $display("BENCH FAIL %0t: %m: an enable is high around a change of BIST_EN", $time);
@@ -24,7 +26,8 @@ module sram_enable_guard (
     check_next <= (bist_en !== bist_en_q);
     bist_en_q  <= bist_en;
     idle_q     <= idle;
-    armed      <= armed || (idle && bist_en === 1'b0);
+    low_q      <= bist_en === 1'b0;
+    armed      <= armed || (low_q && bist_en === 1'b0);
   end
 
 endmodule
