@@ -55,4 +55,4 @@ clean:
 # doc/layout.png is generated here from the final layout.
 picture: finish
 	DESIGN_DIR=build/pectolite PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > build/pectolite/logs/final_picture.log 2>&1
-	convert build/pectolite/final.png -resize 720x720 doc/layout.png
+	convert build/pectolite/final.png -resize 480x480 doc/layout.png

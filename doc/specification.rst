@@ -463,21 +463,49 @@ The die is square and core-limited. The core holds six rows of two macros
 with a vertical channel of 100 um between the columns, and three logic bands
 between the rows.
 
-================== ============== ============ ==================
-from the top       left column    right column pins face
-================== ============== ============ ==================
-row 1 (core edge)  A0             A1           down, band alpha
-band alpha         correlator slices 0 and 1, lane B receiver
-row 2              B0             B1           up, band alpha
-row 3              A2             M            down, band beta
-band beta          slice 2, decorrelator lanes around M's pins,
-                   matrix unit, tracker, position unit, sequencer,
-                   lane A receiver (West), SPI, TAP and MBIST (East)
-row 4              B2             T            up, band beta
-row 5              A3             A4           down, band gamma
-band gamma         slices 3 and 4, AFE output registers
-row 6 (core edge)  B3             B4           up, band gamma
-================== ============== ============ ==================
+.. list-table::
+   :header-rows: 1
+
+   * - from the top
+     - left column
+     - right column
+     - pins face
+   * - row 1 (core edge)
+     - A0
+     - A1
+     - down, band alpha
+   * - band alpha
+     - correlator slices 0 and 1, lane B receiver
+     -
+     -
+   * - row 2
+     - B0
+     - B1
+     - up, band alpha
+   * - row 3
+     - A2
+     - M
+     - down, band beta
+   * - band beta
+     - slice 2, decorrelator lanes around M's pins, matrix unit, tracker, position unit, sequencer, lane A receiver (West), SPI, TAP and MBIST (East)
+     -
+     -
+   * - row 4
+     - B2
+     - T
+     - up, band beta
+   * - row 5
+     - A3
+     - A4
+     - down, band gamma
+   * - band gamma
+     - slices 3 and 4, AFE output registers
+     -
+     -
+   * - row 6 (core edge)
+     - B3
+     - B4
+     - up, band gamma
 
 Rows 2 and 3, and rows 4 and 5, stand back to back. A slice ``k`` serves both
 ``A_k`` and ``B_k``, which face each other across one band. Pen 6 and pen 9

@@ -22,12 +22,20 @@ L4  routed hold ECO, scan modes    route    -1.087    -4.98  n/a      2443 edges
 L5  all modes in global route      route    -0.986    -5.37  n/a      2463 edges   0     n/a
 L6  normal mode at global route,   route    0.136     0      0.081    2407 edges   0     1.98 mm2, 60 %
     all modes in routed hold ECO
-L7  as L6, RTL of d54604b         GDS      0.475     0      0.066    2584 edges   0     1.98 mm2, 60 %
+L7  as L6, RTL of d54604b          GDS      0.475     0      0.066    2584 edges   0     1.98 mm2, 60 %
+L8  commit d242c1b, plain SDC,     route    0.247     0      0.092    2413 edges   0     1.98 mm2, 60 %
+    tck inverter moved, corner
+    fill, bond pad views
 === ============================== ======== ========= ====== ======== ============ ===== ===================
 
 L4 and L5 were stopped at the flow's report (slow corner, extracted), so
 sign-off did not judge them. L1 to L3 and L6 were judged by sign-off's slack
 and electrical checks, and L7 by the whole sign-off.
+
+L8 was judged by sign-off's slack, electrical, routing and antenna checks
+only (``build/signoff_l8``): slack 84 of 84, routing and antennas clean,
+electrical open on the output bond pad pins and reset pins as in L7. The
+whole sign-off has not been run on it.
 
 Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
 ``scan_inputs.rst`` (the chain starts) and ``signoff.rst`` (L7).

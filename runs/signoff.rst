@@ -17,14 +17,14 @@ Timing
 Setup and hold passed in every mode and corner (84 of 84 items), and so did
 clocks, constrained, exceptions, corners and parasitics.
 
-========= ========================= =========================
+========= ========================== ==========================
 mode      setup slow, typ, fast (ns) hold slow, typ, fast (ns)
-========= ========================= =========================
+========= ========================== ==========================
 func      0.475, 2.908, 3.702        0.300, 0.153, 0.066
 mbist     0.475, 2.908, 3.702        0.300, 0.153, 0.066
 shift     3.730, 4.355, 4.703        0.301, 0.153, 0.066
 capture   3.730, 4.355, 4.703        0.300, 0.153, 0.066
-========= ========================= =========================
+========= ========================== ==========================
 
 Clock arrival at the registers at the slow corner, routed and extracted:
 
