@@ -103,7 +103,8 @@
     "sg13g2_IOPadVdd",
     "sg13g2_IOPadVss",
     "sg13g2_IOPadIOVdd",
-    "sg13g2_IOPadIOVss"
+    "sg13g2_IOPadIOVss",
+    "pectolite_bond_pad"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

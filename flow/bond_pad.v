@@ -1,5 +1,5 @@
 // Bond pad of the pad ring, metal only.
 module pectolite_bond_pad (
-  inout wire pad
+  input wire pad
 );
 endmodule

@@ -126,6 +126,75 @@ module pectolite_chip (
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_e ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e ();
 
+  // BOND PADS
+
+  pectolite_bond_pad u_bond_adc_clk (.pad (adc_clk));
+  pectolite_bond_pad u_bond_adc_a_data_0 (.pad (adc_a_data[0]));
+  pectolite_bond_pad u_bond_adc_a_data_1 (.pad (adc_a_data[1]));
+  pectolite_bond_pad u_bond_adc_a_data_2 (.pad (adc_a_data[2]));
+  pectolite_bond_pad u_bond_adc_a_data_3 (.pad (adc_a_data[3]));
+  pectolite_bond_pad u_bond_adc_a_data_4 (.pad (adc_a_data[4]));
+  pectolite_bond_pad u_bond_adc_a_data_5 (.pad (adc_a_data[5]));
+  pectolite_bond_pad u_bond_adc_a_data_6 (.pad (adc_a_data[6]));
+  pectolite_bond_pad u_bond_adc_a_data_7 (.pad (adc_a_data[7]));
+  pectolite_bond_pad u_bond_adc_a_data_8 (.pad (adc_a_data[8]));
+  pectolite_bond_pad u_bond_adc_a_data_9 (.pad (adc_a_data[9]));
+  pectolite_bond_pad u_bond_adc_a_data_10 (.pad (adc_a_data[10]));
+  pectolite_bond_pad u_bond_adc_a_data_11 (.pad (adc_a_data[11]));
+  pectolite_bond_pad u_bond_adc_a_frame (.pad (adc_a_frame));
+  pectolite_bond_pad u_bond_adc_b_data_0 (.pad (adc_b_data[0]));
+  pectolite_bond_pad u_bond_adc_b_data_1 (.pad (adc_b_data[1]));
+  pectolite_bond_pad u_bond_adc_b_data_2 (.pad (adc_b_data[2]));
+  pectolite_bond_pad u_bond_adc_b_data_3 (.pad (adc_b_data[3]));
+  pectolite_bond_pad u_bond_adc_b_data_4 (.pad (adc_b_data[4]));
+  pectolite_bond_pad u_bond_adc_b_data_5 (.pad (adc_b_data[5]));
+  pectolite_bond_pad u_bond_adc_b_data_6 (.pad (adc_b_data[6]));
+  pectolite_bond_pad u_bond_adc_b_data_7 (.pad (adc_b_data[7]));
+  pectolite_bond_pad u_bond_adc_b_data_8 (.pad (adc_b_data[8]));
+  pectolite_bond_pad u_bond_adc_b_data_9 (.pad (adc_b_data[9]));
+  pectolite_bond_pad u_bond_adc_b_data_10 (.pad (adc_b_data[10]));
+  pectolite_bond_pad u_bond_adc_b_data_11 (.pad (adc_b_data[11]));
+  pectolite_bond_pad u_bond_adc_b_frame (.pad (adc_b_frame));
+  pectolite_bond_pad u_bond_core_clk (.pad (core_clk));
+  pectolite_bond_pad u_bond_rst_n (.pad (rst_n));
+  pectolite_bond_pad u_bond_afe_ctrl_0 (.pad (afe_ctrl[0]));
+  pectolite_bond_pad u_bond_afe_ctrl_1 (.pad (afe_ctrl[1]));
+  pectolite_bond_pad u_bond_afe_ctrl_2 (.pad (afe_ctrl[2]));
+  pectolite_bond_pad u_bond_afe_ctrl_3 (.pad (afe_ctrl[3]));
+  pectolite_bond_pad u_bond_afe_ctrl_4 (.pad (afe_ctrl[4]));
+  pectolite_bond_pad u_bond_afe_ctrl_5 (.pad (afe_ctrl[5]));
+  pectolite_bond_pad u_bond_afe_ctrl_6 (.pad (afe_ctrl[6]));
+  pectolite_bond_pad u_bond_spi_sclk (.pad (spi_sclk));
+  pectolite_bond_pad u_bond_spi_cs_n (.pad (spi_cs_n));
+  pectolite_bond_pad u_bond_spi_mosi (.pad (spi_mosi));
+  pectolite_bond_pad u_bond_spi_miso (.pad (spi_miso));
+  pectolite_bond_pad u_bond_irq (.pad (irq));
+  pectolite_bond_pad u_bond_tck (.pad (tck));
+  pectolite_bond_pad u_bond_tms (.pad (tms));
+  pectolite_bond_pad u_bond_tdi (.pad (tdi));
+  pectolite_bond_pad u_bond_tdo (.pad (tdo));
+  pectolite_bond_pad u_bond_trst_n (.pad (trst_n));
+  pectolite_bond_pad u_bond_test_mode (.pad (test_mode));
+  pectolite_bond_pad u_bond_scan_en (.pad (scan_en));
+
+  // The supply bond pads join their nets in the layout.
+  (* keep *) pectolite_bond_pad u_bond_vdd_w ();
+  (* keep *) pectolite_bond_pad u_bond_vss_w ();
+  (* keep *) pectolite_bond_pad u_bond_vdd_n ();
+  (* keep *) pectolite_bond_pad u_bond_vss_n ();
+  (* keep *) pectolite_bond_pad u_bond_iovdd_n ();
+  (* keep *) pectolite_bond_pad u_bond_vdd_s0 ();
+  (* keep *) pectolite_bond_pad u_bond_vdd_s1 ();
+  (* keep *) pectolite_bond_pad u_bond_vss_s0 ();
+  (* keep *) pectolite_bond_pad u_bond_vss_s1 ();
+  (* keep *) pectolite_bond_pad u_bond_iovdd_s ();
+  (* keep *) pectolite_bond_pad u_bond_iovss_s0 ();
+  (* keep *) pectolite_bond_pad u_bond_iovss_s1 ();
+  (* keep *) pectolite_bond_pad u_bond_vdd_e ();
+  (* keep *) pectolite_bond_pad u_bond_vss_e ();
+  (* keep *) pectolite_bond_pad u_bond_iovdd_e ();
+  (* keep *) pectolite_bond_pad u_bond_iovss_e ();
+
   // CORE
 
   pectolite_core u_core (

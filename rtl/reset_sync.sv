@@ -17,7 +17,14 @@ module reset_sync (
     .q     (synced_n)
   );
 
-  // Scan drives the flops' resets straight from the pad
-  assign rst_n_out = test_mode ? rst_n_in : synced_n;
+  // Scan drives the flops' resets straight from the pad. The bypass is a kit
+  // mux cell so that synthesis cannot merge it into the gates behind it,
+  // where rst_n would reach register resets around the synchronizer.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (synced_n),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
