@@ -38,12 +38,12 @@ equiv: $(PLACED).v $(NETLIST) tools/equiv.yaml scripts/tie_open_scan_inputs.py
 	rm -rf $(EQUIV)
 	mkdir -p $(EQUIV)/in
 	gatesyn ref --top pectolite_chip --threads $(CHECK_THREADS) --three-state \
-		--lib $(CELL_LIB) --lib $(PAD_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+		--lib $(CELL_LIB) --lib $(PAD_LIB) --lib flow/bond_pad.lib $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 		-o $(EQUIV)/in/ref.v --findings $(EQUIV)/in/ref.findings \
 		$$(cat $(RTL_LIST)) > $(LOGS)/equiv_ref.log 2>&1
 	python3 scripts/tie_open_scan_inputs.py $(PLACED).v $(EQUIV)/in/net.v
 	cp -r $(PECTOLITE_BUILD)/synth_stages $(EQUIV)/in/stages
-	cp $(CELL_LIB) $(MACRO_LIBS) $(EQUIV)/in/
+	cp $(CELL_LIB) $(MACRO_LIBS) flow/bond_pad.lib $(EQUIV)/in/
 	sed -e '/pad_cell *:/d' -e '/is_pad *:/d' $(PAD_LIB) > $(EQUIV)/in/pads.lib
 	cp tools/equiv.yaml $(EQUIV)/job.yaml
 	cd $$(realpath $(EQUIV)) || exit 5; \
@@ -77,7 +77,7 @@ check-placed-bad: $(PLACED).odb flow/check_placed.tcl
 # RESET SIMULATION
 
 # Poppy exits 1 on $error, and the bench ends on a PASS or FAIL line.
-RESET_BENCH = tb/reset_x_tb.sv $(SRAM_MODELS) $(KIT_MODELS)
+RESET_BENCH = tb/reset_x_tb.sv $(SRAM_MODELS) flow/bond_pad.v $(KIT_MODELS)
 
 reset-x: $(RTL_LIST) $(NETLIST) tb/reset_x_tb.sv
 	mkdir -p $(LOGS)
@@ -106,7 +106,7 @@ endif
 sim: $(RTL_LIST)
 	mkdir -p $(LOGS)
 	$(POPPY) --top pectolite_tb +test=$(TEST) $(BENCH_FILES) $(filter-out $(BENCH_FILES),$(SRAM_MODELS)) \
-		$$(cat $(RTL_LIST)) $(KIT_MODELS) \
+		$$(cat $(RTL_LIST)) flow/bond_pad.v $(KIT_MODELS) \
 		> $(LOGS)/sim_$(TEST).log 2>&1; \
 		status=$$?; grep -E '^(BENCH|FIGURE)' $(LOGS)/sim_$(TEST).log; [ $$status -eq 0 ]
 	grep -q '^BENCH PASS' $(LOGS)/sim_$(TEST).log

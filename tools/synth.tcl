@@ -11,6 +11,7 @@ read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
+read_liberty flow/bond_pad.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 

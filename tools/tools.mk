@@ -116,7 +116,7 @@ comma = ,
 GDS_LEFS = $(subst $(eval) ,$(comma),$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(PLATFORM)/lef/sg13g2_io.lef $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef) $(CURDIR)/flow/bond_pad.lef)
 GDS_CELLS = $(subst $(eval) ,$(comma),$(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
-	$(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds) $(CURDIR)/$(PECTOLITE_BUILD)/bond_pad.gds)
+	$(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds) $(abspath $(PECTOLITE_BUILD)/bond_pad.gds))
 DIE_SIDE = $(shell python3 scripts/die_side.py flow/settings.tcl)
 
 finish: $(PECTOLITE_BUILD)/final.def
