@@ -49,6 +49,13 @@ Test
   afe_ctrl[5:0] the six scan outputs, scan_en shifts. Each clock comes from
   its own pad at up to 25 MHz. tdi and tms are ignored and tdo is not driven
   in test_mode.
+* The tester holds rst_n and trst_n high and spi_cs_n low during shift and
+  capture. spi_cs_n high holds the SPI shift registers in reset, which breaks
+  chain 0 at ``u_core.u_spi.in_shift``.
+* The MBIST control registers are on the chains, so shift drives the SRAM
+  enables and BIST_EN with the shifted data. The macro contents are lost in
+  scan test, and the enable order around BIST_EN that the macros ask for in
+  normal operation is not kept during shift.
 * Memory BIST runs through the TAP (interface description, JTAG): load
   MBIST_START, shift a 1 and pass Update-DR, then read MBIST_STATUS until
   done. A run takes about 10,250 core cycles and stops the correlator and
@@ -58,6 +65,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into
-``build/pectolite/handoff``: GDS, LEF, Liberty at the slow, typical and fast
-corners, the final netlist, SPEF per corner and the SDC per mode. Timing
+``build/pectolite/views``: GDS, LEF, Liberty at the slow, typical and fast
+corners, the final netlist, and SPEF and SDC per corner. The SPEF of every
+corner comes from one extraction rule set, so the corners differ only in
+their cell views. Timing
 figures that rest on the SRAM macros use the kit's Liberty views of them.

@@ -429,6 +429,11 @@ ahead of the TAP, the tdo enable is off, and the SRAM output registers load 0.
 ``scan_out[5:0]``. ``scan_en`` shifts the six chains and enables every clock
 gate. Each clock comes from its own pad at 25 MHz.
 
+The reset bypass is a kit mux cell in each reset synchronizer, instantiated in
+the RTL. Synthesis would otherwise merge the bypass into the gates that follow
+it, and in normal operation rst_n would then reach register resets around the
+synchronizer.
+
 Memory BIST
 -----------
 
@@ -507,7 +512,9 @@ between the rows.
      - B4
      - up, band gamma
 
-Rows 2 and 3, and rows 4 and 5, stand back to back. A slice ``k`` serves both
+Rows 2 and 3, and rows 4 and 5, stand back to back, one cell row (3.78 um)
+apart, because the macros' wells reach their edges and NW.b1 asks for 1.8 um
+between the wells of two macros. A slice ``k`` serves both
 ``A_k`` and ``B_k``, which face each other across one band. Pen 6 and pen 9
 carries cross from one band to the next through the central channel, as do
 the North and South pad signals, the core_clk trunk and the vector gather to
@@ -525,9 +532,12 @@ Sizes
   alpha and gamma about 270 um each, so the core is about 1,733 um high.
 * The core side follows from 56% utilization of the core by macros and cells.
   It is fixed at RTL freeze from the synthesized cell area (runs/, Sizing).
+  The frozen RTL synthesizes to 1.778 mm2 of cells and macros, pads and bond
+  pads aside, so the core is 1,782 um on a side (1,781.76 x 1,780.38 um on the
+  site and row grid, 56.0%).
 * Each side of the die adds the core ring (30 um), the I/O cell (180 um) and
   140 um outside it for a 70 x 70 um bond pad of our own and the seal ring,
-  so the die is the core plus 700 um, about 2.43 mm.
+  so the die is the core plus 700 um, 2,482 um on a side.
 * Sixteen pads of 80 um on a 1.73 mm side leave room for fillers, so the pad
   ring does not set the die.
 

@@ -3,7 +3,7 @@ BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
 
 MACRO pectolite_bond_pad
-  CLASS COVER ;
+  CLASS PAD INOUT ;
   ORIGIN 0 0 ;
   FOREIGN pectolite_bond_pad 0 0 ;
   SIZE 70.000 BY 77.000 ;

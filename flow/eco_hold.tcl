@@ -16,10 +16,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRAC
 write_spef $results/${stage_out}_before.spef
 read_spef $results/${stage_out}_before.spef
 
-# HOLD ON THE ROUTED WIRES
+# SETUP AND HOLD ON THE ROUTED WIRES
 
-# Hold is mended once more in every mode on the extracted wires, where the
-# clock trees of scan test come out further apart than estimated.
+# Setup, then hold, is mended once more in every mode on the extracted wires,
+# where the clock trees of scan test come out further apart than estimated
+# and the long pad nets slower.
 set places {}
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
@@ -27,7 +28,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # Wires of every net whose pins were added or moved are taken up and routed

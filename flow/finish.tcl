@@ -10,4 +10,4 @@ check_placement
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
-write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_* pectolite_bond_pad} $results/final_pg.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $results/final_pg.v

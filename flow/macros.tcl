@@ -58,7 +58,14 @@ foreach row $macro_rows {
     lappend row_faces $face
     lappend row_heights [tcl::mathfunc::max {*}[lmap inst $units {[$inst getMaster] getHeight}]]
 }
-set free [expr {$core_top - $core_bottom - [tcl::mathop::+ {*}$row_heights]}]
+# Rows that stand back to back keep a gap, because the macros' wells reach
+# their edges and NW.b1 wants 1.8 um between wells of different macros.
+set back_gap [ord::microns_to_dbu $macro_back_gap]
+set back_pairs 0
+for {set i 1} {$i < [llength $row_faces]} {incr i} {
+    if {[lindex $row_faces [expr {$i - 1}]] eq "up" && [lindex $row_faces $i] eq "down"} { incr back_pairs }
+}
+set free [expr {$core_top - $core_bottom - [tcl::mathop::+ {*}$row_heights] - $back_pairs * $back_gap}]
 set band_total [tcl::mathop::+ {*}$band_heights]
 
 # Edges are planned without rounding and each row is then put on the nearest
@@ -77,8 +84,10 @@ for {set i 0} {$i < $row_count} {incr i} {
         set bottom $core_bottom
         set top [expr {$core_bottom + $height}]
     } elseif {$face eq "down"} {
+        set gap [expr {$i > 0 && [lindex $row_faces [expr {$i - 1}]] eq "up" ? $back_gap : 0}]
+        set edge [expr {$edge - $gap}]
         set bottom [on_rows [expr {$edge - $height}]]
-        if {$bottom + $height > $limit} { set bottom [expr {$bottom - $row_height}] }
+        while {$bottom + $height > $limit - $gap} { set bottom [expr {$bottom - $row_height}] }
         set top [expr {$bottom + $height}]
     } else {
         set top [on_rows $edge]

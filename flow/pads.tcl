@@ -66,9 +66,39 @@ connect_by_abutment
 
 # BOND PADS
 
-# Each pad cell gets a bond pad of our own outside it, whose exit metal meets
-# the pad pin at the cell's outer edge.
+# Each pad cell has a bond pad of our own in the netlist, outside the cell,
+# whose exit metal meets the pad pin at the cell's outer edge. The placer
+# drops a bond pad of its own at each pad cell, and the netlist's bond pad
+# takes its place and orientation. The placer takes only cover cells, so the
+# bond pad, a pad cell to sign-off, is a cover cell for this one command.
+set bond_master [[ord::get_db] findMaster $bond_pad_master]
+set bond_type [$bond_master getType]
+$bond_master setType COVER
 place_bondpad -bond $bond_pad_master -offset [list [expr {($pad_width - $bond_pad_size) / 2}] [expr {-$bond_pad_size - $bond_pad_exit}]] u_pad_*
+set placed_bonds [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] IO_BOND_*]
+foreach name $placed_bonds {
+    set marker [$block findInst $name]
+    set bond_name [string map {IO_BOND_u_pad_ u_bond_} $name]
+    set bond [$block findInst $bond_name]
+    if {$bond eq "NULL"} { error "pad [string range $name 8 end] has no bond pad $bond_name in the netlist" }
+    $bond setOrient [$marker getOrient]
+    $bond setLocation {*}[$marker getLocation]
+    $bond setPlacementStatus FIRM
+    odb::dbInst_destroy $marker
+}
+$bond_master setType $bond_type
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bond_pad_master && ![$inst isPlaced]} {
+        error "bond pad [$inst getName] has no pad cell"
+    }
+}
+
+# Supply bond pads carry no logic net and join their supply here.
+add_global_connection -net VDD -inst_pattern {u_bond_vdd_.*} -pin_pattern {^pad$} -power
+add_global_connection -net VSS -inst_pattern {u_bond_vss_.*} -pin_pattern {^pad$} -ground
+add_global_connection -net IOVDD -inst_pattern {u_bond_iovdd_.*} -pin_pattern {^pad$} -power
+add_global_connection -net IOVSS -inst_pattern {u_bond_iovss_.*} -pin_pattern {^pad$} -ground
+global_connect
 
 remove_io_rows
 

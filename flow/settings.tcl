@@ -20,7 +20,7 @@ set handoff_corners {
 
 # FLOORPLAN
 
-set core_side 1825.0                ;# um, square core at 56% utilization
+set core_side 1782.0                ;# um, square core at 56% utilization of the frozen synthesized area
 set core_ring_space 30.0            ;# core ring between the core and the pads
 set io_depth 180.0
 set io_outside 140.0                ;# bond pad, its exit metal and the seal ring
@@ -80,6 +80,7 @@ set macro_rows {
 set band_heights {270.0 480.0 270.0}  ;# alpha, beta and gamma before scaling to the core
 set channel_width 100.0
 set macro_halo 10.0
+set macro_back_gap 3.78             ;# between rows back to back, one cell row
 set channel_density 50              ;# percent, beside the macro rows
 
 # GRID
@@ -117,11 +118,13 @@ set sram_clock_lead 0.6             ;# ns at the slow corner, for the SRAM input
 
 # REPAIR
 
+set tie_separation 5.0             ;# um between a tie cell and its pin
 set slew_margin 20                  ;# percent, routed reset nets came out slower than estimated
 set cap_margin 10
 set hold_margin 0.1                 ;# the SRAM inputs need up to 1.05 ns of hold
 set test_hold_margin 0.05           ;# shift and capture, clocks in phase
 set eco_hold_margin 0.05            ;# the same on the routed wires
+set eco_setup_margin 0.1            ;# ns, routed wires against sign-off's extraction
 
 # ROUTING
 

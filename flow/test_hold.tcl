@@ -15,6 +15,10 @@ set_dont_use $dont_use
 # their own. The repair sees normal operation too, and keeps its setup.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $test_hold_margin
+
+# In normal operation scan_en is a constant, so the scan enable tree and the
+# hold cells on it get their slew repair here, where shift mode sees it switch.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement
 global_connect

@@ -4,8 +4,8 @@ set stage $::env(NETLIST_STAGE)
 
 read_db $results/$stage.odb
 
-# Bond pads, pad fill and corners are layout only and carry no logic.
-set layout_only {pectolite_bond_pad sg13g2_Corner}
+# Pad fill and corners are layout only and carry no logic.
+set layout_only {sg13g2_Corner}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
         if {[string match sg13g2_Filler* [$master getName]]} { lappend layout_only [$master getName] }
