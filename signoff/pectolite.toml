@@ -60,10 +60,11 @@ modes = ["shift", "capture"]
 load_ff = 10000
 
 # Every output drives 10 pF on the board, above the pads' own Liberty limits
-# but inside their tables.
+# but inside their tables. The bond pad outside each pad cell is the pin that
+# the board load hangs on.
 [[timing.macro_pin]]
-name = ["u_pad_afe_ctrl_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad"]
-reason = "a 10 pF board load on each output pad, inside the pad's timing tables"
+name = ["u_pad_afe_ctrl_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad", "u_bond_afe_ctrl_*/pad", "u_bond_spi_miso/pad", "u_bond_irq/pad", "u_bond_tdo/pad"]
+reason = "a 10 pF board load on each output pad and its bond pad, inside the output pad's timing tables"
 
 # MODES
 
@@ -279,13 +280,14 @@ reason = "the hold latch keeps the SPI side in reset until spi_cs_n rises, while
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi.u_hold.u_cell"]
+to = ["u_core.u_spi.*"]
 modes = ["func", "mbist"]
-reason = "rst_n sets the SPI hold latch asynchronously, which keeps a transfer that overlapped the reset in reset until spi_cs_n rises"
+reason = "rst_n resets the SPI side directly and is released while spi_sclk is idle, because spi_cs_n is then high or the hold latch, which rst_n sets, keeps a transfer that overlapped the reset in reset until spi_cs_n rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core.u_rst_core.u_sync.*", "u_core.u_rst_adc.u_sync.*"]
 modes = ["func", "mbist"]
 reason = "rst_n asserts asynchronously and is released through the two-flop reset synchronizers"
 
