@@ -6,6 +6,8 @@ PLACED_DEF = build/pectolite/6_place.def
 
 include tools/tools.mk
 -include tools/checks.mk
+-include tools/metrics.mk
+-include tools/gatesim.mk
 
 .PHONY: all layout picture test model cases cases-check ci ci-flow early signoff signoff-quick clean
 
@@ -28,7 +30,8 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --output build/cases
-	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' tests/cases build/cases
+	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' -x 'hold_share_*' -x 'utilization_*' \
+		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' tests/cases build/cases
 
 # CONTINUOUS INTEGRATION
 
