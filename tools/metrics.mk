@@ -1,0 +1,100 @@
+# SETTINGS
+
+METRICS_DESIGN ?= $(PECTOLITE_BUILD)/final.odb
+METRICS_DEF ?= $(PECTOLITE_BUILD)/final.def
+METRICS_SPEF ?= $(PECTOLITE_BUILD)/11_eco.spef
+SCAN_CHAINS ?= $(PECTOLITE_BUILD)/scan_chains.txt
+METRICS_TIMEOUT ?= 600
+HOLD_SHARE_LIMIT ?= 8
+UTILIZATION_BAND ?= $(shell sed -n 's/^set utilization_window {\([0-9. ]*\)}.*/\1/p' flow/settings.tcl)
+ADC_INSERTION_LIMIT ?= 1.5
+CLOCK_FANOUT_LIMIT ?= 8
+
+METRIC = timeout $(METRICS_TIMEOUT) $(CHECK_LAYPNR)
+METRIC_CASES = $(PECTOLITE_BUILD)/metric_cases
+
+.PHONY: metrics hold-share hold-share-bad utilization utilization-bad scan-chains scan-chains-bad \
+	clock-insertion clock-insertion-bad
+
+# Each metric runs even where one before it failed, and any failure fails the whole.
+metrics:
+	status=0; \
+	for metric in hold-share utilization scan-chains clock-insertion; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$metric || status=1; \
+	done; \
+	exit $$status
+
+# HOLD BUFFER SHARE
+
+hold-share: $(METRICS_DESIGN) scripts/metrics/hold_share.tcl
+	mkdir -p $(LOGS)
+	METRIC_DESIGN=$(METRICS_DESIGN) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) \
+		$(METRIC) scripts/metrics/hold_share.tcl > $(LOGS)/hold_share.log 2>&1; \
+		status=$$?; grep -E '^(hold buffer|standard cell|PASS|FAIL)' $(LOGS)/hold_share.log; exit $$status
+	grep -q '^PASS hold_share' $(LOGS)/hold_share.log
+
+hold-share-bad: $(METRICS_DESIGN) scripts/metrics/hold_share.tcl tests/cases/hold_share_added/add_buffers.tcl
+	mkdir -p $(METRIC_CASES)
+	CASE_INPUT=$(METRICS_DESIGN) CASE_OUTPUT=$(METRIC_CASES)/hold_added.odb \
+		$(METRIC) tests/cases/hold_share_added/add_buffers.tcl > $(METRIC_CASES)/hold_added.log 2>&1
+	! METRIC_DESIGN=$(METRIC_CASES)/hold_added.odb HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) \
+		$(METRIC) scripts/metrics/hold_share.tcl > $(METRIC_CASES)/hold_added.txt 2>&1
+	grep -F -f tests/cases/hold_share_added/expected.txt $(METRIC_CASES)/hold_added.txt
+
+# UTILIZATION
+
+utilization: $(METRICS_DESIGN) scripts/metrics/utilization.tcl
+	mkdir -p $(LOGS)
+	METRIC_DESIGN=$(METRICS_DESIGN) UTILIZATION_BAND="$(UTILIZATION_BAND)" \
+		$(METRIC) scripts/metrics/utilization.tcl > $(LOGS)/utilization.log 2>&1; \
+		status=$$?; grep -E '^(core area|standard cell|utilization|PASS|FAIL)' $(LOGS)/utilization.log; exit $$status
+	grep -q '^PASS utilization' $(LOGS)/utilization.log
+
+utilization-bad: scripts/metrics/utilization.tcl tests/cases/utilization_small_core/edit.sed
+	mkdir -p $(METRIC_CASES)
+	sed -f tests/cases/utilization_small_core/edit.sed $(METRICS_DEF) > $(METRIC_CASES)/small_core.def
+	! cmp -s $(METRICS_DEF) $(METRIC_CASES)/small_core.def
+	! METRIC_DESIGN=$(METRIC_CASES)/small_core.def UTILIZATION_BAND="$(UTILIZATION_BAND)" \
+		$(METRIC) scripts/metrics/utilization.tcl > $(METRIC_CASES)/small_core.txt 2>&1
+	grep -F -f tests/cases/utilization_small_core/expected.txt $(METRIC_CASES)/small_core.txt
+
+# SCAN CHAINS
+
+scan-chains: $(METRICS_DESIGN) $(SCAN_CHAINS) scripts/metrics/scan_chains.tcl
+	mkdir -p $(LOGS)
+	METRIC_DESIGN=$(METRICS_DESIGN) SCAN_CHAINS_REPORT=$(SCAN_CHAINS) \
+		$(METRIC) scripts/metrics/scan_chains.tcl > $(LOGS)/scan_chains.log 2>&1; \
+		status=$$?; grep -E '^(chain|lockup latches|synchronizer|scan flops|PASS|FAIL)' $(LOGS)/scan_chains.log; exit $$status
+	grep -q '^PASS scan_chains' $(LOGS)/scan_chains.log
+
+scan-chains-bad: $(METRICS_DESIGN) $(SCAN_CHAINS) scripts/metrics/scan_chains.tcl \
+		tests/cases/scan_chains_swapped_links/edit.sed tests/cases/scan_chains_lockup_removed/remove_lockup.tcl
+	mkdir -p $(METRIC_CASES)
+	sed -f tests/cases/scan_chains_swapped_links/edit.sed $(METRICS_DEF) > $(METRIC_CASES)/swapped_links.def
+	! cmp -s $(METRICS_DEF) $(METRIC_CASES)/swapped_links.def
+	! METRIC_DESIGN=$(METRIC_CASES)/swapped_links.def SCAN_CHAINS_REPORT=$(SCAN_CHAINS) \
+		$(METRIC) scripts/metrics/scan_chains.tcl > $(METRIC_CASES)/swapped_links.txt 2>&1
+	grep -F -f tests/cases/scan_chains_swapped_links/expected.txt $(METRIC_CASES)/swapped_links.txt
+	CASE_INPUT=$(METRICS_DESIGN) CASE_OUTPUT=$(METRIC_CASES)/lockup_removed.odb \
+		$(METRIC) tests/cases/scan_chains_lockup_removed/remove_lockup.tcl > $(METRIC_CASES)/lockup_removed.log 2>&1
+	! METRIC_DESIGN=$(METRIC_CASES)/lockup_removed.odb SCAN_CHAINS_REPORT=$(SCAN_CHAINS) \
+		$(METRIC) scripts/metrics/scan_chains.tcl > $(METRIC_CASES)/lockup_removed.txt 2>&1
+	grep -F -f tests/cases/scan_chains_lockup_removed/expected.txt $(METRIC_CASES)/lockup_removed.txt
+
+# CLOCK INSERTION DELAY
+
+CLOCK_METRIC = METRIC_SPEF=$(METRICS_SPEF) ADC_INSERTION_LIMIT=$(ADC_INSERTION_LIMIT) \
+	CLOCK_FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) $(METRIC) scripts/metrics/clock_insertion.tcl
+
+clock-insertion: $(METRICS_DESIGN) $(METRICS_SPEF) scripts/metrics/clock_insertion.tcl
+	mkdir -p $(LOGS)
+	METRIC_DESIGN=$(METRICS_DESIGN) $(CLOCK_METRIC) > $(LOGS)/clock_insertion.log 2>&1; \
+		status=$$?; grep -E '^(SPEF|clock|core_clk|adc_clk|spi_sclk|tck|PASS|FAIL)' $(LOGS)/clock_insertion.log; exit $$status
+	grep -q '^PASS clock_insertion' $(LOGS)/clock_insertion.log
+
+clock-insertion-bad: $(METRICS_DESIGN) $(METRICS_SPEF) scripts/metrics/clock_insertion.tcl tests/cases/clock_insertion_long_leaf/add_chain.tcl
+	mkdir -p $(METRIC_CASES)
+	CASE_INPUT=$(METRICS_DESIGN) CASE_OUTPUT=$(METRIC_CASES)/long_leaf.odb \
+		$(METRIC) tests/cases/clock_insertion_long_leaf/add_chain.tcl > $(METRIC_CASES)/long_leaf.log 2>&1
+	! METRIC_DESIGN=$(METRIC_CASES)/long_leaf.odb $(CLOCK_METRIC) > $(METRIC_CASES)/long_leaf.txt 2>&1
+	grep -F -f tests/cases/clock_insertion_long_leaf/expected.txt $(METRIC_CASES)/long_leaf.txt
