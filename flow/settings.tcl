@@ -118,6 +118,9 @@ set sram_clock_lead 0.6             ;# ns at the slow corner, for the SRAM input
 
 # REPAIR
 
+set edge_register_pads {u_pad_tdo}  ;# output pads whose registers sit beside them
+set edge_register_depth 4           ;# gates and buffers between such a register and its pad
+
 set tie_separation 5.0             ;# um between a tie cell and its pin
 set slew_margin 20                  ;# percent, routed reset nets came out slower than estimated
 set cap_margin 10
