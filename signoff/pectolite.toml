@@ -302,3 +302,19 @@ reason = "trst_n clears the TAP asynchronously, and the host releases it with tc
 # The extra rules run on one core and take over an hour on this die.
 [decks]
 extra_rules = false
+
+# OUTLINE
+
+# Fixed at RTL freeze: 56% of the synthesized cell and macro area gives a core
+# of 1,781.76 x 1,780.38 um and a die of 2,482 um on a side.
+[[goal]]
+figure = "die_width_um"
+max = 2482.0
+
+[[goal]]
+figure = "die_height_um"
+max = 2482.0
+
+[[goal]]
+figure = "core_area_um2"
+max = 3172200.0
