@@ -40,6 +40,7 @@ module pectolite_tb;
   localparam real RST_MIN_NS  = 60.0;
   localparam real TRST_MIN_NS = 100.0;
   localparam real TCK_HALF_NS = 50.0;
+  localparam int  SPI_AFTER_RESET_CYCLES = 4;
 
   localparam logic [5:0] DEFAULT_CODES [0:15] = '{
     6'd10, 6'd11, 6'd14, 6'd15, 6'd18, 6'd19, 6'd26, 6'd27,
@@ -293,11 +294,18 @@ module pectolite_tb;
     end
   endtask
 
+  // The host waits a few core cycles after rst_n rises before it starts a
+  // transfer. The spi test starts one in the same instant as well.
+  task automatic release_reset();
+    rst_n = 1'b1;
+    spi.ready_time = $realtime + SPI_AFTER_RESET_CYCLES * period_ns;
+    chip_cleared();
+  endtask
+
   task automatic pulse_reset(input real length_ns);
     rst_n = 1'b0;
     #(length_ns);
-    rst_n = 1'b1;
-    chip_cleared();
+    release_reset();
   endtask
 
   task automatic pulse_trst(input real length_ns);
@@ -340,8 +348,7 @@ module pectolite_tb;
       end
     join_none
     #(RST_MIN_NS);
-    rst_n = 1'b1;
-    chip_cleared();
+    release_reset();
     checks_on = 1'b1;
   endtask
 
@@ -1122,6 +1129,13 @@ module pectolite_tb;
     expect_reg(REG_AFE, 16'h005A, "first write after rst_n");
     wait_afe(7'h5A, "first write after rst_n");
 
+    // A write whose spi_cs_n falls in the same instant as rst_n rises did not
+    // overlap the reset, so the hold latch must not keep it in reset.
+    pulse_reset(RST_MIN_NS);
+    spi.ready_time = $realtime;
+    reg_write(REG_AFE, 16'h0033);
+    expect_reg(REG_AFE, 16'h0033, "write starting as rst_n rises");
+
     check_spi_registers();
     check_cs_rise();
     reset_during_transfer(1'b0, 12, 10.0);
@@ -1310,8 +1324,7 @@ module pectolite_tb;
     @(posedge adc_clk);
     @(posedge adc_clk);
     #5.0;
-    rst_n = 1'b1;
-    chip_cleared();
+    release_reset();
     released = $realtime;
     adc.start();
     first_irq = irq_rises;

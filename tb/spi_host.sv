@@ -15,6 +15,7 @@ module spi_host (
   real         mosi_delay_ns = 2.0;
   real         cs_rise_ns = 25.0;           // after the last rising edge, 0 for the same instant
   real         gap_ns = 50.0;               // spi_cs_n high time after a transfer
+  realtime     ready_time = 0.0;            // spi_cs_n falls no earlier
   int          edge_count = 0;
   int          idle_errors = 0;             // miso not 0 outside read data
   bit          active = 1'b0;
@@ -55,9 +56,11 @@ module spi_host (
       total = MAX_EDGES;
     for (int w = 0; w < MAX_WORDS; w++)
       read_words[w] = '0;
-    active = 1'b1;
     edge_count = 0;
     idle_errors = 0;
+    if (ready_time > $realtime)
+      #(ready_time - $realtime);
+    active = 1'b1;
     start_time = $realtime;
     cs_n = 1'b0;
     mosi = mosi_bit(command, 1);
