@@ -19,8 +19,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 
+# The ring joins the supply pins of the I/O cells. The bond pads are pad
+# cells too, and with them the ring joined no pad at all, so they stand as
+# cover cells from here until the grid is built.
+set bond_master [[ord::get_db] findMaster $bond_pad_master]
+set bond_type [$bond_master getType]
+$bond_master setType COVER
+
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+
+# The ring's sides run in their layers' directions, TopMetal2 across and
+# TopMetal1 up, so that every Metal1 rail meets a TopMetal1 side at each end.
+# Row segments in the narrow side channels otherwise cross a strap of one net
+# only, and the other net's rails there were cut off.
+add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_offset -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
@@ -41,6 +53,7 @@ add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 
 pdngen
+$bond_master setType $bond_type
 
 write_db $results/5_grid.odb
 write_def $results/5_grid.def
