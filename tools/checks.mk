@@ -17,7 +17,7 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08
 SRAM_MODELS = $(wildcard tb/sram_models/*.sv)
 EQUIV = $(PECTOLITE_BUILD)/equiv
 
-.PHONY: equiv check-placed check-placed-bad reset-x reset-x-bad sim
+.PHONY: equiv check-placed check-placed-bad reset-x reset-x-final reset-x-bad sim
 
 # PLACED NETLIST
 
@@ -87,6 +87,14 @@ reset-x: $(RTL_LIST) $(NETLIST) tb/reset_x_tb.sv
 	$(POPPY) --top reset_x_tb $(RESET_BENCH) $(NETLIST) > $(LOGS)/reset_x_netlist.log 2>&1; \
 		status=$$?; echo "netlist: $$(tail -1 $(LOGS)/reset_x_netlist.log)"; [ $$status -eq 0 ]
 	grep -q '^PASS reset_x' $(LOGS)/reset_x_netlist.log
+
+# The same four-state run on the routed netlist, with its scan, tie and
+# lockup cells.
+reset-x-final: $(PECTOLITE_BUILD)/final.v tb/reset_x_tb.sv
+	mkdir -p $(LOGS)
+	$(POPPY) --top reset_x_tb $(RESET_BENCH) $(PECTOLITE_BUILD)/final.v > $(LOGS)/reset_x_final.log 2>&1; \
+		status=$$?; echo "final netlist: $$(tail -1 $(LOGS)/reset_x_final.log)"; [ $$status -eq 0 ]
+	grep -q '^PASS reset_x' $(LOGS)/reset_x_final.log
 
 reset-x-bad: $(NETLIST) tb/reset_x_tb.sv
 	mkdir -p $(LOGS)
