@@ -9,7 +9,8 @@ include tools/tools.mk
 -include tools/metrics.mk
 -include tools/gatesim.mk
 
-.PHONY: all layout picture test model cases cases-check ci ci-flow early signoff signoff-quick clean
+.PHONY: all layout picture test model cases cases-check ci ci-flow ci-layout early own-checks own-checks-bad \
+	signoff signoff-quick clean
 
 all: place
 
@@ -33,11 +34,23 @@ cases-check:
 	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' -x 'hold_share_*' -x 'utilization_*' \
 		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' tests/cases build/cases
 
+# OWN CHECKS ON THE FINAL LAYOUT
+
+# What sign-off does not measure: the four-state reset simulation, hold buffer
+# share, utilization, scan chains, clock insertion, scan shift and MBIST on the
+# final netlist. Each also runs on a bad input that it must fail.
+own-checks: reset-x reset-x-final metrics scan-shift mbist-netlist
+
+own-checks-bad: reset-x-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
+	scan-shift-bad mbist-netlist-bad
+
 # CONTINUOUS INTEGRATION
 
-ci: test ci-flow
+ci: test ci-flow ci-layout
 
 ci-flow: place check-placed equiv early check-floorplan check-floorplan-bad check-placed-bad
+
+ci-layout: route finish own-checks own-checks-bad
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
