@@ -32,18 +32,25 @@ $(PLACED).v: $(PLACED).odb flow/write_netlist.tcl
 # in the real folder with everything it reads copied one folder below.
 # The pad cells are read as logic from a copy of their Liberty without the pad
 # attributes, because as pads they become boxes and the scan_en and test_mode
-# constants never reach the core. Scan data pins left open before stitching
+# constants never reach the core. The bond pad's pin is read as an input, as
+# in its model, since the reader takes an inout on an input port for a second
+# driver. The bond pads carry no logic and sit on a port net in one netlist
+# and on the net behind an assign in the other, which the checker refuses to
+# pair, so both compared copies leave them out. Scan data pins left open before stitching
 # are tied low in the compared copy, which scan_en at 0 makes unobservable.
 equiv: $(PLACED).v $(NETLIST) tools/equiv.yaml scripts/tie_open_scan_inputs.py
 	rm -rf $(EQUIV)
 	mkdir -p $(EQUIV)/in
+	sed -e 's/direction : inout/direction : input/' flow/bond_pad.lib > $(EQUIV)/in/bond_pad.lib
 	gatesyn ref --top pectolite_chip --threads $(CHECK_THREADS) --three-state \
-		--lib $(CELL_LIB) --lib $(PAD_LIB) --lib flow/bond_pad.lib $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+		--lib $(CELL_LIB) --lib $(PAD_LIB) --lib $(EQUIV)/in/bond_pad.lib $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 		-o $(EQUIV)/in/ref.v --findings $(EQUIV)/in/ref.findings \
 		$$(cat $(RTL_LIST)) > $(LOGS)/equiv_ref.log 2>&1
-	python3 scripts/tie_open_scan_inputs.py $(PLACED).v $(EQUIV)/in/net.v
+	perl -0pi -e 's/\n\s*pectolite_bond_pad\s+\S+\s*\([^;]*?\);//g' $(EQUIV)/in/ref.v
+	python3 scripts/tie_open_scan_inputs.py $(PLACED).v $(EQUIV)/in/net_tied.v
+	perl -0p -e 's/\n\s*pectolite_bond_pad\s+\S+\s*\([^;]*?\);//g' $(EQUIV)/in/net_tied.v > $(EQUIV)/in/net.v
 	cp -r $(PECTOLITE_BUILD)/synth_stages $(EQUIV)/in/stages
-	cp $(CELL_LIB) $(MACRO_LIBS) flow/bond_pad.lib $(EQUIV)/in/
+	cp $(CELL_LIB) $(MACRO_LIBS) $(EQUIV)/in/
 	sed -e '/pad_cell *:/d' -e '/is_pad *:/d' $(PAD_LIB) > $(EQUIV)/in/pads.lib
 	cp tools/equiv.yaml $(EQUIV)/job.yaml
 	cd $$(realpath $(EQUIV)) || exit 5; \
