@@ -31,4 +31,11 @@ for layer, datatype in EXIT_LAYERS:
     index = layout.layer(layer, datatype)
     top.shapes(index).insert(db.DBox(0, SIZE, SIZE, SIZE + EXIT + OVERLAP))
 
+# PIN
+
+# The pin carries its name on TopMetal2's label layer, where the layout's
+# extraction finds the port.
+label = layout.layer(134, 25)
+top.shapes(label).insert(db.DText("pad", db.DTrans(SIZE / 2, SIZE / 2)))
+
 layout.write(output)

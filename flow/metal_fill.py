@@ -66,10 +66,11 @@ no_metal_fill = shapes(160)
 # (M5Fil.h). The tiles lie along each layer's direction
 # and are small, so that they fit between the routes and Metal1 fits between
 # the rails of a filler row. Metal2, the emptiest layer, gets two more passes
-# of smaller tiles in what the first one left, at the least space of MFil.c.
+# of smaller tiles in what the first one left, and all its tiles stand at the
+# least space of MFil.c, which L14 needed for the global density of M2.j.
 METALS = [
     ("Metal1", 8, [(3.0, 1.0)], 0.5, 0.6, False, False),
-    ("Metal2", 10, [(0.8, 2.5), (0.5, 1.2), (0.3, 0.6)], 0.42, 0.5, True, False),
+    ("Metal2", 10, [(0.8, 2.5), (0.5, 1.2), (0.3, 0.6)], 0.42, 0.42, True, False),
     ("Metal3", 30, [(3.0, 1.0)], 0.5, 0.6, False, False),
     ("Metal4", 50, [(1.0, 3.0)], 0.5, 0.6, False, False),
     ("Metal5", 67, [(3.0, 1.0)], 0.5, 0.6, False, True),
@@ -93,13 +94,19 @@ for name, layer, tiles, space, gap, into_pads, over_macros in METALS:
 
 # Device fill goes only where no cell stands. One tile holds a strip of Activ
 # and a strip of GatPoly 1.1 um apart, and tiles keep 1.1 um between them.
+# The strips are 6 um long, under the 5 um width limit in their short side,
+# and smaller GatPoly tiles then fill what the first pass left: at 4 um the
+# global GatPoly density was 14.7% (L14), under GFil.g's 15%.
 start = time.time()
 allowed = area - macros - pad_ring - cells.sized(um(1.5))
 tile = tile_cell("fill_ActivGatPoly", [
-    ((1, 22), (0.55, 0.55, 4.55, 2.15)),
-    ((5, 22), (0.55, 3.25, 4.55, 5.45)),
+    ((1, 22), (0.55, 0.55, 6.55, 2.15)),
+    ((5, 22), (0.55, 3.25, 6.55, 5.45)),
 ])
-top.fill_region(allowed, tile.cell_index(), db.Box(0, 0, um(5.1), um(6.0)), None)
+remaining = db.Region()
+top.fill_region(allowed, tile.cell_index(), db.Box(0, 0, um(7.1), um(6.0)), None, remaining)
+tile = tile_cell("fill_GatPoly", [((5, 22), (0.55, 0.55, 2.55, 1.55))])
+top.fill_region(remaining, tile.cell_index(), db.Box(0, 0, um(3.1), um(2.1)), None)
 print(f"Activ and GatPoly: filled in {time.time() - start:.0f} s")
 
 # DENSITY
