@@ -85,7 +85,8 @@ First round
      - A 2.16 mm die leaves 33 um outside the I/O cell, where the core ring,
        a bond pad of our own and the seal ring need about 170 um.
      - serious
-     - Die derived as core + 2 x (core ring + 180 um + 140 um), about 2.43 mm.
+     - Die derived as core + 2 x (core ring + 180 um + 140 um), 2,482 um at
+       RTL freeze.
      - outline in the specification; drc on the sealed GDS
    * - R9
      - Three equal bands of 340 um put band beta, with about 27,000 cells,

@@ -461,6 +461,16 @@ repair and scan, and each lane is about 2,100 cells. ``MAC_LANES`` is set at
 the first synthesis to bring the placed count nearest 33,000 within 4 to 7.
 The count, the area and the choice are recorded in runs/ (Sizing).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 33e2f94, with ``MAC_LANES`` at 4. It synthesizes
+to 48,261 cells (7,549 registers) and 1.778 mm2 of cells and macros, pads and
+bond pads aside. The outline follows from it (Floorplan, Sizes): a core of
+1,781.76 x 1,780.38 um and a die of 2,482 um on a side. A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and is
+recorded in runs/ with that reason.
+
 Floorplan
 ---------
 

@@ -26,6 +26,15 @@ L7  as L6, RTL of d54604b          GDS      0.475     0      0.066    2584 edges
 L8  commit d242c1b, plain SDC,     route    0.247     0      0.092    2413 edges   0     1.98 mm2, 60 %
     tck inverter moved, corner
     fill, bond pad views
+L9  frozen RTL, outline 2,482 um,  route    0.742     0      n/a      3309 edges   0     n/a
+    macro row gap
+L10 bond pad a pad cell            route    -0.255    -0.26  0.096    3144 edges   0     n/a
+L11 tie cells before placement,    route    -0.738    -0.74  0.068    2243 edges   0     2.02 mm2, 64 %
+    setup in the routed ECO
+L12 tdo registers at the pad       GDS      0.530     0      0.081    2594 edges   0     2.02 mm2, 64 %
+L13 power ring sides turned        route    0.530     0      0.081    2594 edges   0     n/a
+L14 commit 11d9b69, bond pads as   GDS      0.029     0      0.063    2603 edges   0     2.02 mm2, 64 %
+    cover cells for the grid
 === ============================== ======== ========= ====== ======== ============ ===== ===================
 
 L4 and L5 were stopped at the flow's report (slow corner, extracted), so
@@ -37,5 +46,10 @@ only (``build/signoff_l8``): slack 84 of 84, routing and antennas clean,
 electrical open on the output bond pad pins and reset pins as in L7. The
 whole sign-off has not been run on it.
 
+L9 is the flow's own report on extracted wires. L10 to L14 were judged by
+sign-off's slack and electrical checks, and L14 by the whole sign-off. From
+L9 on, overflow is the last count at global route (GRT-9010).
+
 Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
-``scan_inputs.rst`` (the chain starts) and ``signoff.rst`` (L7).
+``scan_inputs.rst`` (the chain starts), ``signoff.rst`` (L7) and
+``frozen_outline.rst`` (L9 to L14).

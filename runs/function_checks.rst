@@ -70,3 +70,41 @@ These four stand with no test that reaches them, and are listed as weaknesses:
 
 The control-logic survivors (``y_complete`` and the case match on ``t_gnt`` in
 the position unit) stay within the control bar.
+
+Hold latch clear, commit 95fe6bd
+--------------------------------
+
+Once the SPI host waited four core cycles after rst_n before its first
+transfer, the mutant that ties ``cs_n`` low in the hold latch's clear
+(``rst_n || cs_n``) survived: the bench had caught it only because every first
+transfer started in the instant of the reset release. The spi run now starts
+one write in that instant and expects it to be taken. On a copy of the RTL
+with the mutation:
+
+    BENCH FAIL ... write starting as rst_n rises: register 05 reads 0000,
+    expected 0033
+
+The mutant check on the frozen RTL then caught 26 of 30 over all modules
+(86.7%, bar 85%) and 18 of 20 in control logic (90%, bar 70%), with 4 more
+proved equivalent. The survivors of that draw change nothing at the pins; each
+was probed in a copy of the RTL with a check on the exact condition where it
+would differ, over all eleven runs and an extra run that starts MBIST, a soft
+reset and an enable change at 12 points after a frame end. None fired.
+
+================================= ==============================================
+survivor                          why no pin shows it
+================================= ==============================================
+position unit, ``div_wait_q``     the divider finishes only while the unit
+stuck at 1                        waits; interrupted divisions end with the
+                                  unit's clock off (MBIST) or in reset
+MBIST ``clock_enable`` stuck at 1 the idle MBIST logic changes no register
+divider owner in the tracker's    the tracker and the position unit never
+qualifier                         divide at once (specification, Processing
+                                  schedule)
+tracker ``!job_waits``            the pending chip update starts about 4
+                                  cycles before the loop's first read
+position unit ``div_den``         taken only at the divider start, by which
+                                  time the mutant has loaded the same value
+position unit ``peak_pen``        the grant of the same pen's X read comes
+                                  just before, so the pen is unchanged
+================================= ==============================================
