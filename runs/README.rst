@@ -53,3 +53,6 @@ L9 on, overflow is the last count at global route (GRT-9010).
 Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
 ``scan_inputs.rst`` (the chain starts), ``signoff.rst`` (L7) and
 ``frozen_outline.rst`` (L9 to L14).
+
+``signoff.csv`` is written by the sign-off command (``--record``) from the
+whole run on L14 with the fill of 25d78db, and is committed as written.

@@ -73,28 +73,45 @@ count of gcell edges over their adjusted capacity at global route, all with
 free tracks. DRC is the router's count after the routed ECO, with no antenna
 violation in any run.
 
-Own checks on L12
+Own checks on L14
 -----------------
 
-The same checks on L14 are in runs/README.rst.
+``make own-checks`` on L14, and ``make own-checks-bad``, in which every check
+failed on its damaged input with the expected message.
 
 ============================ ======================= =====================
 check                        figure                  limit
 ============================ ======================= =====================
 hold buffer share            0.30% of cell area      under 8%
-core utilization             63.56% placed, with     window 52 to 66%
-                             macros (31.02% cells)
+core utilization             63.69% placed, with     window 52 to 66%
+                             macros (31.15% cells)
 scan chains                  6 x 1,258 flops,        within 2 flops
                              8 lockups, none missing
 scan shift simulation        6 chains pass,          all pass
                              3,966 cycles
 MBIST on the final netlist   12 of 12 pass, done     25,000 cycles
                              after 10,333 cycles
+four-state reset             no control output X,    none
+                             RTL, synthesis, final
+adc_clk insertion, slow      1.184 ns                1.5 ns
+SRAM clock lead              0.593 ns                about 0.6 ns
+clock leaf fanout            8                       8
 ============================ ======================= =====================
 
 The MBIST figure counts from Update-DR of MBIST_START to the first status read
 that shows done, polled every 80 core cycles. The run length that the chip
-reports is 10,248 cycles.
+reports is 10,248 cycles. Insertion per clock at the slow corner, routed and
+extracted (register mean, and spread from first to last register):
+
+========= ======== =========== ============= ===========
+clock     sinks    mean (ns)   spread (ns)   skew (ns)
+========= ======== =========== ============= ===========
+core_clk  6,994    1.862       1.764-1.956   0.193
+SRAMs     12       1.269       1.248-1.290   0.042
+adc_clk   342      1.143       1.028-1.184   0.156
+spi_sclk  72       0.705       0.662-0.717   0.056
+tck       148      1.453       1.211-1.472   0.261
+========= ======== =========== ============= ===========
 
 Whole sign-off of L14
 ---------------------
@@ -126,3 +143,18 @@ runs/signoff.csv::
 
 The fill and the bond pad label were mended in 25d78db, which changes only
 the GDS.
+
+Whole sign-off with the fill of 25d78db
+---------------------------------------
+
+The same layout with the bond pad label and the denser fill (GatPoly 15.3%,
+Metal2 36.9% by the fill script's own count) ran the whole sign-off again,
+with ``--record``::
+
+    SIGNOFF PASS pectolite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+drc ran the kit's 591 rules and the density table with no marker, and LVS
+passed 27 of 27. The kit's extra rules were not run: the configuration turns
+them off (``[decks] extra_rules = false``) because they run on one core for
+over an hour on this die. Every other figure equals that of the first run,
+and runs/signoff.csv holds them.
