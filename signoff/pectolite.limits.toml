@@ -141,3 +141,12 @@ max = 32768
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 25000
+
+# OUTLINE
+
+# Fixed at RTL freeze: 56% utilization of the frozen synthesized cell and
+# macro area gives a core of 1,781.76 x 1,780.38 um and, with the core ring,
+# the I/O cells, the bond pads and the seal ring, a die of 2,482 um a side.
+[[goal]]
+figure = "die_area_um2"
+max = 6160324.0
