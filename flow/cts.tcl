@@ -74,9 +74,23 @@ foreach inst [$block getInsts] {
         if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
         set source [[$driver findITerm A] getNet]
     }
+    set old_net [[$inst findITerm A] getNet]
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $source
     $inst swapMaster $strong_inverter
+
+    # The tree buffers that fed only this inverter go with it.
+    while {$old_net ne $source && ![llength [loads_of $old_net]]} {
+        set driver [driver_of $old_net]
+        if {$driver eq ""} break
+        set buffer [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$buffer getMaster] getName]]} break
+        set next_net [[$buffer findITerm A] getNet]
+        puts "clock buffer [$buffer getName] left without loads, removed"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+        set old_net $next_net
+    }
     $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
     puts "clock inverter [$inst getName] moved to its [llength $loads] registers"
 }

@@ -122,6 +122,8 @@ set edge_register_pads {u_pad_tdo}  ;# output pads whose registers sit beside th
 set edge_register_depth 4           ;# gates and buffers between such a register and its pad
 
 set tie_separation 5.0             ;# um between a tie cell and its pin
+set tie_window 40.0                 ;# um, square whose tied pins share a tie cell
+set tie_fanout 8                    ;# the Liberty fanout limit
 set slew_margin 20                  ;# percent, routed reset nets came out slower than estimated
 set cap_margin 10
 set hold_margin 0.1                 ;# the SRAM inputs need up to 1.05 ns of hold
