@@ -2,6 +2,7 @@
 
 SIGNOFF ?= signoff
 CONFIG = signoff/pectolite.toml
+MBIST_CONFIG = signoff/pectolite_mbist.toml
 PLACED_DEF = build/pectolite/6_place.def
 
 include tools/tools.mk
@@ -19,7 +20,7 @@ layout: gds
 # VERIFICATION
 
 test: model cases-check
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_test
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_test
 
 model:
 	python3 model/pectolite_model.py --self-check
@@ -60,8 +61,16 @@ early: $(PLACED_DEF)
 signoff-quick: finish
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff_quick
 
+# The whole sign-off run, the MBIST power run and the own checks all run,
+# and the target fails if any of them fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) --out build/signoff_full
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(MBIST_CONFIG) --only power,ir --out build/signoff_mbist || status=1; \
+	$(MAKE) own-checks own-checks-bad || status=1; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
 
 clean:
 	rm -rf build/*

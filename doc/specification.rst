@@ -456,10 +456,14 @@ invalid, T is cleared and the correlator waits for a frame marker.
 Size
 ----
 
-The core's cell estimate is about 34,000 at six lanes before the clock tree,
-repair and scan, and each lane is about 2,100 cells. ``MAC_LANES`` is set at
-the first synthesis to bring the placed count nearest 33,000 within 4 to 7.
-The count, the area and the choice are recorded in runs/ (Sizing).
+The first estimate was about 33,000 placed cells, about 34,000 at six lanes
+before the clock tree, repair and scan, with each lane about 2,100 cells.
+``MAC_LANES`` was set at the first synthesis to bring the count nearest that
+estimate within 4 to 7. Four lanes, the smallest accepted, give 48,261
+synthesized cells, and no accepted lane count comes near the estimate, since
+the fixed units alone exceed it (runs/, Sizing). The planned size is
+therefore the measured one: about 48,300 synthesized cells at four lanes.
+The estimate is kept beside it in the README.
 
 RTL freeze
 ----------
