@@ -6,6 +6,7 @@ MBIST_CONFIG = signoff/pectolite_mbist.toml
 PLACED_DEF = build/pectolite/6_place.def
 
 include tools/tools.mk
+-include scripts/pad_list.mk
 -include tools/checks.mk
 -include tools/metrics.mk
 -include tools/gatesim.mk
@@ -33,17 +34,18 @@ cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --output build/cases
 	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' -x 'hold_share_*' -x 'utilization_*' \
-		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' tests/cases build/cases
+		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' \
+		tests/cases build/cases
 
 # OWN CHECKS ON THE FINAL LAYOUT
 
 # What sign-off does not measure: the four-state reset simulation, hold buffer
 # share, utilization, scan chains, clock insertion, scan shift and MBIST on the
 # final netlist. Each also runs on a bad input that it must fail.
-own-checks: reset-x reset-x-final metrics scan-shift mbist-netlist
+own-checks: reset-x reset-x-final metrics scan-shift mbist-netlist pad-list-check
 
 own-checks-bad: reset-x-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
-	scan-shift-bad mbist-netlist-bad
+	scan-shift-bad mbist-netlist-bad pad-list-bad
 
 # CONTINUOUS INTEGRATION
 

@@ -22,6 +22,9 @@ module mbist_tap_tb;
   localparam string MACRO_NAMES [MACROS] = '{
     "A0", "A1", "A2", "A3", "A4", "B0", "B1", "B2", "B3", "B4", "M", "T"
   };
+  localparam int MACRO_WORDS [MACROS] = '{
+    256, 256, 256, 256, 256, 256, 256, 256, 256, 256, 256, 64
+  };
 
   // CLOCKS AND PINS
   logic core_clk = 1'b0;
@@ -129,21 +132,52 @@ module mbist_tap_tb;
     jtag.step(1'b0, 1'b0, 1'b0, unused);
   endtask
 
+  // INJECTED FAULT
+  // A stuck cell set by plusargs in the SRAM models must fail its own macro at
+  // its own address, and every other macro must pass.
+  int stuck_macro = -1;
+  int stuck_address = 0;
+
+  task automatic read_stuck_cell();
+    string name;
+    if (!$value$plusargs("stuck_macro=%s", name))
+      return;
+    for (int m = 0; m < MACROS; m++)
+      if (name == $sformatf("u_sram_%s", MACRO_NAMES[m].tolower()))
+        stuck_macro = m;
+    if (stuck_macro < 0)
+      fail($sformatf("+stuck_macro=%s names no macro", name));
+    else if (!$value$plusargs("stuck_addr=%d", stuck_address))
+      fail("+stuck_macro needs +stuck_addr");
+    else if (stuck_address < 0 || stuck_address >= MACRO_WORDS[stuck_macro])
+      fail($sformatf("u_sram_%s has no address %0d", MACRO_NAMES[stuck_macro].tolower(), stuck_address));
+  endtask
+
   // STATUS
   task automatic check_status(input logic [127:0] status);
     logic [7:0] first;
+    logic       failed;
+    string      macro;
     if (status[0] !== 1'b1 || status[1] !== 1'b0)
       fail($sformatf("MBIST_STATUS shows done %b busy %b at the end", status[0], status[1]));
     for (int m = 0; m < MACROS; m++) begin
       first = status[14 + 8*m +: 8];
-      if (status[2 + m] !== 1'b0)
-        fail($sformatf("macro %s (u_sram_%s) fails MBIST, first failing address %0d",
-                       MACRO_NAMES[m], MACRO_NAMES[m].tolower(), first));
+      failed = status[2 + m];
+      macro = $sformatf("macro %s (u_sram_%s)", MACRO_NAMES[m], MACRO_NAMES[m].tolower());
+      if (m == stuck_macro) begin
+        if (failed !== 1'b1)
+          fail($sformatf("%s passes MBIST with a stuck bit at address %0d", macro, stuck_address));
+        else if (first !== 8'(stuck_address))
+          fail($sformatf("%s fails MBIST, first failing address %0d, the stuck bit is at address %0d",
+                         macro, first, stuck_address));
+        else
+          $display("PASS %s fails MBIST, first failing address %0d, as injected", macro, first);
+      end else if (failed !== 1'b0)
+        fail($sformatf("%s fails MBIST, first failing address %0d", macro, first));
       else if (first !== 8'd0)
-        fail($sformatf("macro %s (u_sram_%s) passes with address %0d", MACRO_NAMES[m],
-                       MACRO_NAMES[m].tolower(), first));
+        fail($sformatf("%s passes with address %0d", macro, first));
       else
-        $display("PASS macro %s (u_sram_%s)", MACRO_NAMES[m], MACRO_NAMES[m].tolower());
+        $display("PASS %s", macro);
     end
   endtask
 
@@ -158,6 +192,7 @@ module mbist_tap_tb;
     int           polls;
     int           run_length;
 
+    read_stuck_cell();
     power_up();
     wait (trst_n === 1'b1);
     repeat (200) @(posedge core_clk);
@@ -203,7 +238,10 @@ module mbist_tap_tb;
 
     if (jtag.unknown_tdo != 0)
       fail($sformatf("tdo was unknown in %0d shift cycles", jtag.unknown_tdo));
-    if (errors == 0)
+    if (errors == 0 && stuck_macro >= 0)
+      $display("PASS mbist_tap: the stuck bit in u_sram_%s is reported at address %0d, %0d macros pass",
+               MACRO_NAMES[stuck_macro].tolower(), stuck_address, MACROS - 1);
+    else if (errors == 0)
       $display("PASS mbist_tap: %0d macros pass", MACROS);
     else
       $error("FAIL mbist_tap: %0d errors", errors);
