@@ -60,10 +60,21 @@ mbist-netlist: $(FINAL_NETLIST) $(MBIST_BENCH)
 	grep -q '^PASS mbist_tap' $(LOGS)/mbist_netlist.log
 	! grep -q 'FAIL' $(LOGS)/mbist_netlist.log
 
-mbist-netlist-bad: $(FINAL_NETLIST) $(MBIST_BENCH) tests/cases/mbist_netlist_stuck/plusargs.txt
+# One stuck cell per macro type. The bench must see exactly that macro fail
+# at the stuck address, so a good bad-input run ends in the bench's PASS line.
+MBIST_STUCK_CASES = $(notdir $(patsubst %/plusargs.txt,%,$(wildcard tests/cases/mbist_netlist_stuck*/plusargs.txt)))
+
+.PHONY: $(MBIST_STUCK_CASES)
+
+mbist-netlist-bad: $(MBIST_STUCK_CASES)
+
+$(MBIST_STUCK_CASES): %: tests/cases/%/plusargs.txt tests/cases/%/expected.txt $(FINAL_NETLIST) $(MBIST_BENCH)
 	mkdir -p $(LOGS)
-	$(GATE_RUN) --top mbist_tap_tb $(MBIST_BENCH) $(FINAL_NETLIST) $$(cat tests/cases/mbist_netlist_stuck/plusargs.txt) \
-		> $(LOGS)/mbist_netlist_stuck.log 2>&1; status=$$?; \
-		grep -E '(NOTE|FAIL|FIGURE)' $(LOGS)/mbist_netlist_stuck.log; \
-		echo "mbist-netlist-bad: exit $$status"; [ $$status -eq 1 ]
-	grep -F -f tests/cases/mbist_netlist_stuck/expected.txt $(LOGS)/mbist_netlist_stuck.log
+	$(GATE_RUN) --top mbist_tap_tb $(MBIST_BENCH) $(FINAL_NETLIST) $$(cat tests/cases/$@/plusargs.txt) \
+		> $(LOGS)/$@.log 2>&1; status=$$?; \
+		grep -E '(NOTE|FAIL|FIGURE|fails MBIST|^PASS mbist_tap)' $(LOGS)/$@.log; \
+		echo "$@: exit $$status"; [ $$status -eq 0 ]
+	while read -r line; do grep -qF "$$line" $(LOGS)/$@.log || { echo "$@: missing '$$line'"; exit 1; }; \
+		done < tests/cases/$@/expected.txt
+	grep -q '^PASS mbist_tap' $(LOGS)/$@.log
+	! grep -q 'FAIL' $(LOGS)/$@.log
