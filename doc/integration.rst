@@ -16,7 +16,8 @@ Die and pads
   cell.
 * Core supply 1.2 V on five VDD and five VSS pads spread over all sides. Pad
   supply 3.3 V on three IOVDD and three IOVSS pads.
-* Every output pad is the 16 mA cell and is timed into 10 pF.
+* Every output pad is the 16 mA cell, and tdo is its tri-state version.
+  Their board loads are under Board loads and timing.
 
 Clocks and reset
 ----------------
@@ -28,6 +29,67 @@ Clocks and reset
   SPI access is possible once rst_n is high. The first frame starts at the
   next frame marker.
 * trst_n resets the TAP alone, and may be tied to rst_n on the board.
+
+Board loads and timing
+----------------------
+
+L14 was signed off at the slow, typical and fast corners under the board
+conditions below, so the board must keep within them. Every budget counts
+against the clock edge at its own pad.
+
+============================= ===================================================
+pins                          board condition
+============================= ===================================================
+afe_ctrl[6:0], spi_miso, irq  10 pF at most
+tdo                           9.5 pF at most, because the tri-state pad's tables
+                              end at 10 pF with its own 0.25 pF
+every input                   0.7 ns transition at the pad (slower edges were not
+                              timed)
+============================= ===================================================
+
+The clocks in each mode:
+
+======== ===================== ====================== ==========================
+clock    normal and MBIST      scan shift and capture setup uncertainty, normal
+                                                      and MBIST / scan
+======== ===================== ====================== ==========================
+core_clk 133.33 MHz (7.5 ns)   25 MHz (40 ns)         0.225 ns / 1.2 ns
+adc_clk  33.33 MHz (30 ns)     25 MHz (40 ns)         0.9 ns / 1.2 ns
+spi_sclk up to 20 MHz (50 ns)  25 MHz (40 ns)         1.5 ns / 1.2 ns
+tck      up to 10 MHz (100 ns) 25 MHz (40 ns)         3.0 ns / 1.2 ns
+======== ===================== ====================== ==========================
+
+The jitter of each board clock must fit inside its setup uncertainty. Hold is
+checked with 0.05 ns of uncertainty on every clock in every mode. The SPI hold
+latch takes spi_cs_n as its clock, timed at a period of 100 ns in normal
+operation, so a cycle of spi_cs_n (high, then low for a transfer) must not be
+shorter than 100 ns.
+
+The budgets at the pads:
+
+================== ======== ============================== =========================
+ports              clock    normal and MBIST               scan shift and capture
+================== ======== ============================== =========================
+adc_a_*, adc_b_*   adc_clk  input 13.5 ns max, 2.0 ns min  the same, in a 40 ns cycle
+afe_ctrl[6:0]      adc_clk  output 16.5 ns max, 0 ns min   the same, in a 40 ns cycle
+spi_cs_n, spi_mosi spi_sclk input 20 ns max, 0 ns min      static, 20 ns from the pad
+spi_miso           spi_sclk output 25 ns max, 0 ns min     not strobed, settles in
+                                                           20 ns
+irq                core_clk output 25 ns max, 0 ns min,    not strobed, settles in
+                            over five core_clk cycles      20 ns
+tms, tdi           tck      input 40 ns max, 0 ns min      held inside the chip
+tdo                tck      output 40 ns max, 0 ns min,    not driven
+                            launched on the falling edge
+rst_n, trst_n      none     asynchronous                   static, 20 ns from the pad
+================== ======== ============================== =========================
+
+The budgets of normal operation follow the interface description (Pads). The
+loads, the edge rate, the minimum budgets of the SPI, irq and JTAG pins and the
+scan test figures come from the constraints that L14 was signed off with.
+
+tdo is driven only in Shift-IR and Shift-DR, and never in test_mode. The scan
+test constraints take the undriven pin as resting at 0, so the board or the
+tester must pull tdo down.
 
 Bring-up
 --------
@@ -45,21 +107,251 @@ yet, and their reports carry that.
 Test
 ----
 
-* test_mode high selects scan: adc_b_data[5:0] are the six scan inputs,
-  afe_ctrl[5:0] the six scan outputs, scan_en shifts. Each clock comes from
-  its own pad at up to 25 MHz. tdi and tms are ignored and tdo is not driven
-  in test_mode.
-* The tester holds rst_n and trst_n high and spi_cs_n low during shift and
-  capture. spi_cs_n high holds the SPI shift registers in reset, which breaks
-  chain 0 at ``u_core.u_spi.in_shift``.
+The die has six scan chains, and memory BIST for the twelve SRAM macros
+behind the TAP. Pad numbers below count clockwise from the south-west corner
+of L14, 1 to 64. The figures of L14 come from its chain report and its final
+netlist.
+
+Scan chains
+~~~~~~~~~~~
+
+test_mode high selects scan. The chains run from six North pads to six South
+pads, and all six are 1,258 flops long (L14 chain report).
+
+===== ==================== ================== ===== =======
+chain scan in              scan out           flops lockups
+===== ==================== ================== ===== =======
+0     adc_b_data[0], N 17  afe_ctrl[0], S 49  1,258 3
+1     adc_b_data[1], N 31  afe_ctrl[1], S 64  1,258 1
+2     adc_b_data[2], N 18  afe_ctrl[2], S 51  1,258 1
+3     adc_b_data[3], N 29  afe_ctrl[3], S 62  1,258 1
+4     adc_b_data[4], N 20  afe_ctrl[4], S 53  1,258 1
+5     adc_b_data[5], N 28  afe_ctrl[5], S 60  1,258 1
+===== ==================== ================== ===== =======
+
+Chain 0 holds 147 tck flops, the first two on the falling edge, then 71
+spi_sclk, 331 adc_clk and 709 core_clk flops. Chains 1 to 5 begin with one
+adc_clk flop of the lane B receiver, followed by 1,257 core_clk flops. That is
+7,548 flops in all.
+
+A lockup latch sits at every change of clock. Flops are counted from 0 at the
+scan input.
+
+============= ===== =================== ============================================
+latch         chain clocks              between flops
+============= ===== =================== ============================================
+scan_lockup_0 0     tck to spi_sclk     146 (``u_core.u_tap.dr_shift[41]``) and 147
+scan_lockup_1 0     spi_sclk to adc_clk 217 (``u_core.u_spi.req_addr[2]``) and 218
+scan_lockup_2 0     adc_clk to core_clk 548 (``u_core.u_rst_adc.u_sync.stage2_q``)
+                                        and 549
+scan_lockup_3 1     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[3]``) and 1
+scan_lockup_4 2     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[7]``) and 1
+scan_lockup_5 3     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[2]``) and 1
+scan_lockup_6 4     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[6]``) and 1
+scan_lockup_7 5     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[8]``) and 1
+============= ===== =================== ============================================
+
+Each latch is open while the clock of the flop before it is low, so it holds
+that flop's bit across the change of clock and takes no shift cycle. A bit
+applied at a scan input therefore appears at its scan output 1,258 cycles
+later. Chain 0's first flop (``u_core.u_tap.tdo_en``) samples on the falling
+edge of tck, 20 ns after the rise, which the 13.5 ns input budget covers.
+
+Scan pins
+~~~~~~~~~
+
+The tester holds these pins during shift and capture:
+
+================== ============ ================== ==================
+pin                side, pad    shift              capture
+================== ============ ================== ==================
+test_mode          E 48         1                  1
+scan_en            E 33         1                  0
+core_clk           S 57         pulsed             pulsed
+adc_clk            W 8          pulsed             pulsed
+spi_sclk           E 41         pulsed             pulsed
+tck                E 37         pulsed             pulsed
+rst_n              S 58         1                  1
+trst_n             E 47         1                  1
+spi_cs_n           E 40         0                  0
+spi_mosi           E 39         static             pattern, static
+tms, tdi           E 45, E 36   any                any
+adc_b_data[5:0]    N            scan data in       pattern
+other ADC inputs   W, N         any                pattern
+afe_ctrl[5:0]      S            scan data out      chain ends
+afe_ctrl[6]        S 55         normal output      normal output
+spi_miso, irq      E 43, E 44   not strobed        not strobed
+tdo                E 35         not driven         not driven
+================== ============ ================== ==================
+
+* In test_mode the reset synchronizers are bypassed, so rst_n and trst_n reach
+  the flops' resets directly. trst_n low clears the TAP flops at the start of
+  chain 0, and rst_n low clears most of the others.
+* spi_cs_n high holds the SPI shift registers in reset, which breaks chain 0
+  in its spi_sclk part (``u_core.u_spi.in_shift``).
+* The SPI hold latch powers up in an unknown state. spi_cs_n must be high for
+  at least one test cycle before the first shift and then fall, as in the
+  testbench. rst_n low while spi_cs_n is low clears the latch, which keeps the
+  SPI shift registers in reset until spi_cs_n rises again. To avoid that,
+  rst_n is pulsed only with spi_cs_n high.
+* tdi and tms are held high inside the chip, and the tdo enable is off.
+* scan_en opens every clock gate, so in shift every flop takes its scan input
+  on every pulse.
+* The SRAM output registers load 0 in test_mode, so the macros read as 0 in
+  capture.
 * The MBIST control registers are on the chains, so shift drives the SRAM
   enables and BIST_EN with the shifted data. The macro contents are lost in
   scan test, and the enable order around BIST_EN that the macros ask for in
   normal operation is not kept during shift.
-* Memory BIST runs through the TAP (interface description, JTAG): load
-  MBIST_START, shift a 1 and pass Update-DR, then read MBIST_STATUS until
-  done. A run takes about 10,250 core cycles and stops the correlator and
-  processing. The frames it meets are not reported.
+
+Tester timing
+~~~~~~~~~~~~~
+
+* One test cycle is 40 ns. Every clock pad rises at the same time and stays
+  high for 20 ns.
+* adc_b_data[5:0] and the other ADC inputs change between 2.0 and 13.5 ns
+  after the rising edge, as the lane budget against adc_clk gives.
+* afe_ctrl[6:0] are valid from 23.5 ns after the rising edge (40 ns less the
+  16.5 ns budget) to the next rising edge, and are strobed in that window.
+* rst_n, trst_n, spi_cs_n and spi_mosi change only between capture pulses.
+  They are bounded to 20 ns from the pad, not timed against a clock.
+* test_mode and scan_en are constants in the timing of each mode, so their
+  changes are not timed. scan_en is changed with every clock at rest. Its
+  settling time through the scan enable tree was not measured.
+* The constraints take the clock pads as in phase with 0.05 ns of hold
+  uncertainty. The worst hold slack between two clock domains in shift and
+  capture is +0.147 ns, at the fast corner from adc_clk into core_clk
+  (``u_core.u_rx_b.u_fifo.storage[3][13]`` to ``u_core.u_corr.err_b``),
+  measured on L14's sign-off database. Skew between the tester's clock edges
+  at the pads uses up this margin once it exceeds the 0.05 ns, so it must stay
+  below 0.197 ns. The binding case is core_clk arriving after adc_clk.
+
+The scan shift testbench changes its scan inputs 10 ns before the rising edge
+and strobes 5 ns before it. It has no delays, so it checks the connections of
+the chains, not this timing.
+
+Scan procedure
+~~~~~~~~~~~~~~
+
+1. With the clocks at rest, set test_mode and scan_en high, rst_n and trst_n
+   high, and spi_cs_n high.
+2. Lower spi_cs_n at least one test cycle later.
+3. Shift 1,258 cycles to load all six chains together while the previous
+   result is unloaded. At 25 MHz that is 50.32 us a load (computed).
+4. Lower scan_en, apply the capture pulses, and raise scan_en again before
+   the next shift.
+5. To leave scan test, lower test_mode and scan_en, then pulse trst_n low and
+   rst_n low for at least 60 ns with core_clk and adc_clk running. Every flop
+   holds pattern data, and the reset synchronizers return to the reset path
+   when test_mode falls.
+
+On the final netlist of L14 the scan shift testbench shifted 3,966 cycles
+(three phases of 1,258 + 64 cycles), and every chain returned its input after
+exactly 1,258 cycles with every flop holding the bit of its place in the chain
+report. tdo stayed undriven. We have no ATPG patterns yet, so capture was not
+simulated on the netlist, and fault coverage, pattern count and test time
+were not measured.
+
+::
+
+    PASS chain 0: 1258 flops and 3 lockups shift in 1258 cycles, 2708 bits unchanged
+    PASS scan_shift: 6 chains, 3966 cycles
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs in normal operation, with test_mode and scan_en low, on the
+functional clocks. The TAP has a 4-bit instruction register (interface
+description, JTAG), shifted in from bit 0. Capture-IR loads 0001, so the first
+bits out in Shift-IR are 1 and 0.
+
+============ ========== ======= =============================================
+instruction  IR         DR bits data register
+============ ========== ======= =============================================
+IDCODE       0001       32      0x1D160C01, selected by trst_n and by
+                                Test-Logic-Reset
+MBIST_START  0100       1       captures 0, a 1 at Update-DR starts a run
+MBIST_STATUS 0101       126     the result, loaded at Capture-DR
+BYPASS       1111, and  1       captures 0
+             any other
+============ ========== ======= =============================================
+
+MBIST_STATUS is shifted out from bit 0:
+
+========= ============== ===================================================
+bits      field          meaning
+========= ============== ===================================================
+0         done           the run has ended, and bits 125:2 are valid
+1         busy           a run is in progress
+13:2      fail           one bit per macro, macro ``m`` at bit ``2 + m``
+109:14    first address  8 bits per macro, macro ``m`` at ``14 + 8m`` and up
+125:110   run length     core cycles from start to done, saturating
+========= ============== ===================================================
+
+===== ===== ===== ======== ============
+index macro words fail bit address bits
+===== ===== ===== ======== ============
+0     A0    256   2        21:14
+1     A1    256   3        29:22
+2     A2    256   4        37:30
+3     A3    256   5        45:38
+4     A4    256   6        53:46
+5     B0    256   7        61:54
+6     B1    256   8        69:62
+7     B2    256   9        77:70
+8     B3    256   10       85:78
+9     B4    256   11       93:86
+10    M     256   12       101:94
+11    T     64    13       109:102
+===== ===== ===== ======== ============
+
+A passing macro reports address 0, so address 0 is a failure only with the
+fail bit set. The first failing address is the first read in March order that
+miscompares. The March runs down as well as up, so this need not be the lowest
+failing address. Until a run has ended, a capture shows busy as 1 if the TAP
+has passed a start since its reset, and every other bit as 0.
+
+The run:
+
+1. Hold test_mode and scan_en low and spi_cs_n high, run core_clk and
+   adc_clk, and release rst_n (Clocks and reset).
+2. Reset the TAP with trst_n low for at least 100 ns, or with five tck cycles
+   of tms high. IDCODE can be read to check the TAP path.
+3. Load MBIST_START, shift a single 1 and pass through Update-DR. The run
+   starts at the tck edge that leaves Update-DR. The TAP holds the start for
+   four tck cycles, and the core takes it through a synchronizer. A start
+   during a run is ignored.
+4. Load MBIST_STATUS and poll. A poll goes from Run-Test/Idle through
+   Select-DR-Scan, Capture-DR and Shift-DR, takes bit 0 (done) from tdo as tms
+   rises into Exit1-DR, and returns through Update-DR. That is six tck cycles,
+   0.6 us at 10 MHz or 80 core cycles. Shifting two bits also shows busy.
+5. Once done is 1, shift all 126 bits and decode the fail bits and addresses.
+   The result holds until the next start.
+
+The testbench polls back to back. A tester can as well wait the 10,248 core
+cycles of a run (76.86 us at 133.33 MHz) and poll from then on. The limit is
+25,000 core cycles from start to done (the specification's limit), or 187.5 us, and a run
+that is not done by then fails. A run stops the correlator and processing, and
+the frames it meets are not reported.
+
+On the final netlist of L14, with core_clk at 133.33 MHz and tck at 10 MHz:
+
+======================================= ==================================
+figure                                  L14 final netlist
+======================================= ==================================
+core cycles from start to done          10,333, seen at the pins
+run length in MBIST_STATUS              10,248 core cycles, 10,240 of them
+                                        March C- operations
+polls until done                        128
+MBIST_STATUS                            0x0a020000000000000000000000000001
+macros                                  12 of 12 pass, each at address 0
+======================================= ==================================
+
+The start-to-done count is taken at the poll that sees done, so it can be up
+to one poll (80 core cycles) late. With one cell of B3 stuck at 1 at address
+77 in the SRAM model, the same run reads
+``0x0a020000001340000000000000000401``, that is done, fail bit 10 (B3) and 77
+in bits 85:78, and the other eleven macros pass.
 
 Views
 -----
@@ -68,5 +360,5 @@ Views
 ``build/pectolite/views``: GDS, LEF, Liberty at the slow, typical and fast
 corners, the final netlist, and SPEF and SDC per corner. The SPEF of every
 corner comes from one extraction rule set, so the corners differ only in
-their cell views. Timing
-figures that rest on the SRAM macros use the kit's Liberty views of them.
+their cell views. Timing figures that rest on the SRAM macros use the kit's
+Liberty views of them.
