@@ -42,10 +42,10 @@ cases-check:
 # What sign-off does not measure: the four-state reset simulation, hold buffer
 # share, utilization, scan chains, clock insertion, scan shift and MBIST on the
 # final netlist. Each also runs on a bad input that it must fail.
-own-checks: reset-x reset-x-final metrics scan-shift mbist-netlist pad-list-check
+own-checks: reset-x reset-x-final metrics scan-shift mbist-netlist pad-list-check area-breakdown
 
 own-checks-bad: reset-x-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
-	scan-shift-bad mbist-netlist-bad pad-list-bad
+	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad
 
 # CONTINUOUS INTEGRATION
 
