@@ -9,12 +9,13 @@ HOLD_SHARE_LIMIT ?= 8
 UTILIZATION_BAND ?= $(shell sed -n 's/^set utilization_window {\([0-9. ]*\)}.*/\1/p' flow/settings.tcl)
 ADC_INSERTION_LIMIT ?= 1.5
 CLOCK_FANOUT_LIMIT ?= 8
+AREA_STAGES ?= 4_scan 6_global 6_stitch 6_place 7_cts 8_hold 9_groute 11_eco
 
 METRIC = timeout $(METRICS_TIMEOUT) $(CHECK_LAYPNR)
 METRIC_CASES = $(PECTOLITE_BUILD)/metric_cases
 
 .PHONY: metrics hold-share hold-share-bad utilization utilization-bad scan-chains scan-chains-bad \
-	clock-insertion clock-insertion-bad
+	clock-insertion clock-insertion-bad area-cell-lists area-breakdown area-breakdown-bad
 
 # Each metric runs even where one before it failed, and any failure fails the whole.
 metrics:
@@ -98,3 +99,42 @@ clock-insertion-bad: $(METRICS_DESIGN) $(METRICS_SPEF) scripts/metrics/clock_ins
 		$(METRIC) tests/cases/clock_insertion_long_leaf/add_chain.tcl > $(METRIC_CASES)/long_leaf.log 2>&1
 	! METRIC_DESIGN=$(METRIC_CASES)/long_leaf.odb $(CLOCK_METRIC) > $(METRIC_CASES)/long_leaf.txt 2>&1
 	grep -F -f tests/cases/clock_insertion_long_leaf/expected.txt $(METRIC_CASES)/long_leaf.txt
+
+# AREA BREAKDOWN
+
+AREA_LAST = $(lastword $(AREA_STAGES))
+AREA_DESIGN = $(PECTOLITE_BUILD)/$(AREA_LAST).odb
+AREA_TOTAL = $(PECTOLITE_BUILD)/$(AREA_LAST)_area.rpt
+AREA_CELL_LISTS = $(PECTOLITE_BUILD)/area_cells
+AREA_METRIC = AREA_STAGES="$(AREA_STAGES)" AREA_CELL_LISTS=$(AREA_CELL_LISTS) SYNTH_NETLIST=$(NETLIST) \
+	$(METRIC) scripts/metrics/area_breakdown.tcl
+
+# The stage databases are read as they are and never made here, because
+# their own rules would run the flow again wherever a flow script is newer.
+area-cell-lists: scripts/metrics/area_breakdown.tcl
+	mkdir -p $(AREA_CELL_LISTS)
+	for stage in $(filter-out $(AREA_LAST),$(AREA_STAGES)); do \
+		METRIC_DESIGN=$(PECTOLITE_BUILD)/$$stage.odb AREA_CELL_LIST=$(AREA_CELL_LISTS)/$$stage.cells \
+			$(METRIC) scripts/metrics/area_breakdown.tcl > $(AREA_CELL_LISTS)/$$stage.log 2>&1 \
+			|| { tail -3 $(AREA_CELL_LISTS)/$$stage.log; exit 1; }; \
+	done
+
+area-breakdown: area-cell-lists
+	mkdir -p $(LOGS)
+	METRIC_DESIGN=$(AREA_DESIGN) AREA_TOTAL_REPORT=$(AREA_TOTAL) AREA_REPORT=$(PECTOLITE_BUILD)/area_breakdown.rpt \
+		$(AREA_METRIC) > $(LOGS)/area_breakdown.log 2>&1; \
+		status=$$?; grep -E '^(synthesized|placed|classes|design area|PASS|FAIL)' $(LOGS)/area_breakdown.log; exit $$status
+	grep -q '^PASS area_breakdown' $(LOGS)/area_breakdown.log
+
+area-breakdown-bad: area-cell-lists tests/cases/area_breakdown_renamed_cell/rename_cell.tcl tests/cases/area_breakdown_total/edit.sed
+	mkdir -p $(METRIC_CASES)
+	CASE_INPUT=$(AREA_DESIGN) CASE_OUTPUT=$(METRIC_CASES)/renamed_cell.odb \
+		$(METRIC) tests/cases/area_breakdown_renamed_cell/rename_cell.tcl > $(METRIC_CASES)/renamed_cell.log 2>&1
+	! METRIC_DESIGN=$(METRIC_CASES)/renamed_cell.odb AREA_TOTAL_REPORT=$(AREA_TOTAL) \
+		AREA_REPORT=$(METRIC_CASES)/renamed_cell.rpt $(AREA_METRIC) > $(METRIC_CASES)/renamed_cell.txt 2>&1
+	grep -F -f tests/cases/area_breakdown_renamed_cell/expected.txt $(METRIC_CASES)/renamed_cell.txt
+	sed -f tests/cases/area_breakdown_total/edit.sed $(AREA_TOTAL) > $(METRIC_CASES)/tampered_area.rpt
+	! cmp -s $(AREA_TOTAL) $(METRIC_CASES)/tampered_area.rpt
+	! METRIC_DESIGN=$(AREA_DESIGN) AREA_TOTAL_REPORT=$(METRIC_CASES)/tampered_area.rpt \
+		AREA_REPORT=$(METRIC_CASES)/tampered_total.rpt $(AREA_METRIC) > $(METRIC_CASES)/tampered_total.txt 2>&1
+	grep -F -f tests/cases/area_breakdown_total/expected.txt $(METRIC_CASES)/tampered_total.txt
