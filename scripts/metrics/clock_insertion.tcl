@@ -138,6 +138,7 @@ foreach clock $clocks {
         if {$fanout > $fanout_limit} { lappend over "[$driver getName] $fanout" }
     }
     puts [format "%-9s %6d %6d %10d %10d %8d" $clock $cells $leaves $max_fanout $leaf_max $unloaded]
+    if {$unloaded} { lappend failures "clock_buffer_no_load $clock $unloaded" }
 }
 foreach cell $over { puts "clock fanout over $fanout_limit: $cell" }
 if {[llength $over]} { lappend failures "clock_fanout [llength $over]" }
