@@ -93,12 +93,17 @@ clock-insertion: $(METRICS_DESIGN) $(METRICS_SPEF) scripts/metrics/clock_inserti
 		status=$$?; grep -E '^(SPEF|clock|core_clk|adc_clk|spi_sclk|tck|PASS|FAIL)' $(LOGS)/clock_insertion.log; exit $$status
 	grep -q '^PASS clock_insertion' $(LOGS)/clock_insertion.log
 
-clock-insertion-bad: $(METRICS_DESIGN) $(METRICS_SPEF) scripts/metrics/clock_insertion.tcl tests/cases/clock_insertion_long_leaf/add_chain.tcl
+clock-insertion-bad: $(METRICS_DESIGN) $(METRICS_SPEF) scripts/metrics/clock_insertion.tcl tests/cases/clock_insertion_long_leaf/add_chain.tcl \
+		tests/cases/clock_insertion_unloaded_buffer/add_buffer.tcl
 	mkdir -p $(METRIC_CASES)
 	CASE_INPUT=$(METRICS_DESIGN) CASE_OUTPUT=$(METRIC_CASES)/long_leaf.odb \
 		$(METRIC) tests/cases/clock_insertion_long_leaf/add_chain.tcl > $(METRIC_CASES)/long_leaf.log 2>&1
 	! METRIC_DESIGN=$(METRIC_CASES)/long_leaf.odb $(CLOCK_METRIC) > $(METRIC_CASES)/long_leaf.txt 2>&1
 	grep -F -f tests/cases/clock_insertion_long_leaf/expected.txt $(METRIC_CASES)/long_leaf.txt
+	CASE_INPUT=$(METRICS_DESIGN) CASE_OUTPUT=$(METRIC_CASES)/unloaded_buffer.odb \
+		$(METRIC) tests/cases/clock_insertion_unloaded_buffer/add_buffer.tcl > $(METRIC_CASES)/unloaded_buffer.log 2>&1
+	! METRIC_DESIGN=$(METRIC_CASES)/unloaded_buffer.odb $(CLOCK_METRIC) > $(METRIC_CASES)/unloaded_buffer.txt 2>&1
+	grep -F -f tests/cases/clock_insertion_unloaded_buffer/expected.txt $(METRIC_CASES)/unloaded_buffer.txt
 
 # AREA BREAKDOWN
 
