@@ -356,9 +356,64 @@ in bits 85:78, and the other eleven macros pass.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into
-``build/pectolite/views``: GDS, LEF, Liberty at the slow, typical and fast
-corners, the final netlist, and SPEF and SDC per corner. The SPEF of every
-corner comes from one extraction rule set, so the corners differ only in
-their cell views. Timing figures that rest on the SRAM macros use the kit's
-Liberty views of them.
+``make views`` writes the hand-off views of the routed database into
+``build/pectolite/views``. Each timing view is made in a run of its own with
+only its corner loaded, because with several corners loaded the fast view
+takes the slow corner's delays and hides hold misses on the board.
+
+============== ============ ============================== ================================
+view           corner/mode  file                           rests on
+============== ============ ============================== ================================
+layout         all          ``pectolite_chip.gds``         the final layout with fill, seal
+                                                           ring and the project's bond pads
+abstract       all          ``pectolite_chip.lef``         the die outline and pins, with
+                                                           every used layer blocked
+netlist        all          ``pectolite_chip.v``           the routed netlist without fill
+                                                           cells
+netlist        all          ``pectolite_chip_pg.v``        the same with supply connections
+timing model   slow         ``pectolite_chip_slow.lib``    slow_1p08V_125C cells and SRAMs,
+                                                           slow_1p08V_3p0V_125C pads,
+                                                           maximum RC
+timing model   typical      ``pectolite_chip_typ.lib``     typ_1p20V_25C cells and SRAMs,
+                                                           typ_1p2V_3p3V_25C pads,
+                                                           nominal RC
+timing model   fast         ``pectolite_chip_fast.lib``    fast_1p32V_m40C cells,
+                                                           fast_1p32V_m55C SRAMs,
+                                                           fast_1p32V_3p6V_m40C pads,
+                                                           minimum RC
+parasitics     slow         ``pectolite_chip_slow.spef``   maximum RC, capacitance x 1.12
+parasitics     typical      ``pectolite_chip_typ.spef``    nominal RC
+parasitics     fast         ``pectolite_chip_fast.spef``   minimum RC, capacitance x 0.88
+constraints    func         ``pectolite_chip_func.sdc``    normal operation
+constraints    mbist        ``pectolite_chip_mbist.sdc``   the functional constraints,
+                                                           since MBIST runs on the same
+                                                           clocks and pads
+constraints    shift        ``pectolite_chip_shift.sdc``   scan shift, every clock at
+                                                           25 MHz
+constraints    capture      ``pectolite_chip_capture.sdc`` scan capture, every clock at
+                                                           25 MHz
+============== ============ ============================== ================================
+
+The constraints are written from the routed database with the clock trees
+built, so every clock in them is propagated. They hold no figure that depends
+on the corner. The timing models are made under the functional constraints,
+with test_mode and scan_en held low, so they have no arcs for scan test. The
+five-cycle allowance on irq (Board loads and timing) is an exception of the
+constraints and is not part of the models, which give only its delay.
+
+The models use the kit's Liberty views of the cells, the I/O cells and the
+SRAM macros. The kit has its fast SRAM views at -55 C only, so the fast model
+times the SRAMs 15 C colder than the rest of the die. The bond pad model is
+our own. It has no capacitance and no delay and serves every corner, so the
+pad's own capacitance is left out of the port figures.
+
+The parasitics are extracted once with the flow platform's rules, as
+sign-off extracts them, and each corner's SPEF carries sign-off's scale for
+that corner in its capacitance unit (1.12 at maximum RC for the slow corner,
+1 at nominal, 0.88 at minimum RC for the fast corner). So the views and
+sign-off time every corner on the same wires. The kit also has one rule file
+for each RC corner. We did not use them, because at every corner they give
+about 2.7 times the wire capacitance of the platform's rules (606 pF against
+1,657 pF in all at typical on L14), mostly as coupling, while the platform's
+rules agree with sign-off's extraction within 3%. The spread about nominal
+is the same in both (1.11 and 0.88 in the kit's files).
