@@ -145,14 +145,29 @@ $(PECTOLITE_BUILD)/final.gds: $(PECTOLITE_BUILD)/merged.gds flow/metal_fill.py
 
 VIEWS = $(PECTOLITE_BUILD)/views
 VIEW_CORNERS = slow typ fast
+VIEW_MODES = func mbist shift capture
 
-views: $(VIEWS)/pectolite_chip.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pectolite_chip_$(corner).lib) $(PECTOLITE_BUILD)/final.gds
+DESIGN_VIEWS = $(addprefix $(VIEWS)/pectolite_chip,.lef .v _pg.v)
 
-$(VIEWS)/pectolite_chip.lef: $(PECTOLITE_BUILD)/final.def flow/handoff.tcl
+views: $(DESIGN_VIEWS) $(VIEWS)/pectolite_chip.gds \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pectolite_chip_$(corner).lib $(VIEWS)/pectolite_chip_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/pectolite_chip_$(mode).sdc)
+
+# The finishing run writes the database together with the DEF.
+$(PECTOLITE_BUILD)/final.odb: $(PECTOLITE_BUILD)/final.def ;
+
+$(DESIGN_VIEWS) &: $(PECTOLITE_BUILD)/final.odb flow/handoff.tcl flow/views.tcl
 	$(STAGE) HANDOFF_CORNER=design $(LAYPNR) -log $(LOGS)/views_design.log flow/handoff.tcl > /dev/null
 
-$(VIEWS)/pectolite_chip_%.lib: $(PECTOLITE_BUILD)/final.def flow/handoff.tcl
+$(VIEWS)/pectolite_chip_%.lib $(VIEWS)/pectolite_chip_%.spef: $(PECTOLITE_BUILD)/final.odb flow/handoff.tcl flow/views.tcl $(wildcard constraints/*.sdc)
 	$(STAGE) $(EXTRACT) HANDOFF_CORNER=$* $(LAYPNR) -log $(LOGS)/views_$*.log flow/handoff.tcl > /dev/null
+
+$(VIEWS)/pectolite_chip_%.sdc: $(PECTOLITE_BUILD)/final.odb flow/handoff_mode.tcl flow/views.tcl $(wildcard constraints/*.sdc)
+	$(STAGE) HANDOFF_MODE=$* $(LAYPNR) -log $(LOGS)/views_$*.log flow/handoff_mode.tcl > /dev/null
+
+$(VIEWS)/pectolite_chip.gds: $(PECTOLITE_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 # FLOORPLAN CHECK
 
