@@ -1,5 +1,5 @@
-Placed area by cause, L14
-=========================
+Placed area by cause, L14 and L15
+=================================
 
 Layout L14, flow of commit 11d9b69, places 987,932 um2 of standard cells,
 where the synthesized netlist holds 746,292 um2. The growth of 241,640 um2
@@ -42,35 +42,36 @@ Breakdown
 ---------
 
 Counts in brackets are synthesized cells whose master changed, once for each
-stage that changed it. The last column is left empty for the next run, with
-the new tie-cell step, to be filled from that run's report.
+stage that changed it. The last column gives layout L15, the flow of commit
+c0daf7a with shared tie cells, from the same target on its build folder.
+L15 also has one clone of the tck clock inverter (11 um2) in a class of its
+own.
 
-========================= ======= ======== ====== ==================== =========
-class                     cells   area um2 growth stage                after tie
-                                                                       change
-========================= ======= ======== ====== ==================== =========
-synthesized netlist       48,121  746,292         synthesis
-scan flops                (7,548) 109,561  45.3%  4_scan
-scan enable tree          802     5,931    2.5%   6_stitch
-scan output muxes         6       111      0.0%   6_stitch
-lockup latches and ties   16      290      0.1%   6_stitch
-tie cells                 7,126   51,718   21.4%  6_global
-rebuffer                  7,786   60,641   25.1%  6_global, 6_place
-fanout                    1,229   9,304    3.9%   6_place to 9_groute
-load_slew                 337     3,789    1.6%   6_place to 11_eco
-max_cap and wire          5       44       0.0%   6_place, 11_eco
-remap                     394     4,092    1.7%   7_cts, 9_groute
-clock tree                1,757   25,567   10.6%  7_cts
-SRAM clock branch         16      290      0.1%   7_cts
-hold buffers              262     3,003    1.2%   6_place to 11_eco
-antenna diodes            10      54       0.0%   9_groute, 11_eco
-resizing                  (3,258) 3,181    1.3%   6_global to 11_eco
-synthesis buffers removed -3,811  -32,398  -13.4% 6_global to 7_cts
-synthesis gates removed   -325    -3,536   -1.5%  6_global to 9_groute
-growth                    15,610  241,640  100%
-placed standard cells     63,731  987,932         11_eco
-fill cells, apart         93,891  914,137         11_eco
-========================= ======= ======== ====== ==================== =========
+========================= ======= ======== ====== ==================== ==================
+class                     cells   area um2 growth stage                L15 cells / um2
+========================= ======= ======== ====== ==================== ==================
+synthesized netlist       48,121  746,292         synthesis            48,121 / 746,292
+scan flops                (7,548) 109,561  45.3%  4_scan               (7,548) / 109,561
+scan enable tree          802     5,931    2.5%   6_stitch             922 / 6,788
+scan output muxes         6       111      0.0%   6_stitch             6 / 111
+lockup latches and ties   16      290      0.1%   6_stitch             16 / 290
+tie cells                 7,126   51,718   21.4%  6_global             2,685 / 19,487
+rebuffer                  7,786   60,641   25.1%  6_global, 6_place    7,905 / 62,504
+fanout                    1,229   9,304    3.9%   6_place to 9_groute  622 / 4,678
+load_slew                 337     3,789    1.6%   6_place to 11_eco    326 / 3,841
+max_cap and wire          5       44       0.0%   6_place, 11_eco      6 / 73
+remap                     394     4,092    1.7%   7_cts, 9_groute      547 / 5,585
+clock tree                1,757   25,567   10.6%  7_cts                2,118 / 26,285
+SRAM clock branch         16      290      0.1%   7_cts                16 / 290
+hold buffers              262     3,003    1.2%   6_place to 11_eco    235 / 2,840
+antenna diodes            10      54       0.0%   9_groute, 11_eco     6 / 33
+resizing                  (3,258) 3,181    1.3%   6_global to 11_eco   (3,131) / 3,930
+synthesis buffers removed -3,811  -32,398  -13.4% 6_global to 7_cts    -3,874 / -32,764
+synthesis gates removed   -325    -3,536   -1.5%  6_global to 9_groute -383 / -4,102
+growth                    15,610  241,640  100%                        11,154 / 209,438
+placed standard cells     63,731  987,932         11_eco               59,275 / 955,730
+fill cells, apart         93,891  914,137         11_eco               94,101 / 946,338
+========================= ======= ======== ====== ==================== ==================
 
 The cells present at 6_global and at 11_eco, from the same report, give the
 figures by name at those stages::
@@ -137,6 +138,49 @@ Settings of the flow
   alone takes out 3,648 synthesis buffers and builds 9,147 of its own,
   39,251 um2 net. Resizing of synthesized cells is small by comparison
   (3,181 um2 net, most of it at placement).
+
+Fixes and trials
+----------------
+
+Shared tie cells (commit c0daf7a, layout L15). After global placement the
+tie cells of pins that lie in one 40 um square are merged into one cell for
+up to 8 pins, the Liberty fanout limit, at the middle of its pins. The
+placement repair then gives the SRAM bit-mask and delay pins their own tie
+cells again (``RSZ-9912``, 1,295 cells), so 2,685 tie cells remain. The same
+commit removes the chain of four tck tree buffers that fed only the clock
+inverter which the tree step moves to the pad net.
+
+==================================== ========= =========
+figure                               L14       L15
+==================================== ========= =========
+tie cells                            7,126     2,685
+tie cell area, um2                   51,718    19,487
+placed standard cells, um2           987,932   955,730
+growth on synthesis                  +32.4%    +28.1%
+utilization, cells and macros        63.7%     62.7%
+core_clk slack, flow, slow, ns       +0.113    +0.646
+setup slack, sign-off, ns            +0.029    +0.513
+hold slack, sign-off, ns             +0.063    +0.093
+==================================== ========= =========
+
+The sign-off slacks are from ``--only slack,electrical`` on each layout.
+The clock tree of L15 has 361 more buffers (1,640 leaf buffers against
+1,328, +718 um2) for the same sinks. We did not find the cause, and the tree
+step's settings did not change.
+
+Two more settings were tried on L15's flow and judged at global route and
+after the routed ECO. Neither was kept:
+
+* Slack given for area in placement and setup repair (``set_opt_config
+  -spend_slack 1`` before global placement) placed 1,979,277 um2 with the
+  macros, 8,236 um2 (0.8%) less, and took core_clk from +0.646 to +0.186 ns
+  at the flow's routed timing. We keep the margin, since the die is fixed at
+  RTL freeze and the saving does not reach it.
+* No repair in the timing-driven placement (``-keep_resize_below_overflow
+  0``) left the fanout and timing buffering to the repair after
+  legalization, and global routing then failed with congestion (``GRT-0116``,
+  up to 182% of the free tracks near (1526, 936) um, between u_sram_a4 and
+  u_sram_t).
 
 Not checked
 -----------

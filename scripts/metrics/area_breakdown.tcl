@@ -134,7 +134,7 @@ set class_order {
     {wire}                {^wire[0-9]+$}
     {split}               {^split[0-9]+$}
     {port buffers}        {^(input|output)[0-9]+$}
-    {clone}               {^clone[0-9]+$}
+    {clone}               {^clone([0-9]+$|_[0-9]+_)}
     {remap}               {^remap[0-9]+$}
     {clock tree}          {^(clkbuf_|clkload[0-9]+$)}
     {SRAM clock branch}   {^sram_clk_}
