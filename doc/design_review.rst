@@ -159,3 +159,78 @@ Second round
        ``frame_seq`` clears, where a publication wins. The irq output holds
        each level for at least 8 cycles, which also carries the multicycle.
      - ``test=spi``: a clear naming an older frame; irq pin assertion
+
+Layout review
+-------------
+
+The signed-off layout L14 and its flow, Makefile and CI were read against the
+requirements, from the layout picture, the run records and the scripts.
+Finding L1, the outline as a locked limit, was met by taking the limit in.
+The others follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L2
+     - ``make signoff`` ran only the sign-off command, so a layout could be
+       called signed off with a failing own check (scan shift, MBIST on the
+       final netlist, hold share, chains).
+     - serious
+     - ``make signoff`` runs the whole sign-off, the MBIST power and IR run,
+       the own checks and their bad inputs, and fails if any of them fails.
+     - the clean-checkout ``make signoff`` run (runs/, Closure)
+   * - L3
+     - The test command left coverage out, so a bench change could drop
+       coverage below its bars and still land.
+     - minor
+     - ``make test`` runs coverage with lock, design, bench and mutants.
+     - CI
+   * - L4
+     - CI had never been timed on a clean clone as a new user would run it.
+     - minor
+     - Timed from a fresh clone with an empty HOME; the figure is in the
+       README.
+     - CI run on a clean clone (runs/, Closure)
+   * - L5
+     - Four of 30 and two of 20 mutants survived, among them the MBIST clock
+       enable stuck at 1, which the specification makes visible as gated
+       clock edges while idle.
+     - minor
+     - Better bench tests where an input reaches the mutant; the rest listed
+       with their reasons.
+     - mutants (runs/, Function checks)
+   * - L6
+     - One tck clock buffer drove nothing. The tree step moves the tck clock
+       inverter from its leaf to the pad net, and the chain of buffers that
+       fed only that inverter stayed.
+     - minor
+     - The tree step removes a chain left without loads. The clock insertion
+       check fails on a clock buffer without a load.
+     - ``make clock-insertion`` and its bad input
+   * - L7
+     - Placed cells were 32% above the synthesized area, so the core was
+       63.7% full against 56% at freeze. One tie cell a tied pin took
+       51,718 um2.
+     - serious
+     - Tied pins within 40 um share a tie cell up to the fanout limit
+       (19,487 um2 of tie cells). Two other settings were tried and not kept.
+     - ``make area-breakdown`` (runs/, Placed area by cause)
+   * - L8
+     - Sign-off times the slow corner at maximum RC and the fast corner at
+       minimum RC, while every hand-off SPEF came from one extraction at
+       nominal RC.
+     - serious
+     - Each corner's SPEF carries sign-off's capacitance scale for its RC
+       corner, and each corner's Liberty is written in a run of its own.
+     - ``make views`` (integration notes, Views)
+   * - L9
+     - The kit's extra DRC rules had never run on this die.
+     - minor
+     - One run with the extra rules on the final layout.
+     - drc with extra rules (runs/, Closure)
