@@ -54,8 +54,12 @@ set_propagated_clock [all_clocks]
 # its budget. Each such inverter is fed from the clock's pad net, moves to its
 # registers and is upsized.
 set strong_inverter [$db findMaster sg13g2_inv_4]
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+set inverters [lmap inst [$block getInsts] {
+    expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]
+foreach name $inverters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
     set loads [loads_of [output_of $inst]]
     if {![llength $loads]} continue
     set sum_x 0
