@@ -318,3 +318,81 @@ max = 2482.0
 [[goal]]
 figure = "core_area_um2"
 max = 3172200.0
+
+# FAULTS
+
+# R1, JTAG budgets in scan test
+[[fault]]
+patch = "tests/faults/r1_jtag_budgets_in_scan.patch"
+fails = "slack:output_setup/shift"
+release = true
+
+# R2, reset synchronizer on spi_sclk
+[[fault]]
+patch = "tests/faults/r2_sclk_reset_synchronizer.patch"
+fails = "bench:run/test=spi"
+
+# R3, pivots in row order
+[[fault]]
+patch = "tests/faults/r3_pivot_in_row_order.patch"
+fails = "bench:run/test=singular"
+
+# R4, BIST_EN without idle cycle
+[[fault]]
+patch = "tests/faults/r4_bist_en_without_idle.patch"
+fails = "bench:run/test=mbist_traffic"
+
+# R5, irq timed in one cycle
+[[fault]]
+patch = "tests/faults/r5_irq_single_cycle.patch"
+fails = "slack:output_setup/func"
+release = true
+
+# S1, request reset by spi_cs_n
+[[fault]]
+patch = "tests/faults/s1_request_reset_by_cs.patch"
+fails = "bench:run/test=spi"
+
+# S2, unswept columns ignored
+[[fault]]
+patch = "tests/faults/s2_unswept_column_ignored.patch"
+fails = "bench:run/test=singular"
+
+# S3, T kept after MBIST
+[[fault]]
+patch = "tests/faults/s3_t_kept_after_mbist.patch"
+fails = "bench:run/test=mbist_traffic"
+
+# S4, report copy unlocked
+[[fault]]
+patch = "tests/faults/s4_report_copy_unlocked.patch"
+fails = "bench:run/test=spi"
+
+# S5, clear naming any frame
+[[fault]]
+patch = "tests/faults/s5_irq_clear_any_frame.patch"
+fails = "bench:run/test=spi"
+
+# Checkerboard background dropped
+[[fault]]
+patch = "tests/faults/mbist_background_dropped.patch"
+fails = "bench:run/test=mbist"
+
+# Final March element dropped
+[[fault]]
+patch = "tests/faults/march_element_dropped.patch"
+fails = "bench:run/test=mbist"
+
+# Lockup latch removed
+# make -o keeps the copy from remaking the layout stages that it lacks.
+[[fault]]
+name = "lockup_latch_removed"
+build = "make -f tests/faults/faults.mk -o build/pectolite/final.def lockup-removed CHECK_THREADS=1"
+command = "make -o build/pectolite/final.def scan-chains CHECK_THREADS=1"
+says = "FAIL lockups_missing"
+needs = ["build/pectolite/final.odb"]
+
+# Clear beating a publication
+[[fault]]
+patch = "tests/faults/irq_clear_beats_publish.patch"
+fails = "bench:run/test=spi"
