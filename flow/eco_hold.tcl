@@ -55,6 +55,17 @@ global_connect
 check_placement
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $results/${stage_out}_drc.rpt
+
+# ANTENNAS ON THE ROUTED WIRES
+
+# The router's antenna count on a routed net into an SRAM input came out
+# 1.8% below sign-off's and just under the limit (199.1 against 202.6 on
+# A_BIST_ADDR[2] of u_sram_a3), so the routed nets are held to a margin and
+# mended with metal bridges, which need no room in the rows.
+set bridged [repair_antennas $antenna_cell -ratio_margin $routed_antenna_margin -jumper_only]
+puts "routed antenna repair: $bridged"
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $results/${stage_out}_drc.rpt
 check_antennas -report_file $results/${stage_out}_antenna.rpt
 
 write_db $results/$stage_out.odb

@@ -136,4 +136,5 @@ set eco_setup_margin 0.1            ;# ns, routed wires against sign-off's extra
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+set routed_antenna_margin 10          ;# percent, on the routed wires against sign-off's count
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
