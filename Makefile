@@ -34,7 +34,7 @@ cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --output build/cases
 	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' -x 'hold_share_*' -x 'utilization_*' \
-		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' \
+		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' -x 'mbist_clock_*' \
 		tests/cases build/cases
 
 # OWN CHECKS ON THE FINAL LAYOUT
@@ -42,9 +42,9 @@ cases-check:
 # What sign-off does not measure: the four-state reset simulation, hold buffer
 # share, utilization, scan chains, clock insertion, scan shift and MBIST on the
 # final netlist. Each also runs on a bad input that it must fail.
-own-checks: reset-x reset-x-final metrics scan-shift mbist-netlist pad-list-check area-breakdown
+own-checks: reset-x reset-x-final mbist-clock metrics scan-shift mbist-netlist pad-list-check area-breakdown
 
-own-checks-bad: reset-x-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
+own-checks-bad: reset-x-bad mbist-clock-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
 	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad
 
 # CONTINUOUS INTEGRATION
@@ -66,7 +66,7 @@ signoff-quick: finish
 # The whole sign-off run, the MBIST power run and the own checks all run,
 # and the target fails if any of them fails. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-signoff: gds
+signoff: route gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(MBIST_CONFIG) --only power,ir --out build/signoff_mbist || status=1; \

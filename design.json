@@ -82,6 +82,7 @@
       "+test=mbist",
       "+test=mbist_stuck +stuck_macro=u_sram_b3 +stuck_addr=77 +stuck_bit=13 +stuck_value=1",
       "+test=mbist_traffic",
+      "+test=mbist_faults +sram_faults=march",
       "+test=singular",
       "+test=split_carry",
       "+test=edges",

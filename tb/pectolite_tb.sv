@@ -151,6 +151,7 @@ module pectolite_tb;
   int          irq_rises = 0;
   int          irq_falls = 0;
   realtime     irq_rise_time [0:255];
+  realtime     irq_fall_time = 0.0;
 
   // REPORTING
   task automatic finish_run();
@@ -204,8 +205,10 @@ module pectolite_tb;
   end
 
   always @(negedge irq) begin
-    if (checks_on && rst_n === 1'b1)
+    if (checks_on && rst_n === 1'b1) begin
+      irq_fall_time = $realtime;
       irq_falls++;
+    end
   end
 
   // irq hold, sampled between the rising edges that move it
@@ -732,17 +735,19 @@ module pectolite_tb;
       fail("MBIST did not finish");
   endtask
 
-  task automatic check_mbist_status(input logic [127:0] status, input int failing, input int address);
+  // first_failing holds -1 for a macro that must pass.
+  task automatic check_mbist_macros(input logic [127:0] status, input int first_failing [0:MACROS-1]);
     logic [7:0] first;
     if (status[1] !== 1'b0)
       fail("MBIST_STATUS busy with done set");
     for (int m = 0; m < MACROS; m++) begin
       first = status[14 + 8*m +: 8];
-      if (m == failing) begin
+      if (first_failing[m] >= 0) begin
         if (status[2 + m] !== 1'b1)
-          fail($sformatf("MBIST passes macro %0d, which has a stuck bit", m));
-        if (first !== 8'(address))
-          fail($sformatf("MBIST reports first failing address %0d in macro %0d, expected %0d", first, m, address));
+          fail($sformatf("MBIST passes macro %0d, which has a fault at address %0d", m, first_failing[m]));
+        if (first !== 8'(first_failing[m]))
+          fail($sformatf("MBIST reports first failing address %0d in macro %0d, expected %0d", first, m,
+                         first_failing[m]));
       end else begin
         if (status[2 + m] !== 1'b0)
           fail($sformatf("MBIST fails macro %0d", m));
@@ -750,6 +755,13 @@ module pectolite_tb;
           fail($sformatf("MBIST reports address %0d for passing macro %0d", first, m));
       end
     end
+  endtask
+
+  task automatic check_mbist_status(input logic [127:0] status, input int failing, input int address);
+    int first_failing [0:MACROS-1];
+    for (int m = 0; m < MACROS; m++)
+      first_failing[m] = m == failing ? address : -1;
+    check_mbist_macros(status, first_failing);
   endtask
 
   // Macro numbering follows the instance names: A0 to A4, B0 to B4, M, T.
@@ -859,6 +871,28 @@ module pectolite_tb;
       expect_reg(REG_CTRL, CTRL_RESET, "CTRL after MBIST");
       expect_reg(REG_CODE + 15, {10'd0, DEFAULT_CODES[15]}, "CODE15 after MBIST");
     end
+  endtask
+
+  // The SRAM models hold the march fault set: A0 to A4 each need one of the
+  // elements 1 to 5, B0 to B3 each one background, M has a transition fault
+  // and T a stuck bit. B4 is fault-free. Element 0 is needed by every macro,
+  // because without it the first reads find unwritten words.
+  task automatic test_mbist_faults();
+    logic [127:0] status;
+    string        set_name;
+    int           first_failing [0:MACROS-1];
+    first_failing = '{38, 90, 142, 200, 250, 20, 45, 102, 150, -1, 131, 63};
+    set_name = "";
+    if (!$value$plusargs("sram_faults=%s", set_name) || set_name != "march")
+      fail("mbist_faults needs +sram_faults=march");
+    wait (trst_n === 1'b1);
+    jtag.idle(1);
+    check_idcode("IDCODE before MBIST");
+    mbist_start();
+    mbist_wait(status);
+    check_mbist_macros(status, first_failing);
+    if (int'(status[125:110]) < MARCH_CYCLES)
+      fail($sformatf("MBIST run length %0d cycles", int'(status[125:110])));
   endtask
 
   // MBIST starts while one frame is processed and the next accumulates. Neither
@@ -1070,53 +1104,72 @@ module pectolite_tb;
     expect_reg(REG_ID, ID_VALUE, "ID after rst_n cut a transfer");
   endtask
 
-  // The IRQ clear lands around the next publication, which is predicted from the
-  // previous one because latency is fixed without report reads.
-  task automatic irq_clear_sweep();
+  // A clear naming the pending frame is aimed at the core cycle of the next
+  // publication, and at the cycles on either side of it. Latency is fixed
+  // without report reads, so the publication is predicted from the last one,
+  // and the delay from spi_cs_n to the clear is measured once at the same
+  // phase of core_clk. A clear one cycle early gives a low pulse of 8 cycles
+  // and one in the same cycle gives none, which shows that the aim was exact.
+  task automatic irq_clear_race();
     int          offsets [0:2];
-    realtime     previous;
+    realtime     phase;
+    realtime     start;
+    realtime     lag;
+    realtime     first_rise;
     realtime     predicted;
+    real         early;
     int          falls;
-    bit          seen;
     logic [15:0] value;
-    offsets[0] = -6;
-    offsets[1] = -5;
-    offsets[2] = -4;
-    next_frame(1'b0, 1'b1, "sweep setup");
-    next_frame(1'b0, 1'b1, "sweep setup");
-    previous = irq_rise_time[(irq_rises + 255) % 256];
-    next_frame(1'b0, 1'b0, "sweep setup");
-    if (cycles(irq_rise_time[(irq_rises + 255) % 256] - previous) != FRAME_CYCLES)
-      note($sformatf("irq period %0d cycles between quiet frames",
-                     cycles(irq_rise_time[(irq_rises + 255) % 256] - previous)));
-    previous = irq_rise_time[(irq_rises + 255) % 256];
+    offsets[0] = -1;
+    offsets[1] = 0;
+    offsets[2] = 1;
 
+    // spi_cs_n at a phase that puts the write's last edge mid-cycle
+    phase = 0.5 - (47.0 * spi.half_period_ns / period_ns - $floor(47.0 * spi.half_period_ns / period_ns));
+    phase = (phase - $floor(phase)) * period_ns;
+
+    // clear delay, from spi_cs_n falling to irq falling
+    next_frame(1'b0, 1'b0, "race setup");
+    wait_cycles(16);
+    @(posedge core_clk);
+    #(phase);
+    start = $realtime;
+    reg_write(REG_IRQ, {8'(seq), 8'h00});
+    wait_irq_low(48, "race setup");
+    lag = irq_fall_time - start;
+
+    next_frame(1'b0, 1'b0, "race setup");
+    first_rise = irq_rise_time[(irq_rises + 255) % 256];
     for (int i = 0; i < 3; i++) begin
-      predicted = previous + FRAME_CYCLES * period_ns;
+      predicted = first_rise + (i + 1) * FRAME_CYCLES * period_ns;
       falls = irq_falls;
-      wait_until(predicted + offsets[i] * period_ns - spi.half_period_ns * 47.0);
+      wait_until(predicted + offsets[i] * period_ns - lag);
       reg_write(REG_IRQ, {8'(seq), 8'h00});
       wait_until(predicted + 40 * period_ns);
-      wait_irq(2048, seen);
-      if (!seen) begin
-        fail($sformatf("irq low after a clear %0d cycles from a publication", offsets[i]));
-        return;
-      end
       seq++;
       stream_frame++;
       reg_read(REG_IRQ, value);
-      if (value !== {8'(seq), 8'h01})
-        fail($sformatf("IRQ reads %04h after a clear %0d cycles from a publication, expected %02h01",
-                       value, offsets[i], 8'(seq)));
-      if (irq_falls != falls)
-        note($sformatf("clear %0d cycles from a publication: irq fell and rose again", offsets[i]));
-      else
-        note($sformatf("clear %0d cycles from a publication: irq stayed high", offsets[i]));
-      previous = predicted;
+      if (irq !== 1'b1 || value !== {8'(seq), 8'h01})
+        fail($sformatf("clear %0d cycles from a publication: irq %b, IRQ reads %04h, expected %02h01",
+                       offsets[i], irq, value, 8'(seq)));
+      early = (irq_fall_time - predicted) / period_ns - offsets[i];
+      if (offsets[i] < 0 && (irq_falls != falls + 1 || early > 0.25 || early < -0.25))
+        fail($sformatf("clear %0d cycles before a publication: %0d irq falls, the last %0.2f cycles from it",
+                       -offsets[i], irq_falls - falls, (irq_fall_time - predicted) / period_ns));
+      if (offsets[i] >= 0 && irq_falls != falls)
+        fail($sformatf("clear %0d cycles from a publication: irq fell %0.2f cycles from it",
+                       offsets[i], (irq_fall_time - predicted) / period_ns));
+      note($sformatf("clear %0d cycles from a publication, %0.1f ns after spi_cs_n: %0d irq falls",
+                     offsets[i], lag, irq_falls - falls));
     end
-    acknowledge(8'(seq));
-  endtask
 
+    // the publications kept their period through the race
+    acknowledge(8'(seq));
+    next_frame(1'b0, 1'b1, "after the race");
+    if (cycles(irq_rise_time[(irq_rises + 255) % 256] - first_rise) != 4 * FRAME_CYCLES)
+      fail($sformatf("frame published %0d cycles after the race began, expected %0d",
+                     cycles(irq_rise_time[(irq_rises + 255) % 256] - first_rise), 4 * FRAME_CYCLES));
+  endtask
   task automatic test_spi();
     logic [15:0] value;
     int          earlier;
@@ -1173,7 +1226,7 @@ module pectolite_tb;
       compare_reports(stream_frame - 1, "reports after the slow read");
     acknowledge(8'(seq));
 
-    irq_clear_sweep();
+    irq_clear_race();
     reg_read(REG_STATUS, value);
     if (value[3:2] !== 2'b00)
       fail($sformatf("STATUS %04h after the SPI traffic", value));
@@ -1426,6 +1479,8 @@ module pectolite_tb;
       test_mbist(1'b1);
     else if (test_name == "mbist_traffic")
       test_mbist_traffic();
+    else if (test_name == "mbist_faults")
+      test_mbist_faults();
     else if (test_name == "singular") begin
       run_case("singular_a");
       run_case("singular_b");
