@@ -17,7 +17,7 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08
 SRAM_MODELS = $(wildcard tb/sram_models/*.sv)
 EQUIV = $(PECTOLITE_BUILD)/equiv
 
-.PHONY: equiv check-placed check-placed-bad reset-x reset-x-final reset-x-bad sim
+.PHONY: mbist-clock mbist-clock-bad equiv check-placed check-placed-bad reset-x reset-x-final reset-x-bad sim
 
 # PLACED NETLIST
 
@@ -109,6 +109,27 @@ reset-x-bad: $(NETLIST) tb/reset_x_tb.sv
 	! cmp -s $(NETLIST) $(PECTOLITE_BUILD)/untied_flop.v
 	! $(POPPY) --top reset_x_tb $(RESET_BENCH) $(PECTOLITE_BUILD)/untied_flop.v > $(LOGS)/reset_x_untied.log 2>&1
 	grep -F -f tests/cases/reset_x_untied_flop/expected.txt $(LOGS)/reset_x_untied.log
+
+# MBIST CLOCK
+
+# The gated MBIST clock must stay still while MBIST is idle; the bad input
+# ties its enable high in a copy of the RTL.
+MBIST_CLOCK_BENCH = tb/mbist_clock_tb.sv tb/jtag_host.sv $(SRAM_MODELS) flow/bond_pad.v $(KIT_MODELS)
+MBIST_CLOCK_COPY = $(PECTOLITE_BUILD)/mbist_clock_always
+
+mbist-clock: $(RTL_LIST) $(MBIST_CLOCK_BENCH)
+	mkdir -p $(LOGS)
+	$(POPPY) --top mbist_clock_tb $(MBIST_CLOCK_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/mbist_clock.log 2>&1; \
+		status=$$?; tail -1 $(LOGS)/mbist_clock.log; [ $$status -eq 0 ]
+	grep -q '^BENCH PASS' $(LOGS)/mbist_clock.log
+
+mbist-clock-bad: $(RTL_LIST) $(MBIST_CLOCK_BENCH) tests/cases/mbist_clock_always/edit.sed
+	mkdir -p $(MBIST_CLOCK_COPY) $(LOGS)
+	sed -f tests/cases/mbist_clock_always/edit.sed rtl/mbist.sv > $(MBIST_CLOCK_COPY)/mbist.sv
+	! cmp -s rtl/mbist.sv $(MBIST_CLOCK_COPY)/mbist.sv
+	! $(POPPY) --top mbist_clock_tb $(MBIST_CLOCK_BENCH) \
+		$$(sed 's#^rtl/mbist.sv$$#$(MBIST_CLOCK_COPY)/mbist.sv#' $(RTL_LIST)) > $(LOGS)/mbist_clock_always.log 2>&1
+	grep -F -f tests/cases/mbist_clock_always/expected.txt $(LOGS)/mbist_clock_always.log
 
 # BENCH
 
