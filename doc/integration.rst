@@ -110,7 +110,11 @@ Test
 The die has six scan chains, and memory BIST for the twelve SRAM macros
 behind the TAP. Pad numbers below count clockwise from the south-west corner
 of L14, 1 to 64. The figures of L14 come from its chain report and its final
-netlist.
+netlist. The released layout L16 has the same pads, six chains of 1,258
+flops and eight lockup latches (``make scan-chains`` on L16), but its chain
+order comes from its own placement, so a tester takes the lockup positions
+from L16's chain report (``scan_chains.txt`` in the build folder) and not
+from the table below.
 
 Scan chains
 ~~~~~~~~~~~

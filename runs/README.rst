@@ -35,6 +35,12 @@ L12 tdo registers at the pad       GDS      0.530     0      0.081    2594 edges
 L13 power ring sides turned        route    0.530     0      0.081    2594 edges   0     n/a
 L14 commit 11d9b69, bond pads as   GDS      0.029     0      0.063    2603 edges   0     2.02 mm2, 64 %
     cover cells for the grid
+L15 commit c0daf7a, shared tie     GDS      0.513     0      0.093    2291 edges   0     1.99 mm2, 63 %
+    cells, tck tree fix
+L15a slack given for area          route    0.186     0      n/a      n/a          0     1.98 mm2, 62 %
+L15b no repair in placement        groute   n/a       n/a    n/a      GRT-0116     n/a   n/a
+L16 commit 43793b7, routed         GDS      0.513     0      0.093    2291 edges   0     1.99 mm2, 63 %
+    antenna bridges
 === ============================== ======== ========= ====== ======== ============ ===== ===================
 
 L4 and L5 were stopped at the flow's report (slow corner, extracted), so
@@ -50,9 +56,19 @@ L9 is the flow's own report on extracted wires. L10 to L14 were judged by
 sign-off's slack and electrical checks, and L14 by the whole sign-off. From
 L9 on, overflow is the last count at global route (GRT-9010).
 
-Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
-``scan_inputs.rst`` (the chain starts), ``signoff.rst`` (L7) and
-``frozen_outline.rst`` (L9 to L14).
+L15 was judged by every layout check of the sign-off (antenna failed on one
+net), L16 by the clean-checkout ``make signoff`` and the release run. L15a is
+the flow's own report, and L15b stopped at global routing with congestion.
 
-``signoff.csv`` is written by the sign-off command (``--record``) from the
-whole run on L14 with the fill of 25d78db, and is committed as written.
+Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
+``scan_inputs.rst`` (the chain starts), ``signoff.rst`` (L7),
+``frozen_outline.rst`` (L9 to L14), ``area.rst`` (placed area by cause, L14,
+L15, L15a, L15b), ``closure.rst`` (L15, L16, the extra DRC rules, the planted
+faults, the clean-checkout sign-off and the release),
+``netlist_simulations.rst`` (scan shift and MBIST on the final netlist) and
+``function_checks.rst`` (mutants and the tests that followed).
+
+``signoff.csv`` is written by the sign-off command (``--record``) and is
+committed as written. Its figures are those of L16, written at commit 50df807
+by a run with ``--only`` and ``--record``, and equal to those that the
+clean-checkout ``make signoff`` of 8a4e3f0 wrote.
