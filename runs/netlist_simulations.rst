@@ -119,3 +119,13 @@ Not covered
   the macros' own behaviour.
 * Only single stuck-at cells were tried, one macro at a time. Coupling faults
   and faults in two macros in one run were not tried.
+
+Released layout L16
+-------------------
+
+The clean-checkout ``make signoff`` of commit 8a4e3f0 ran both simulations
+and the three stuck-cell cases again, on L16's final netlist: the scan shift
+passed through all six chains of 1,258 flops in 3,966 cycles, MBIST through
+the TAP passed all 12 macros with 10,333 core cycles to done (run length
+10,248), and each stuck-cell case reported its own macro and address as
+injected (runs/, Closure).
