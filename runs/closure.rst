@@ -245,3 +245,11 @@ FLOW_HOME set, passed its three steps in 972 s (``3 passed, 0 failed``),
 while the release run and the clean-checkout build shared the machine. That
 includes the flow through routing and the own checks, so nothing was moved
 out of CI.
+
+Views from the clean checkout
+-----------------------------
+
+After its ``make signoff``, ``make views`` in the same clone of 8a4e3f0 wrote
+all 14 views in 69 s: the GDS, LEF, the netlist with and without supplies,
+Liberty and SPEF at the slow, typical and fast corners, and SDC for func,
+mbist, shift and capture (integration notes, Views).
