@@ -33,9 +33,10 @@ Clocks and reset
 Board loads and timing
 ----------------------
 
-L14 was signed off at the slow, typical and fast corners under the board
-conditions below, so the board must keep within them. Every budget counts
-against the clock edge at its own pad.
+The released layout L16 (flow of commit 43793b7, final DEF) was signed off
+at the slow, typical and fast corners under the board conditions below
+(runs/, Closure, Release run), so the board must keep within them. Every
+budget counts against the clock edge at its own pad.
 
 ============================= ===================================================
 pins                          board condition
@@ -85,7 +86,7 @@ rst_n, trst_n      none     asynchronous                   static, 20 ns from th
 
 The budgets of normal operation follow the interface description (Pads). The
 loads, the edge rate, the minimum budgets of the SPI, irq and JTAG pins and the
-scan test figures come from the constraints that L14 was signed off with.
+scan test figures come from the constraints that L16 was signed off with.
 
 tdo is driven only in Shift-IR and Shift-DR, and never in test_mode. The scan
 test constraints take the undriven pin as resting at 0, so the board or the
@@ -108,19 +109,17 @@ Test
 ----
 
 The die has six scan chains, and memory BIST for the twelve SRAM macros
-behind the TAP. Pad numbers below count clockwise from the south-west corner
-of L14, 1 to 64. The figures of L14 come from its chain report and its final
-netlist. The released layout L16 has the same pads, six chains of 1,258
-flops and eight lockup latches (``make scan-chains`` on L16), but its chain
-order comes from its own placement, so a tester takes the lockup positions
-from L16's chain report (``scan_chains.txt`` in the build folder) and not
-from the table below.
+behind the TAP. The figures below are those of the released layout L16
+(flow of commit 43793b7, final DEF). Pad numbers count clockwise from the
+south-west corner, 1 to 64, as in doc/pad_list.csv, which
+``scripts/pad_list.py`` writes from L16's final DEF.
 
 Scan chains
 ~~~~~~~~~~~
 
 test_mode high selects scan. The chains run from six North pads to six South
-pads, and all six are 1,258 flops long (L14 chain report).
+pads, and all six are 1,258 flops long. The chains below are L16's, traced
+through its final DEF by ``make scan-chains``:
 
 ===== ==================== ================== ===== =======
 chain scan in              scan out           flops lockups
@@ -133,13 +132,16 @@ chain scan in              scan out           flops lockups
 5     adc_b_data[5], N 28  afe_ctrl[5], S 60  1,258 1
 ===== ==================== ================== ===== =======
 
-Chain 0 holds 147 tck flops, the first two on the falling edge, then 71
-spi_sclk, 331 adc_clk and 709 core_clk flops. Chains 1 to 5 begin with one
-adc_clk flop of the lane B receiver, followed by 1,257 core_clk flops. That is
-7,548 flops in all.
+In L16, chain 0 holds 147 tck flops, the first two on the falling edge,
+then 71 spi_sclk, 331 adc_clk and 709 core_clk flops. Chains 1 to 5 begin
+with one adc_clk flop of the lane B receiver, followed by 1,257 core_clk
+flops. That is 7,548 flops in all.
 
 A lockup latch sits at every change of clock. Flops are counted from 0 at the
-scan input.
+scan input. The positions are those of L16 (flow of commit 43793b7), read
+from its chain report (``scan_chains.txt`` in the build folder), which
+``make scan-chains`` found equal, element by element, to the chains in the
+final DEF.
 
 ============= ===== =================== ============================================
 latch         chain clocks              between flops
@@ -164,7 +166,8 @@ edge of tck, 20 ns after the rise, which the 13.5 ns input budget covers.
 Scan pins
 ~~~~~~~~~
 
-The tester holds these pins during shift and capture:
+The tester holds these pins during shift and capture (pads of L16, from
+doc/pad_list.csv):
 
 ================== ============ ================== ==================
 pin                side, pad    shift              capture
@@ -223,12 +226,14 @@ Tester timing
   changes are not timed. scan_en is changed with every clock at rest. Its
   settling time through the scan enable tree was not measured.
 * The constraints take the clock pads as in phase with 0.05 ns of hold
-  uncertainty. The worst hold slack between two clock domains in shift and
-  capture is +0.147 ns, at the fast corner from adc_clk into core_clk
-  (``u_core.u_rx_b.u_fifo.storage[3][13]`` to ``u_core.u_corr.err_b``),
-  measured on L14's sign-off database. Skew between the tester's clock edges
-  at the pads uses up this margin once it exceeds the 0.05 ns, so it must stay
-  below 0.197 ns. The binding case is core_clk arriving after adc_clk.
+  uncertainty. On L16 (flow of commit 43793b7) the worst hold slack between
+  two of the tester's clocks in shift and capture is +0.174 ns, at the fast
+  corner from adc_clk into core_clk (``u_core.u_rx_a.u_fifo.storage[0][14]``
+  to ``u_core.u_corr.overflow``). It was measured on the database and
+  parasitics of the release run, for every pair of clocks at the three
+  corners. Skew between the tester's clock edges at the pads uses up this
+  margin once it exceeds the 0.05 ns, so it must stay below 0.224 ns. The
+  binding case is core_clk arriving after adc_clk.
 
 The scan shift testbench changes its scan inputs 10 ns before the rising edge
 and strobes 5 ns before it. It has no delays, so it checks the connections of
@@ -249,12 +254,14 @@ Scan procedure
    holds pattern data, and the reset synchronizers return to the reset path
    when test_mode falls.
 
-On the final netlist of L14 the scan shift testbench shifted 3,966 cycles
-(three phases of 1,258 + 64 cycles), and every chain returned its input after
-exactly 1,258 cycles with every flop holding the bit of its place in the chain
-report. tdo stayed undriven. We have no ATPG patterns yet, so capture was not
-simulated on the netlist, and fault coverage, pattern count and test time
-were not measured.
+On the final netlist of L16 (flow of commit 43793b7) the scan shift
+testbench shifted 3,966 cycles (three phases of 1,258 + 64 cycles), and every
+chain returned its input after exactly 1,258 cycles with every flop holding
+the bit of its place in the chain report. tdo stayed undriven. The run was
+part of the clean-checkout ``make signoff`` of commit 8a4e3f0, which builds
+the same final netlist (runs/, Netlist simulations). We have no ATPG patterns
+yet, so capture was not simulated on the netlist, and fault coverage, pattern
+count and test time were not measured.
 
 ::
 
@@ -338,10 +345,11 @@ cycles of a run (76.86 us at 133.33 MHz) and poll from then on. The limit is
 that is not done by then fails. A run stops the correlator and processing, and
 the frames it meets are not reported.
 
-On the final netlist of L14, with core_clk at 133.33 MHz and tck at 10 MHz:
+On the final netlist of L16 (flow of commit 43793b7), with core_clk at
+133.33 MHz and tck at 10 MHz, in the same clean-checkout ``make signoff``:
 
 ======================================= ==================================
-figure                                  L14 final netlist
+figure                                  L16 final netlist
 ======================================= ==================================
 core cycles from start to done          10,333, seen at the pins
 run length in MBIST_STATUS              10,248 core cycles, 10,240 of them
@@ -353,7 +361,7 @@ macros                                  12 of 12 pass, each at address 0
 
 The start-to-done count is taken at the poll that sees done, so it can be up
 to one poll (80 core cycles) late. With one cell of B3 stuck at 1 at address
-77 in the SRAM model, the same run reads
+77 in the SRAM model, the same run on L16 reads
 ``0x0a020000001340000000000000000401``, that is done, fail bit 10 (B3) and 77
 in bits 85:78, and the other eleven macros pass.
 
@@ -417,7 +425,8 @@ that corner in its capacitance unit (1.12 at maximum RC for the slow corner,
 1 at nominal, 0.88 at minimum RC for the fast corner). So the views and
 sign-off time every corner on the same wires. The kit also has one rule file
 for each RC corner. We did not use them, because at every corner they give
-about 2.7 times the wire capacitance of the platform's rules (606 pF against
-1,657 pF in all at typical on L14), mostly as coupling, while the platform's
-rules agree with sign-off's extraction within 3%. The spread about nominal
-is the same in both (1.11 and 0.88 in the kit's files).
+about 2.7 times the wire capacitance of the platform's rules (612 pF against
+1,677 pF in all at typical on L16, flow of commit 43793b7), mostly as
+coupling, while the platform's rules agree with sign-off's extraction within
+3% (630 pF in the typical view of L16). The spread about nominal is the same
+in both (1.11 and 0.88 in the kit's files on L16).
