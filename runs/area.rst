@@ -164,9 +164,11 @@ hold slack, sign-off, ns             +0.063    +0.093
 ==================================== ========= =========
 
 The sign-off slacks are from ``--only slack,electrical`` on each layout.
-The clock tree of L15 has 361 more buffers (1,640 leaf buffers against
-1,328, +718 um2) for the same sinks. We did not find the cause, and the tree
-step's settings did not change.
+The clock trees of L15 have 361 more buffers than L14's (of them 312 more
+core_clk leaf buffers, 1,640 against 1,328, +718 um2) for the same sinks, and
+the tree step's settings did not change. The tree builder kept its leaf slew
+aim on L15's data-path timing where it eased it on L14's, as traced in the
+clock tree record (runs/clock_tree.rst).
 
 Two more settings were tried on L15's flow and judged at global route and
 after the routed ECO. Neither was kept:
