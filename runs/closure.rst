@@ -90,8 +90,10 @@ s4_report_copy_unlocked    S4, report copy lock          bench test=spi, 9 repor
                                                          differ
 s5_irq_clear_any_frame     S5, clear names frame_seq     bench test=spi, clear of another frame       115 s
                                                          dropped irq
-mbist_background_dropped   checkerboard background       bench test=mbist, run length 7,688 cycles    117 s
-march_element_dropped      final r0 element of March C-  bench test=mbist, run length 9,224 cycles    112 s
+checkerboard_written_solid checkerboard data in the      bench test=mbist_faults, B1 passes with its  117 s
+                           collar                        fault at address 45
+march_compare_dropped      read compare of March element bench test=mbist_faults, A3 passes with its  121 s
+                           4 (r1, w0, descending)        fault at address 200
 lockup_latch_removed       lockup latch scan_lockup_0    make scan-chains, FAIL lockups_missing 1     3 s
 irq_clear_beats_publish    S5, publication wins over a   bench test=spi, irq low after the sweep's    113 s
                            clear                         clear that lands on a publication
@@ -101,11 +103,11 @@ The clean runs of the same checks took 118 s (bench), 488 s on 2 cores
 (slack) and about 2 s (scan chains). A single timing fault takes over 10
 minutes on one core, so R1 and R5 are planted at a release only.
 
-The two MBIST faults are caught only through the bench's lower bound on the
-run length (10,240 cycles). A background that keeps the run length but loses
-its pattern (the checkerboard written and compared as solid in the collar)
-passed all 17 bench runs, so a lost pattern with the same length is not yet
-caught by any committed test.
+The two MBIST faults keep the run length at 10,248 cycles, and test=mbist
+passes with either of them. Only the array faults of the bench run
+``test=mbist_faults +sram_faults=march`` catch them. They ran later than the
+others, on the bench of commit 3df4469, with the faults check's copies four
+at a time.
 
 The first R4 fault, a halt acknowledged while a correlator group is still
 accessing the banks, was not caught and is not listed. The hold gate on the

@@ -373,15 +373,15 @@ fails = "bench:run/test=spi"
 patch = "tests/faults/s5_irq_clear_any_frame.patch"
 fails = "bench:run/test=spi"
 
-# Checkerboard background dropped
+# Checkerboard written as solid in the collar
 [[fault]]
-patch = "tests/faults/mbist_background_dropped.patch"
-fails = "bench:run/test=mbist"
+patch = "tests/faults/checkerboard_written_solid.patch"
+fails = "bench:run/test=mbist_faults,sram_faults=march"
 
-# Final March element dropped
+# Reads of March element 4 not compared
 [[fault]]
-patch = "tests/faults/march_element_dropped.patch"
-fails = "bench:run/test=mbist"
+patch = "tests/faults/march_compare_dropped.patch"
+fails = "bench:run/test=mbist_faults,sram_faults=march"
 
 # Lockup latch removed
 # make -o keeps the copy from remaking the layout stages that it lacks.
