@@ -57,6 +57,7 @@ cells.merge()
 area -= blocks
 macros.merge()
 no_metal_fill = shapes(160)
+transistor_marks = shapes(26)
 
 # METALS
 
@@ -65,12 +66,13 @@ no_metal_fill = shapes(160)
 # block the layers below and left an 800 um window of Metal5 under 25 %
 # (M5Fil.h). The tiles lie along each layer's direction
 # and are small, so that they fit between the routes and Metal1 fits between
-# the rails of a filler row. Metal2, the emptiest layer, gets two more passes
-# of smaller tiles in what the first one left, and all its tiles stand at the
-# least space of MFil.c, which L14 needed for the global density of M2.j.
+# the rails of a filler row. No tile is narrower than the filler width of
+# 1 um. Metal2, the emptiest layer, gets a second pass of square tiles in what
+# the first one left, and all its tiles stand at the least space of MFil.c
+# for the global density of M2.j.
 METALS = [
     ("Metal1", 8, [(3.0, 1.0)], 0.5, 0.6, False, False),
-    ("Metal2", 10, [(0.8, 2.5), (0.5, 1.2), (0.3, 0.6)], 0.42, 0.42, True, False),
+    ("Metal2", 10, [(1.0, 2.5), (1.0, 1.0)], 0.42, 0.42, True, False),
     ("Metal3", 30, [(3.0, 1.0)], 0.5, 0.6, False, False),
     ("Metal4", 50, [(1.0, 3.0)], 0.5, 0.6, False, False),
     ("Metal5", 67, [(3.0, 1.0)], 0.5, 0.6, False, True),
@@ -78,7 +80,7 @@ METALS = [
 for name, layer, tiles, space, gap, into_pads, over_macros in METALS:
     start = time.time()
     existing = shapes(layer) + shapes(layer, 2)
-    allowed = area - existing.sized(um(space)) - shapes(layer, 23) - no_metal_fill
+    allowed = area - existing.sized(um(space)) - shapes(layer, 23) - no_metal_fill - transistor_marks.sized(um(1.0))
     if not into_pads:
         allowed -= pad_ring
     if not over_macros:

@@ -297,12 +297,6 @@ from = ["trst_n"]
 modes = ["func", "mbist"]
 reason = "trst_n clears the TAP asynchronously, and the host releases it with tck idle"
 
-# DECKS
-
-# The extra rules run on one core and take over an hour on this die.
-[decks]
-extra_rules = false
-
 # OUTLINE
 
 # Fixed at RTL freeze: 56% of the synthesized cell and macro area gives a core
