@@ -232,5 +232,7 @@ The others follow.
    * - L9
      - The kit's extra DRC rules had never run on this die.
      - minor
-     - One run with the extra rules on the final layout.
-     - drc with extra rules (runs/, Closure)
+     - The extra rules run in every whole sign-off. They failed M2Fil.a1 on
+       L14's Metal2 fill, which release 1.0.1 redrew in tiles of 1 um and
+       more.
+     - drc with extra rules in ``make signoff`` (runs/, Release 1.0.1)

@@ -9,39 +9,41 @@ flow's own report on extracted wires. Overflow is the global route's count of
 gcell edges over their adjusted capacity, all of which still had free tracks.
 Area is the placed cell and macro area and the core utilization.
 
-=== ============================== ======== ========= ====== ======== ============ ===== ===================
-run state                          reached  WNS (ns)  TNS    hold     overflow     DRC   area
-=== ============================== ======== ========= ====== ======== ============ ===== ===================
-L1  first routed, SDC of 985b7b7   route    0.603     0      0.055    2042 edges   0     1.95 mm2, 59 %
-L2  reset slew margin, bond pad    route    0.386     0      -0.304   2399 edges   0     1.96 mm2, 59 %
-    overlap, tdo load
-L3  scan-test hold margin 0.3      route    0.503     0      -0.337   2545 edges   0     1.98 mm2, 60 %
-    before routing
-L4  routed hold ECO, scan modes    route    -1.087    -4.98  n/a      2443 edges   0     n/a
-    alone
-L5  all modes in global route      route    -0.986    -5.37  n/a      2463 edges   0     n/a
-L6  normal mode at global route,   route    0.136     0      0.081    2407 edges   0     1.98 mm2, 60 %
-    all modes in routed hold ECO
-L7  as L6, RTL of d54604b          GDS      0.475     0      0.066    2584 edges   0     1.98 mm2, 60 %
-L8  commit d242c1b, plain SDC,     route    0.247     0      0.092    2413 edges   0     1.98 mm2, 60 %
-    tck inverter moved, corner
-    fill, bond pad views
-L9  frozen RTL, outline 2,482 um,  route    0.742     0      n/a      3309 edges   0     n/a
-    macro row gap
-L10 bond pad a pad cell            route    -0.255    -0.26  0.096    3144 edges   0     n/a
-L11 tie cells before placement,    route    -0.738    -0.74  0.068    2243 edges   0     2.02 mm2, 64 %
-    setup in the routed ECO
-L12 tdo registers at the pad       GDS      0.530     0      0.081    2594 edges   0     2.02 mm2, 64 %
-L13 power ring sides turned        route    0.530     0      0.081    2594 edges   0     n/a
-L14 commit 11d9b69, bond pads as   GDS      0.029     0      0.063    2603 edges   0     2.02 mm2, 64 %
-    cover cells for the grid
-L15 commit c0daf7a, shared tie     GDS      0.513     0      0.093    2291 edges   0     1.99 mm2, 63 %
-    cells, tck tree fix
-L15a slack given for area          route    0.186     0      n/a      n/a          0     1.98 mm2, 62 %
-L15b no repair in placement        groute   n/a       n/a    n/a      GRT-0116     n/a   n/a
-L16 commit 43793b7, routed         GDS      0.513     0      0.093    2291 edges   0     1.99 mm2, 63 %
-    antenna bridges
-=== ============================== ======== ========= ====== ======== ============ ===== ===================
+==== ============================== ======== ========= ====== ======== ============ ===== ===================
+run  state                          reached  WNS (ns)  TNS    hold     overflow     DRC   area
+==== ============================== ======== ========= ====== ======== ============ ===== ===================
+L1   first routed, SDC of 985b7b7   route    0.603     0      0.055    2042 edges   0     1.95 mm2, 59 %
+L2   reset slew margin, bond pad    route    0.386     0      -0.304   2399 edges   0     1.96 mm2, 59 %
+     overlap, tdo load
+L3   scan-test hold margin 0.3      route    0.503     0      -0.337   2545 edges   0     1.98 mm2, 60 %
+     before routing
+L4   routed hold ECO, scan modes    route    -1.087    -4.98  n/a      2443 edges   0     n/a
+     alone
+L5   all modes in global route      route    -0.986    -5.37  n/a      2463 edges   0     n/a
+L6   normal mode at global route,   route    0.136     0      0.081    2407 edges   0     1.98 mm2, 60 %
+     all modes in routed hold ECO
+L7   as L6, RTL of d54604b          GDS      0.475     0      0.066    2584 edges   0     1.98 mm2, 60 %
+L8   commit d242c1b, plain SDC,     route    0.247     0      0.092    2413 edges   0     1.98 mm2, 60 %
+     tck inverter moved, corner
+     fill, bond pad views
+L9   frozen RTL, outline 2,482 um,  route    0.742     0      n/a      3309 edges   0     n/a
+     macro row gap
+L10  bond pad a pad cell            route    -0.255    -0.26  0.096    3144 edges   0     n/a
+L11  tie cells before placement,    route    -0.738    -0.74  0.068    2243 edges   0     2.02 mm2, 64 %
+     setup in the routed ECO
+L12  tdo registers at the pad       GDS      0.530     0      0.081    2594 edges   0     2.02 mm2, 64 %
+L13  power ring sides turned        route    0.530     0      0.081    2594 edges   0     n/a
+L14  commit 11d9b69, bond pads as   GDS      0.029     0      0.063    2603 edges   0     2.02 mm2, 64 %
+     cover cells for the grid
+L15  commit c0daf7a, shared tie     GDS      0.513     0      0.093    2291 edges   0     1.99 mm2, 63 %
+     cells, tck tree fix
+L15a slack given for area           route    0.186     0      n/a      n/a          0     1.98 mm2, 62 %
+L15b no repair in placement         groute   n/a       n/a    n/a      GRT-0116     n/a   n/a
+L16  commit 43793b7, routed         GDS      0.513     0      0.093    2291 edges   0     1.99 mm2, 63 %
+     antenna bridges
+L16  release 1.0.1, b80aa36: L16    GDS      0.513     0      0.093    2291 edges   0     1.99 mm2, 63 %
+     with 1 um Metal2 fill
+==== ============================== ======== ========= ====== ======== ============ ===== ===================
 
 L4 and L5 were stopped at the flow's report (slow corner, extracted), so
 sign-off did not judge them. L1 to L3 and L6 were judged by sign-off's slack
@@ -57,7 +59,8 @@ sign-off's slack and electrical checks, and L14 by the whole sign-off. From
 L9 on, overflow is the last count at global route (GRT-9010).
 
 L15 was judged by every layout check of the sign-off (antenna failed on one
-net), L16 by the clean-checkout ``make signoff`` and the release run. L15a is
+net), L16 by the clean-checkout ``make signoff`` and the release run, and
+again with the fill of release 1.0.1 and the extra DRC rules. L15a is
 the flow's own report, and L15b stopped at global routing with congestion.
 
 Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
@@ -65,10 +68,12 @@ Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
 ``frozen_outline.rst`` (L9 to L14), ``area.rst`` (placed area by cause, L14,
 L15, L15a, L15b), ``closure.rst`` (L15, L16, the extra DRC rules, the planted
 faults, the clean-checkout sign-off and the release),
-``netlist_simulations.rst`` (scan shift and MBIST on the final netlist) and
-``function_checks.rst`` (mutants and the tests that followed).
+``netlist_simulations.rst`` (scan shift and MBIST on the final netlist),
+``function_checks.rst`` (mutants and the tests that followed),
+``clock_tree.rst`` (the tree size of L15 and L16) and ``release_1_0_1.rst``
+(the fill, the extra rules, the MBIST faults and the runs of release 1.0.1).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
 committed as written. Its figures are those of L16, written at commit 50df807
 by a run with ``--only`` and ``--record``, and equal to those that the
-clean-checkout ``make signoff`` of 8a4e3f0 wrote.
+clean-checkout ``make signoff`` runs of 8a4e3f0 and b80aa36 wrote.

@@ -55,9 +55,11 @@ Every extra rule but M2Fil.a1 is clean. The markers are our Metal2 fill
 tiles, 0.8, 0.5 and 0.3 um wide, which the main deck accepts and which gave
 Metal2 the global density of M2.j (36.9%) in L14. Tiles of at least 1 um
 would fit fewer gaps between the routes, and we did not have a run to show
-that M2.j then still passes, so the fill was not changed. M2Fil.a1 stays
-open and is listed in the README. The release leaves the extra rules out for
-a die of over 10,000 cells, and the whole run here has them off.
+that M2.j then still passes, so the fill was not changed at release 1.0.
+The release leaves the extra rules out for a die of over 10,000 cells, and
+the whole run here had them off. Release 1.0.1 redrew the Metal2 fill in
+tiles of at least 1 um, and its clean-checkout run passed the extra rules
+(runs/, Release 1.0.1).
 
 Planted faults
 --------------
