@@ -236,3 +236,68 @@ The others follow.
        L14's Metal2 fill, which release 1.0.1 redrew in tiles of 1 um and
        more.
      - drc with extra rules in ``make signoff`` (runs/, Release 1.0.1)
+
+Late-change review: macro pins in scan test (release 1.1)
+---------------------------------------------------------
+
+Release 1.1 holds the seven enable pins of every SRAM macro low while
+test_mode is high (specification, Test modes). The change and its use were
+read against the hazards below. The RTL change and its bench are patches on
+the frozen release, and the ECO has its own sign-off configuration
+(signoff/pectolite_eco.toml).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - In release 1.0.1 the MBIST control registers and the port registers
+       are on the chains, so every shift cycle drives BIST_EN, BIST_MEN and
+       the functional enables with pattern data. BIST_EN changes next to
+       active enables, against the datasheet, and the macros are written at
+       random in shift and capture.
+     - serious
+     - Each SRAM wrapper ANDs the seven pins with the inverted test_mode,
+       beside the output register that already loads 0. The wrapper
+       assertions judge the gated pins.
+     - eco scan-quiet run (RTL and netlist); the release runs of the bench
+       on the patched RTL
+   * - E2
+     - test_mode rises during an MBIST run. The gated BIST_EN falls in the
+       same cycle as BIST_MEN, so the idle cycle around the change is lost,
+       the access of that cycle is lost and the result is invalid. A fall of
+       test_mode after scan puts pattern data on the pins before any reset.
+     - minor
+     - test_mode is a static pin, changed only with rst_n low or with MBIST
+       idle and no traffic. Scan test is left with rst_n and trst_n low
+       before test_mode falls. A run met by a change is repeated with
+       test_mode low.
+     - wrapper assertions in every run; eco MBIST-after-scan run (RTL and
+       netlist)
+   * - E3
+     - A run begins with test_mode high (test_mode rising while the TAP is
+       in Shift-DR with MBIST_START, or pattern data in capture). Every read
+       returns 0, so all 12 macros report a fail at address 0, and the
+       clearing of T after the run is held off as well.
+     - minor
+     - The outcome is specified (MBIST_STATUS bits 13:0 0x3FFD, every first
+       address 0). The status is read after test_mode falls, and rst_n or a
+       run with test_mode low clears T before reports are read.
+     - eco MBIST-in-test-mode run
+   * - E4
+     - The gate adds one level between the enable registers and the macro
+       pins. The macro clock arrives about 0.6 ns early on its short branch,
+       so a gate placed away from the pins can use up the setup slack at
+       7.5 ns. At the fast corner, an ECO that moves or resizes the old
+       drivers can remove delay that the hold repair added for the SRAM
+       input hold.
+     - minor
+     - The gates sit at the macro pins. Functional and MBIST timing is
+       rerun at every corner after the ECO. test_mode is a case-analysis
+       constant in every mode, so in shift and capture the pins are constant.
+     - ECO sign-off (signoff/pectolite_eco.toml): slack and corners

@@ -196,6 +196,66 @@ bits      field
 Macro numbers: 0 to 4 are A0 to A4, 5 to 9 are B0 to B4, 10 is M, 11 is T. A
 passing macro reports address 0. The status holds until the next start.
 
+Test mode
+---------
+
+``test_mode`` selects scan (integration notes, Test). It is a static pin and
+may change only while no macro is active: with rst_n low, or with no MBIST
+run in progress (MBIST_STATUS busy 0) and no functional traffic (``CTRL.enable``
+0, ``STATUS.busy`` 0, no SPI transfer).
+
+From release 1.1 (the ECO) every SRAM macro's enable pins (``MEN``, ``WEN``,
+``REN``, ``BIST_EN``, ``BIST_MEN``, ``BIST_WEN``, ``BIST_REN``) are held low
+while test_mode is high, so scan shift and capture never access a macro.
+Release 1.0.1 lets these pins follow the scan chains. In both releases the
+SRAM output registers load 0 in test_mode.
+
+============================ ============================== ==================
+condition                    release 1.0.1                  release 1.1
+============================ ============================== ==================
+scan shift and capture       macro pins follow the chains,  macro pins low,
+                             contents lost                  no access
+test_mode rises in an access pins follow the port           pins low from that
+or MBIST run                                                cycle, access lost
+MBIST run with test_mode     macros written and read, every macros idle, every
+high                         read returns 0                 read returns 0
+MBIST_STATUS of that run     0x3FFD in bits 13:0, 0 in      same
+                             bits 109:14
+============================ ============================== ==================
+
+In release 1.1 scan test is left in reset. With spi_cs_n high, rst_n and
+trst_n go low while test_mode is still high, test_mode and scan_en fall, and
+the resets rise at least 60 ns later with core_clk and adc_clk running. The
+macro contents are undefined after scan test.
+
+MBIST with test_mode high
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP sits in Test-Logic-Reset while test_mode is high, so MBIST_START is
+loaded with test_mode low. If test_mode then rises while the TAP is in
+Shift-DR with MBIST_START, the held tms and tdi shift a 1 and pass Update-DR,
+and the start is issued at the third rising edge of tck after the rise of
+test_mode. The controller runs its full sequence. Every read returns 0, so
+the first read that expects a 1, r1 at address 0 under the solid background
+(specification, Memory BIST), fails on every macro:
+
+========= ================ ==========================================
+bits      field            value
+========= ================ ==========================================
+0         done             1
+1         busy             0
+13:2      fail             all 1 (12 macros)
+109:14    first address    all 0
+125:110   run length       as for a run with test_mode low
+========= ================ ==========================================
+
+done cannot be read while test_mode is high, so test_mode falls no earlier
+than 10,400 core cycles after the start, which covers the run and the
+clearing of T when the correlator is idle. The status is then read through
+the TAP, before any rst_n, which clears it. T is not cleared after this run.
+rst_n, or a run with test_mode low, clears it before report or offset reads
+are used. A run with test_mode low then passes all 12 macros.
+
 Where requests meet
 -------------------
 
@@ -225,4 +285,11 @@ one transfer                     spi_sclk cycles apart.
 spi_cs_n rises right after the   The word is written once. The request and its
 last edge of a write word        data are held by rst_n alone.
 IRQ clear meeting a publication  The publication wins, irq stays high.
+test_mode rising during a        Release 1.1: the macro pins fall in that
+functional access or MBIST run   cycle, the access is lost, the macro's
+                                 contents are undefined and the MBIST result
+                                 is invalid. The run is repeated with
+                                 test_mode low.
+MBIST start with test_mode high  Every macro fails at address 0 (Test mode,
+                                 MBIST with test_mode high).
 ================================ =============================================

@@ -434,6 +434,62 @@ the RTL. Synthesis would otherwise merge the bypass into the gates that follow
 it, and in normal operation rst_n would then reach register resets around the
 synchronizer.
 
+Macro pins in test_mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (the ECO) holds the seven enable pins of every SRAM macro low
+while ``test_mode`` is high, in shift and in capture, whatever the chains or
+the MBIST registers hold. Release 1.0.1 does not. There the functional port
+registers and the MBIST control registers sit on the chains, and the macro
+pins follow the shifted data, so the macros are written, read and switched
+between their ports at random during scan test.
+
+Each SRAM wrapper gates the pins beside its output register. Every pin is the
+wrapper input ANDed with the inverted ``test_mode``, with no flop in between:
+
+==================================== ================== ==================
+macro pin                            release 1.0.1      release 1.1
+==================================== ================== ==================
+A_MEN, A_WEN, A_REN                  wrapper input      input AND NOT
+                                                        test_mode
+A_BIST_EN                            wrapper input      input AND NOT
+                                                        test_mode
+A_BIST_MEN, A_BIST_WEN, A_BIST_REN   wrapper input      input AND NOT
+                                                        test_mode
+A_ADDR, A_DIN, A_BIST_ADDR,          wrapper input      wrapper input
+A_BIST_DIN
+A_CLK, A_BIST_CLK                    core_clk           core_clk
+output register                      loads 0 in         loads 0 in
+                                     test_mode          test_mode
+==================================== ================== ==================
+
+The address and data pins are left ungated because the macro ignores them
+while its enables are low. The wrapper's assertions on the idle cycles around
+``BIST_EN`` judge the gated pins, which are the ones the macro sees.
+
+``test_mode`` is a static test pin. It may change only while no macro is
+active, that is with rst_n low, or with no MBIST run in progress
+(MBIST_STATUS busy 0) and no functional traffic (``CTRL.enable`` 0,
+``STATUS.busy`` 0, no SPI transfer).
+In release 1.1 a change at any other time has these effects:
+
+* A rise during a functional access drops the pins in the same cycle. The
+  access is lost and the contents of that macro are undefined.
+* A rise during an MBIST run drops ``BIST_EN`` together with ``BIST_MEN``, so
+  the idle cycle that the datasheet asks for around a change of ``BIST_EN`` is
+  not kept, and the wrapper assertions can report it. The run's result is invalid,
+  and the run must be repeated with test_mode low.
+* A fall while the port or MBIST registers hold pattern data releases that
+  data onto the pins in the same cycle.
+
+We therefore leave scan test in reset. With spi_cs_n high, rst_n and trst_n
+go low while test_mode is still high. The bypassed synchronizers pass both
+resets straight to the flops, so the port and MBIST registers are cleared
+while the pins are still held. test_mode and scan_en then fall with the
+resets low, and the resets rise after at least 60 ns with core_clk and adc_clk
+running. The macro contents are undefined after scan test, so T is cleared
+after rst_n as usual and MBIST writes every word before reading it.
+
 Memory BIST
 -----------
 
@@ -452,6 +508,52 @@ register two cycles later. Each collar keeps a fail flag and the first failing
 address. Leaving MBIST uses the same idle cycles around the fall of
 ``BIST_EN``. Both the frame in progress and the frame in processing are then
 invalid, T is cleared and the correlator waits for a frame marker.
+
+The controller walks one 256-address sequence for every macro. Elements
+``{up/down}`` run upwards, from address 0 to 255, and the two ``down``
+elements from 255 to 0. T (64 words) takes part only at addresses 0 to 63,
+which keeps the March order on it.
+
+Runs with test_mode high
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP is held in Test-Logic-Reset while test_mode is high, so a run is
+normally started with test_mode low. A run can still begin with test_mode
+high. If test_mode rises while the TAP is in Shift-DR with ``MBIST_START``,
+the held tms and tdi shift a 1 into the register and take the TAP through
+Exit1-DR to Update-DR, so the start is issued at the third rising edge of tck
+after the rise. Pattern data in capture can also leave the controller in a
+run, with an outcome that depends on the pattern.
+
+In release 1.1 the controller then runs its full sequence (halt, entry, the
+10,240 operations, exit) with every macro held idle. The macros keep their
+contents, and every read returns 0 from the output register. The result
+follows from the order of the compares:
+
+* Under the solid background, up(w0) only writes, and every read of
+  up(r0,w1) expects all zeros, so it matches.
+* The first read that expects a 1 is the r1 of up(r1,w0) at address 0 under
+  the solid background, the 769th operation of the run. It expects all ones
+  and fails on every macro, T included.
+
+So all 12 macros fail and every first failing address is 0. MBIST_STATUS
+reads done 1, busy 0, fail bits 13:2 all 1 (bits 13:0 are 0x3FFD), bits
+109:14 all 0, and the run length of a run with test_mode low under the same
+traffic. A passing macro also reports address 0, so only the fail bits tell
+the two apart.
+
+Release 1.0.1 gives the same status, because its output registers also load
+0 in test_mode. The difference is at the macro pins, where release 1.0.1
+writes and reads every macro during such a run and release 1.1 makes no
+access.
+
+The host cannot see done while test_mode is high. With the correlator idle
+the run takes 10,248 cycles, and T's clearing takes 64 more, so test_mode
+falls no earlier than 10,400 core cycles after the start. The result is then
+read through the TAP, without rst_n, which would clear it. T is not cleared after such a run, because its clearing
+writes are held off too. rst_n, or a run with test_mode low, clears T before
+tracking or report reads resume. A new run with test_mode low passes all 12
+macros, since March C- writes every word before it reads one.
 
 Size
 ----
