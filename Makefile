@@ -10,6 +10,8 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/metrics.mk
 -include tools/gatesim.mk
+-include eco/eco.mk
+-include tools/eco.mk
 
 .PHONY: all layout picture test model cases cases-check ci ci-flow ci-layout early own-checks own-checks-bad \
 	signoff signoff-quick clean
@@ -63,14 +65,18 @@ early: $(PLACED_DEF)
 signoff-quick: finish
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff_quick
 
-# The whole sign-off run, the MBIST power run and the own checks all run,
-# and the target fails if any of them fails. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# The whole sign-off run, the MBIST power run and the own checks all run on
+# the release, then the ECO stage of release 1.1 on the release's routed
+# database, its whole sign-off and its own checks. The target fails if any of
+# them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: route gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(MBIST_CONFIG) --only power,ir --out build/signoff_mbist || status=1; \
 	$(MAKE) own-checks own-checks-bad || status=1; \
+	$(MAKE) eco-gds eco-slack || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --out build/eco/signoff_full || status=1; \
+	$(MAKE) eco-rtl-checks eco-netlist-checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
