@@ -265,8 +265,9 @@ the frozen release, and the ECO has its own sign-off configuration
      - Each SRAM wrapper ANDs the seven pins with the inverted test_mode,
        beside the output register that already loads 0. The wrapper
        assertions judge the gated pins.
-     - eco scan-quiet run (RTL and netlist); the release runs of the bench
-       on the patched RTL
+     - ``make eco-scan-quiet-rtl`` and ``eco-scan-quiet``, which fail on
+       the release (``-bad`` twins) and on the fault eco_gating_removed;
+       the release's bench runs on the patched RTL
    * - E2
      - test_mode rises during an MBIST run. The gated BIST_EN falls in the
        same cycle as BIST_MEN, so the idle cycle around the change is lost,
@@ -277,8 +278,8 @@ the frozen release, and the ECO has its own sign-off configuration
        idle and no traffic. Scan test is left with rst_n and trst_n low
        before test_mode falls. A run met by a change is repeated with
        test_mode low.
-     - wrapper assertions in every run; eco MBIST-after-scan run (RTL and
-       netlist)
+     - wrapper assertions in every run; MBIST after the scan phases in
+       ``eco-scan-quiet-rtl`` and ``eco-mbist-after-scan``
    * - E3
      - A run begins with test_mode high (test_mode rising while the TAP is
        in Shift-DR with MBIST_START, or pattern data in capture). Every read
@@ -288,7 +289,8 @@ the frozen release, and the ECO has its own sign-off configuration
      - The outcome is specified (MBIST_STATUS bits 13:0 0x3FFD, every first
        address 0). The status is read after test_mode falls, and rst_n or a
        run with test_mode low clears T before reports are read.
-     - eco MBIST-in-test-mode run
+     - bench run test=test_mode (``make eco-mbist-test-mode`` and the ECO
+       sign-off's extra bench run)
    * - E4
      - The gate adds one level between the enable registers and the macro
        pins. The macro clock arrives about 0.6 ns early on its short branch,
@@ -300,4 +302,5 @@ the frozen release, and the ECO has its own sign-off configuration
      - The gates sit at the macro pins. Functional and MBIST timing is
        rerun at every corner after the ECO. test_mode is a case-analysis
        constant in every mode, so in shift and capture the pins are constant.
-     - ECO sign-off (signoff/pectolite_eco.toml): slack and corners
+     - ECO sign-off (signoff/pectolite_eco.toml), slack and corners;
+       ``make eco-slack`` at the 84 pins (runs/, Release 1.1 ECO)

@@ -206,7 +206,16 @@ tdo                E 35         not driven         not driven
   on every pulse.
 * The SRAM output registers load 0 in test_mode, so the macros read as 0 in
   capture.
-* The MBIST control registers are on the chains, so shift drives the SRAM
+* In release 1.1 (the ECO) the macros are quiet in scan test. Each SRAM
+  wrapper holds the macro's MEN, WEN, REN, BIST_EN, BIST_MEN, BIST_WEN and
+  BIST_REN low while test_mode is high, in shift and in capture, so the
+  macros are neither written nor switched between ports and add no current
+  to the shift. Scan test is left with spi_cs_n high by pulling rst_n and
+  trst_n low while test_mode is still high, then lowering test_mode and
+  scan_en, then releasing the resets (specification, Macro pins in
+  test_mode). The macro contents are undefined after scan test, and MBIST
+  writes every word before it reads it.
+* In release 1.0.1 the MBIST control registers on the chains drive the SRAM
   enables and BIST_EN with the shifted data. The macro contents are lost in
   scan test, and the enable order around BIST_EN that the macros ask for in
   normal operation is not kept during shift.
@@ -249,10 +258,14 @@ Scan procedure
    result is unloaded. At 25 MHz that is 50.32 us a load (computed).
 4. Lower scan_en, apply the capture pulses, and raise scan_en again before
    the next shift.
-5. To leave scan test, lower test_mode and scan_en, then pulse trst_n low and
-   rst_n low for at least 60 ns with core_clk and adc_clk running. Every flop
-   holds pattern data, and the reset synchronizers return to the reset path
-   when test_mode falls.
+5. To leave scan test in release 1.1, raise spi_cs_n, pull rst_n and trst_n
+   low while test_mode is still high, lower test_mode and scan_en, and
+   release the resets after at least 60 ns with core_clk and adc_clk
+   running. The resets clear the port and MBIST registers while the macro
+   pins are still held. In release 1.0.1, lower test_mode and scan_en, then
+   pulse trst_n low and rst_n low for at least 60 ns with both clocks
+   running. Every flop holds pattern data, and the reset synchronizers return
+   to the reset path when test_mode falls.
 
 On the final netlist of L16 (flow of commit 43793b7) the scan shift
 testbench shifted 3,966 cycles (three phases of 1,258 + 64 cycles), and every
