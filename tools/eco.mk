@@ -75,4 +75,12 @@ eco-signoff-quick: $(ECO_BUILD)/final.def
 eco-signoff: $(ECO_BUILD)/final.gds
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_BUILD)/signoff
 
+
+# The ECO's hand-off views, written from its own database by the release's
+# view recipes.
+.PHONY: eco-views
+
+eco-views: $(ECO_BUILD)/final.gds
+	$(MAKE) -f tools/tools.mk -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds PECTOLITE_BUILD=$(ECO_BUILD) views
+
 .DEFAULT_GOAL := $(ECO_DEFAULT_GOAL)
