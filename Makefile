@@ -83,6 +83,11 @@ signoff: route gds
 clean:
 	rm -rf build/*
 
+# HAND-OFF
+
+# From release 1.1 the hand-off views are the ECO's, in build/eco/views.
+views: eco-views
+
 # PICTURE
 
 # doc/layout.png is generated here from the final layout.

@@ -1,0 +1,136 @@
+Release 1.1 ECO: macro pins quiet in scan test
+==============================================
+
+In release 1.0.1 the MBIST control registers and the functional port
+registers sit on the scan chains, so the seven enable and BIST pins of every
+SRAM macro follow the shifted data in scan test. The ECO gates each of them
+with the inverted test_mode in the SRAM wrappers (specification, Test modes).
+The frozen RTL, bench and flow stay as they are. ``eco/rtl.patch`` and the
+bench patches are applied to a copy of the project (``make eco-src``), and
+``flow/eco.tcl`` carries the change into the routed database of release
+1.0.1.
+
+The ECO stage
+-------------
+
+Synthesis of the patched copy gives 48,163 cells against the release's
+48,261, with the same 7,549 registers. Outside the gating the two netlists
+differ only by synthesis noise (buf_2 -119, inv_1 +117, nor2b_1 -72 and so
+on), so the stage does not take the whole new netlist over. It carries the
+gating alone, in the form that the patched netlist gives the BIST_EN pins:
+
+* one sg13g2_and2_1 at each of the 84 macro pins (12 macros, 7 pins), with
+  the old enable on A and the inverted test_mode on B,
+* one sg13g2_buf_2 a macro driving its seven B inputs, fed from the nearest
+  net of the release's inverted test_mode tree that has room for a load.
+
+The new cells stand 12 um out from the pin edge of their macro. Fillers are
+removed only round them, every release cell is locked around legalization,
+and the script fails if any release cell has moved. Only the nets of new
+cells are rerouted. The antenna repair and the setup, hold and design
+repairs of the routed stage ran and changed nothing.
+
+===================================== ============================
+figure                                ECO on release 1.0.1
+===================================== ============================
+cells added                           96 (84 and2_1, 12 buf_2)
+area added                            870.9 um2
+release cells moved, resized, removed 0, 0, 0
+fillers removed, placed again         617, 579
+nets rerouted                         209 (frozen check)
+router DRC after the second pass      0 (89 after the first)
+antenna violations                    0 (3 bridges added)
+largest move of a new cell            20.7 um in legalization
+ECO stage, 8 threads                  57 s, GDS 12.5 min
+===================================== ============================
+
+Slack at the macro pins
+-----------------------
+
+``make eco-slack`` reports the 84 pins in every mode, one corner a session,
+on the release and on the ECO database. The worst of each pin kind, setup and
+hold in ns:
+
+============ =============== =============== =============== ===============
+pins         slow, release   slow, ECO       fast, release   fast, ECO
+============ =============== =============== =============== ===============
+A_MEN        2.382 / 0.908   2.359 / 0.975   5.211 / 0.361   5.192 / 0.393
+A_WEN        2.171 / 0.847   1.965 / 0.947   5.114 / 0.342   5.041 / 0.381
+A_REN        2.088 / 0.835   2.055 / 0.942   5.108 / 0.353   5.092 / 0.395
+A_BIST_MEN   2.942 / 1.336   2.865 / 1.384   5.434 / 0.535   5.413 / 0.551
+A_BIST_WEN   2.303 / 1.264   2.245 / 1.329   5.184 / 0.507   5.160 / 0.530
+A_BIST_REN   2.560 / 1.393   2.482 / 1.450   5.280 / 0.559   5.265 / 0.581
+============ =============== =============== =============== ===============
+
+The figures are for func and mbist. Setup lost at most 0.206 ns (A_WEN,
+slow) and hold gained 0.02 to 0.11 ns. In shift and capture the release's
+pins had at least 33.61 ns of setup and 0.342 ns of hold; with the ECO they
+are constant under test_mode = 1 and have no path. A_BIST_EN has no check in
+the macro's Liberty view, so it shows no slack before or after.
+
+Scan and MBIST runs
+-------------------
+
+The patched benches ran on the patched RTL, on the ECO netlist
+(``build/eco/final.v``) and, as the bad input, on the release netlist, each
+with the release's chain table:
+
+=========================== ====================== =============================
+run                         input                  result
+=========================== ====================== =============================
+scan-quiet-rtl              patched RTL            PASS, 0 macro pin edges
+scan-quiet-rtl-bad          wrappers' test_mode    FAIL as it must, 83,908 and
+                            tied low               82,941 edges in its phases
+mbist-test-mode             patched RTL            PASS, status 0x3FFD, then a
+                                                   run with test_mode low passes
+scan-quiet                  ECO netlist            PASS, 0 macro pin edges
+scan-quiet-bad              release netlist        FAIL as it must, 73,112 edges
+mbist-after-scan            ECO netlist            PASS, 12 macros, 10,333
+                                                   cycles to done
+mbist-after-scan-bad        release netlist        MBIST passes, but 14,909
+                                                   reports of enables around
+                                                   BIST_EN in the scan phase
+scan-shift                  ECO netlist            PASS, 6 chains, 3,966 cycles
+mbist-netlist               ECO netlist            PASS, 12 of 12 macros
+=========================== ====================== =============================
+
+The release netlist's edges in ``scan-quiet-bad`` come from every macro
+(A0 to A4 6,162 each, B0 to B4 6,048 each, M 6,659, T 5,403). The planted
+fault ``eco_gating_removed`` puts T's raw enables back on its pins, and
+``make eco-scan-quiet-rtl`` then fails with ``FAIL scan_quiet_rtl``.
+
+Sign-off
+--------
+
+``signoff/pectolite_eco.toml`` includes the same locked limits, takes the
+patched netlist as its synthesis netlist, and freezes the release's final
+DEF with the ECO's cells (``eco_*``) and the 12 macros, whose pins now
+reach new nets, under except. ``--only slack,electrical,frozen`` passed
+(frozen 13 of 13, slack 84 of 84, electrical 37 of 37), with setup +0.513
+ns and hold +0.093 ns as in the release. Sign-off's equivalence and
+gate-level checks hold test_mode at 0 as in the release, so they cover the
+ECO in normal operation only; the test_mode behaviour rests on the runs
+above.
+
+The whole sign-off did not finish in one run. A first run was stopped by
+the kernel's out-of-memory killer after 56 minutes, with 19 checks passed
+and no report, while two other whole runs shared the machine. A second run
+with ``--only`` the unfinished checks passed them all, drc with the extra
+rules (863 rules, 6,800 s) among them, and a third passed goals (7 of 7).
+
+The release run on commit 58d08cd (``--release --out
+build/eco/signoff_release``, 3,573 s) ended::
+
+    PASS  frozen       13 of 13 items passed, 863 s
+    PASS  drc          3 of 3 items passed, 3252 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 18 s
+    SIGNOFF FAIL pectolite_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+The only failure is record, since runs/signoff.csv had no row for
+pectolite_eco. A run with ``--only
+bench,size,placement,routing,power,slack,exceptions,constrained --record``
+then wrote its 19 figures, which are committed. The release run was not
+repeated, so release 1.1 is not signed off, and no clean-checkout ``make
+signoff`` with the ECO has run. ``make eco-views`` wrote the ECO's 14 views
+in 199 s on 4 threads (84 ECO gates in the netlist view).
