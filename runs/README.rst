@@ -71,7 +71,8 @@ faults, the clean-checkout sign-off and the release),
 ``netlist_simulations.rst`` (scan shift and MBIST on the final netlist),
 ``function_checks.rst`` (mutants and the tests that followed),
 ``clock_tree.rst`` (the tree size of L15 and L16) and ``release_1_0_1.rst``
-(the fill, the extra rules, the MBIST faults and the runs of release 1.0.1).
+(the fill, the extra rules, the MBIST faults and the runs of release 1.0.1)
+and ``eco_1_1.rst`` (the release 1.1 ECO).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
 committed as written. Its figures are those of L16, written at commit 50df807
