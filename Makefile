@@ -66,17 +66,31 @@ signoff-quick: finish
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff_quick
 
 # The whole sign-off run, the MBIST power run and the own checks all run on
-# the release, then the ECO stage of release 1.1 on the release's routed
-# database, its whole sign-off and its own checks. The target fails if any of
-# them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# the release; beside them run the ECO stage of release 1.1 on the release's
+# routed database, its whole sign-off and its own checks. The two branches
+# share only the release's database, which is built first, and each writes
+# its log to build/logs. The target fails if any step fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_LOGS = build/logs
+
 signoff: route gds
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(MBIST_CONFIG) --only power,ir --out build/signoff_mbist || status=1; \
-	$(MAKE) own-checks own-checks-bad || status=1; \
-	$(MAKE) eco-gds eco-slack || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out build/eco/signoff_full || status=1; \
-	$(MAKE) eco-rtl-checks eco-netlist-checks || status=1; \
+	( branch=0; \
+	  $(SIGNOFF) run $(CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || branch=1; \
+	  $(SIGNOFF) run $(MBIST_CONFIG) --only power,ir --out build/signoff_mbist || branch=1; \
+	  $(MAKE) own-checks own-checks-bad || branch=1; \
+	  echo "release branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
+	  exit $$branch ) > $(SIGNOFF_LOGS)/signoff_release.log 2>&1 & release=$$!; \
+	( branch=0; \
+	  $(MAKE) eco-gds eco-slack || branch=1; \
+	  $(SIGNOFF) run $(ECO_CONFIG) --out build/eco/signoff_full || branch=1; \
+	  $(MAKE) eco-rtl-checks eco-netlist-checks || branch=1; \
+	  echo "ECO branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
+	  exit $$branch ) > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/signoff_release.log $(SIGNOFF_LOGS)/signoff_eco.log; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
