@@ -84,3 +84,68 @@ eco-views: $(ECO_BUILD)/final.gds
 	$(MAKE) -f tools/tools.mk -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds PECTOLITE_BUILD=$(ECO_BUILD) views
 
 .DEFAULT_GOAL := $(ECO_DEFAULT_GOAL)
+
+# EQUIVALENCE IN TEST MODE
+
+# Sign-off compares the netlist with the patched RTL at test_mode = 0. This run
+# compares the ECO netlist with the patched RTL at test_mode = 1 and
+# scan_en = 0 (capture), where the gated macro pins must be low in both. The
+# chain ends that reach afe_ctrl[5:0] in test_mode exist only in the laid-out
+# netlist, and the RTL's scan outputs are tied low, so those six pad inputs are
+# tied low in both compared copies. The release netlist is the bad input:
+# its macro pins follow the registers in test_mode, so it must be found not
+# equal (exit 1) at a macro enable or BIST pin; no answer (exit 2) is no pass
+# either way.
+ECO_EQUIV = $(ECO_BUILD)/equiv_test_mode
+ECO_EQUIV_REF = $(ECO_BUILD)/equiv_ref
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_CHAIN_END_PADS = $(foreach bit,0 1 2 3 4 5,--instance u_pad_afe_ctrl_$(bit))
+ECO_NO_BOND_PADS = perl -0p -e 's/\n\s*pectolite_bond_pad\s+\S+\s*\([^;]*?\);//g'
+
+.PHONY: eco-equiv-test-mode eco-equiv-test-mode-bad
+
+$(ECO_EQUIV_REF)/ref.v: $(ECO_STAMP) scripts/tie_pad_inputs.py flow/bond_pad.lib
+	rm -rf $(@D) && mkdir -p $(@D) $(ECO_LOGS)
+	sed -e 's/direction : inout/direction : input/' flow/bond_pad.lib > $(@D)/bond_pad.lib
+	gatesyn ref --top pectolite_chip --threads $(CHECK_THREADS) --three-state \
+		--lib $(CELL_LIB) --lib $(PAD_LIB) --lib $(@D)/bond_pad.lib $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+		-o $(@D)/rtl.v --findings $(@D)/ref.findings $(ECO_RTL_FILES) > $(ECO_LOGS)/equiv_ref.log 2>&1
+	$(ECO_NO_BOND_PADS) $(@D)/rtl.v > $(@D)/rtl_no_bond.v
+	python3 scripts/tie_pad_inputs.py $(@D)/rtl_no_bond.v $@.new $(ECO_CHAIN_END_PADS)
+	cp $(@D)/rtl.v.boxes $@.boxes
+	mv $@.new $@
+
+# $(1) the candidate netlist, $(2) the run's folder
+define eco_equiv_run
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(ECO_EQUIV_REF)/ref.v $(ECO_EQUIV_REF)/ref.v.boxes $(ECO_EQUIV_REF)/bond_pad.lib $(2)/in/
+	$(ECO_NO_BOND_PADS) $(1) > $(2)/in/net_no_bond.v
+	python3 scripts/tie_pad_inputs.py $(2)/in/net_no_bond.v $(2)/in/net.v $(ECO_CHAIN_END_PADS)
+	rm $(2)/in/net_no_bond.v
+	cp -r $(ECO_RELEASE)/synth_stages $(2)/in/stages
+	cp $(CELL_LIB) $(MACRO_LIBS) $(2)/in/
+	sed -e '/pad_cell *:/d' -e '/is_pad *:/d' $(PAD_LIB) > $(2)/in/pads.lib
+	sed -e 's/^constants: {scan_en: 0, test_mode: 0}$$/constants: {scan_en: 0, test_mode: 1}/' tools/equiv.yaml > $(2)/job.yaml
+	grep -qx 'constants: {scan_en: 0, test_mode: 1}' $(2)/job.yaml
+endef
+
+eco-equiv-test-mode: $(ECO_EQUIV_REF)/ref.v $(ECO_BUILD)/final.v tools/equiv.yaml
+	$(call eco_equiv_run,$(ECO_BUILD)/final.v,$(ECO_EQUIV))
+	cd $$(realpath $(ECO_EQUIV)) || exit 5; \
+		start=$$(date +%s); \
+		timeout 2100 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -E 'Verdict' run.log; \
+		echo "equivalence in test_mode, ECO netlist: exit $$status after $$(( $$(date +%s) - start )) s"; \
+		exit $$status
+
+eco-equiv-test-mode-bad: $(ECO_EQUIV_REF)/ref.v $(ECO_RELEASE)/final.v tools/equiv.yaml
+	$(call eco_equiv_run,$(ECO_RELEASE)/final.v,$(ECO_EQUIV)_bad)
+	cd $$(realpath $(ECO_EQUIV)_bad) || exit 5; \
+		start=$$(date +%s); \
+		timeout 2100 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -E 'Verdict' run.log; \
+		echo "equivalence in test_mode, release netlist: exit $$status after $$(( $$(date +%s) - start )) s (1 expected)"; \
+		[ $$status -eq 1 ] && grep -E 'Found difference for PO: u_core\.u_sram_\w+\.u_macro\.A_(BIST_)?(EN|MEN|WEN|REN) ' run.log
+
+# Both runs are among the ECO's netlist checks.
+eco-netlist-checks: eco-equiv-test-mode eco-equiv-test-mode-bad
