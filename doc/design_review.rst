@@ -267,7 +267,9 @@ the frozen release, and the ECO has its own sign-off configuration
        assertions judge the gated pins.
      - ``make eco-scan-quiet-rtl`` and ``eco-scan-quiet``, which fail on
        the release (``-bad`` twins) and on the fault eco_gating_removed;
-       the release's bench runs on the patched RTL
+       ``make eco-equiv-test-mode``, the ECO netlist equal to the patched
+       RTL at test_mode = 1 in capture from any state, which the release
+       netlist fails; the release's bench runs on the patched RTL
    * - E2
      - test_mode rises during an MBIST run. The gated BIST_EN falls in the
        same cycle as BIST_MEN, so the idle cycle around the change is lost,

@@ -109,8 +109,37 @@ reach new nets, under except. ``--only slack,electrical,frozen`` passed
 (frozen 13 of 13, slack 84 of 84, electrical 37 of 37), with setup +0.513
 ns and hold +0.093 ns as in the release. Sign-off's equivalence and
 gate-level checks hold test_mode at 0 as in the release, so they cover the
-ECO in normal operation only; the test_mode behaviour rests on the runs
-above.
+ECO in normal operation.
+
+Equivalence in test_mode
+------------------------
+
+``make eco-equiv-test-mode`` compares the ECO netlist with the patched RTL
+at test_mode = 1 and scan_en = 0, the capture state, from any register
+state. The six afe_ctrl pad inputs that carry the chain ends in test_mode
+are tied low in both copies, since the RTL's scan outputs are tied low.
+On the ECO netlist of the clean-checkout build of a36c367:
+
+============================== ===========================================
+figure                         ECO netlist against the patched RTL
+============================== ===========================================
+verdict                        EQUIVALENT (exit 0), certificate checked
+points compared                3,279, among them 10 outputs and 3,253
+                               pins of the 12 macros
+registers                      7,594 in the RTL, 7,561 in the netlist
+                               (free, not paired one to one)
+candidate instances dropped    94,079, of them 94,063 fill cells and the
+                               8 lockup latches, which reach only scan
+                               data pins
+wall time, 4 threads           164 s
+============================== ===========================================
+
+The same comparison with the release netlist (``make
+eco-equiv-test-mode-bad``) ends NOT-EQUIVALENT (exit 1) in 4 s, with the
+first difference at T's A_WEN, which is what the bad input must show.
+Shift (scan_en = 1) has no proof: there the macro pins rest on the
+scan-quiet runs, whose random data reaches every chain but is no proof of
+all states.
 
 The whole sign-off did not finish in one run. A first run was stopped by
 the kernel's out-of-memory killer after 56 minutes, with 19 checks passed
