@@ -53,7 +53,7 @@ own-checks-bad: reset-x-bad mbist-clock-bad hold-share-bad utilization-bad scan-
 
 ci: test ci-flow ci-layout
 
-ci-flow: place check-placed equiv early check-floorplan check-floorplan-bad check-placed-bad
+ci-flow: place check-placed equiv early check-floorplan check-floorplan-bad check-placed-bad eco-src
 
 ci-layout: route finish own-checks own-checks-bad
 
