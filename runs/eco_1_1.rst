@@ -141,25 +141,67 @@ Shift (scan_en = 1) has no proof: there the macro pins rest on the
 scan-quiet runs, whose random data reaches every chain but is no proof of
 all states.
 
-The whole sign-off did not finish in one run. A first run was stopped by
-the kernel's out-of-memory killer after 56 minutes, with 19 checks passed
-and no report, while two other whole runs shared the machine. A second run
-with ``--only`` the unfinished checks passed them all, drc with the extra
-rules (863 rules, 6,800 s) among them, and a third passed goals (7 of 7).
+Sign-off runs
+-------------
 
-The release run on commit 58d08cd (``--release --out
-build/eco/signoff_release``, 3,573 s) ended::
-
-    PASS  frozen       13 of 13 items passed, 863 s
-    PASS  drc          3 of 3 items passed, 3252 s
-    PASS  goals        7 of 7 items passed, 0 s
-    PASS  faults       1 of 1 items passed, 18 s
-    SIGNOFF FAIL pectolite_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
-
-The only failure is record, since runs/signoff.csv had no row for
-pectolite_eco. A run with ``--only
+Earlier runs on commit 58d08cd: the first whole sign-off was stopped by the
+kernel's out-of-memory killer after 56 minutes, with 19 checks passed and no
+report, while two other whole runs shared the machine; a second run with
+``--only`` the unfinished checks passed them all, drc with the extra rules
+(863 rules) among them, and a third passed goals. The release run on that
+commit (``--release --out build/eco/signoff_release``, 3,573 s) passed 31
+checks and failed only record, since runs/signoff.csv had no row for
+pectolite_eco; a run with ``--only
 bench,size,placement,routing,power,slack,exceptions,constrained --record``
-then wrote its 19 figures, which are committed. The release run was not
-repeated, so release 1.1 is not signed off, and no clean-checkout ``make
-signoff`` with the ECO has run. ``make eco-views`` wrote the ECO's 14 views
-in 199 s on 4 threads (84 ECO gates in the netlist view).
+then wrote its 19 figures, which are committed.
+
+Release 1.1 was then signed off in these runs, each from a clean clone with
+an empty HOME and the locked limits beside it:
+
+=============================== ========= ==================================
+run                             commit    verdict
+=============================== ========= ==================================
+``make signoff``                a36c367   release: SIGNOFF PASS pectolite,
+(``SIGNOFF_ARGS=--record``),              30 passed; ECO: SIGNOFF PASS
+empty build folder                        pectolite_eco, 32 passed; MBIST
+                                          power run and every own check
+                                          passed; ``make signoff: passed``
+ECO release run (``--release``  ad32ce9   SIGNOFF FAIL: faults (below)
+--out build/eco/signoff_release)
+ECO release run (``--release``  1fbc186   SIGNOFF PASS pectolite_eco, 32
+--out                                     passed, 1,442 s
+build/eco/signoff_release2)
+``make signoff``, empty build   1fbc186   FINAL_SIGNOFF
+folder
+=============================== ========= ==================================
+
+The two ``make signoff`` runs rebuilt release 1.0.1 from synthesis to GDS
+in their own empty build folders and ran the ECO stage on it. The ECO's
+whole sign-off in the run of a36c367 ended::
+
+    PASS  frozen       13 of 13 items passed, 340 s
+    PASS  lvs          27 of 27 items passed, 1513 s
+    PASS  drc          3 of 3 items passed, 2969 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 2 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pectolite_eco: 32 passed; not applicable: rebuilt, levels
+
+(the other 26 passing checks are left out). Its drc ran 863 rules, the
+kit's extra rules and density among them, with no marker. Its figures:
+setup +0.513 ns at the slow corner, hold +0.093 ns, 100.04 mW on the
+workload (typical corner), IR drop 0.654% on VDD, line and branch coverage
+98.7% and 95.0%, mutants 26 of 30 and 18 of 20. The release's whole run in
+the same target ended ``SIGNOFF PASS pectolite: 30 passed; not applicable:
+frozen, rebuilt, levels, record``, with runs/signoff.csv unchanged. The
+two branches ran side by side and the target took about 65 minutes.
+
+The release run of ad32ce9 failed its fault: the patched copy could not be
+made, because a table added to tools/README.rst had moved the context of
+the bench patch's hunk there (``Hunk #1 FAILED``). The table now stands
+below that context, and CI makes the patched copy (``make eco-src``) so that
+such an edit fails there first. The release run of 1fbc186 then passed;
+its drc runs the kit's main deck and density (591 rules), as a release run
+does.
+
+``make views`` on the build of a36c367 wrote the ECO's views: VIEWS_RESULT.
