@@ -336,6 +336,26 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["eco_*", "u_core.u_sram_*.u_macro"]
 reason = "release 1.1 holds every SRAM macro's seven enable and BIST pins low in test_mode, through new AND gates beside the macro pins"
 
+# THE ECO'S OWN TARGETS
+
+# Sign-off judges the patched RTL through design and the test_mode bench run
+# above, and the ECO netlist as equal to the patched RTL with test_mode at 0.
+# make signoff adds the ECO's own checks, each with a bad input that it must
+# fail (runs/eco_1_1.rst):
+#   eco-scan-quiet-rtl, eco-scan-quiet  no edge of a macro enable or BIST_EN
+#                                       pin while test_mode is high, on the
+#                                       patched RTL and on the ECO netlist;
+#                                       the release netlist must show edges
+#   eco-mbist-after-scan                MBIST through the TAP after random
+#                                       chain loads passes all 12 macros
+#                                       within the 25,000-cycle budget
+#   eco-scan-shift, eco-mbist-netlist   scan shift through all six chains and
+#                                       MBIST on the ECO netlist
+#   eco-equiv-test-mode                 the ECO netlist equal to the patched
+#                                       RTL at test_mode = 1 in capture
+#   eco-slack                           slack at the 84 macro pins before and
+#                                       after the ECO, every mode and corner
+
 # FAULTS
 
 # Gating removed from the T wrapper
