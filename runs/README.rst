@@ -43,6 +43,8 @@ L16  commit 43793b7, routed         GDS      0.513     0      0.093    2291 edge
      antenna bridges
 L16  release 1.0.1, b80aa36: L16    GDS      0.513     0      0.093    2291 edges   0     1.99 mm2, 63 %
      with 1 um Metal2 fill
+E1   release 1.1, ECO on L16: 96    GDS      0.513     0      0.093    n/a          0     1.99 mm2, 63 %
+     cells at the macro pins
 ==== ============================== ======== ========= ====== ======== ============ ===== ===================
 
 L4 and L5 were stopped at the flow's report (slow corner, extracted), so
@@ -60,7 +62,10 @@ L9 on, overflow is the last count at global route (GRT-9010).
 
 L15 was judged by every layout check of the sign-off (antenna failed on one
 net), L16 by the clean-checkout ``make signoff`` and the release run, and
-again with the fill of release 1.0.1 and the extra DRC rules. L15a is
+again with the fill of release 1.0.1 and the extra DRC rules. E1, the
+release 1.1 ECO, routes only its own nets incrementally, so it has no
+overflow count; it was judged by its own whole sign-off and release run.
+L15a is
 the flow's own report, and L15b stopped at global routing with congestion.
 
 Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
@@ -77,4 +82,7 @@ and ``eco_1_1.rst`` (the release 1.1 ECO).
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
 committed as written. Its figures are those of L16, written at commit 50df807
 by a run with ``--only`` and ``--record``, and equal to those that the
-clean-checkout ``make signoff`` runs of 8a4e3f0 and b80aa36 wrote.
+clean-checkout ``make signoff`` runs of 8a4e3f0 and b80aa36 wrote. The
+pectolite_eco rows were written at commit 58d08cd by a run with ``--only``
+and ``--record``; the ECO's whole sign-off and release runs of release 1.1
+matched them (record, 21 of 21).

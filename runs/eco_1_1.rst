@@ -156,34 +156,61 @@ bench,size,placement,routing,power,slack,exceptions,constrained --record``
 then wrote its 19 figures, which are committed.
 
 Release 1.1 was then signed off in these runs, each from a clean clone with
-an empty HOME and the locked limits beside it:
+an empty HOME and the locked limits beside it. Each ``make signoff`` started
+from an empty build folder and rebuilt release 1.0.1 from synthesis to GDS
+before the ECO stage ran on it.
 
-=============================== ========= ==================================
-run                             commit    verdict
-=============================== ========= ==================================
-``make signoff``                a36c367   release: SIGNOFF PASS pectolite,
-(``SIGNOFF_ARGS=--record``),              30 passed; ECO: SIGNOFF PASS
-empty build folder                        pectolite_eco, 32 passed; MBIST
-                                          power run and every own check
-                                          passed; ``make signoff: passed``
-ECO release run (``--release``  ad32ce9   SIGNOFF FAIL: faults (below)
---out build/eco/signoff_release)
-ECO release run (``--release``  1fbc186   SIGNOFF PASS pectolite_eco, 32
---out                                     passed, 1,442 s
-build/eco/signoff_release2)
-``make signoff``, empty build   1fbc186   FINAL_SIGNOFF
-folder
-=============================== ========= ==================================
+``make signoff`` ran with ``SIGNOFF_ARGS=--record``, and each ECO release
+run as ``signoff run signoff/pectolite_eco.toml --release`` with an
+``--out`` of its own under build/eco.
 
-The two ``make signoff`` runs rebuilt release 1.0.1 from synthesis to GDS
-in their own empty build folders and ran the ECO stage on it. The ECO's
-whole sign-off in the run of a36c367 ended::
+====================== ========= ===========================================
+run                    commit    verdict
+====================== ========= ===========================================
+``make signoff``       a36c367   release: SIGNOFF PASS pectolite, 30 passed;
+                                 ECO: SIGNOFF PASS pectolite_eco, 32 passed;
+                                 MBIST power run and every own check passed;
+                                 ``make signoff: passed``
+ECO release run        ad32ce9   SIGNOFF FAIL: faults (below)
+ECO release run        1fbc186   SIGNOFF PASS pectolite_eco, 32 passed;
+                                 1,442 s (signoff_release2)
+``make signoff``       2521f92   release: SIGNOFF PASS pectolite, 30 passed;
+                                 ECO: SIGNOFF PASS pectolite_eco, 32 passed;
+                                 MBIST power run and every own check passed,
+                                 the equivalence in test_mode among them;
+                                 ``make signoff: passed``, 4,734 s
+ECO release run        2521f92   SIGNOFF PASS pectolite_eco, 32 passed;
+                                 1,760 s, on the build of that
+                                 ``make signoff``
+====================== ========= ===========================================
 
-    PASS  frozen       13 of 13 items passed, 340 s
-    PASS  lvs          27 of 27 items passed, 1513 s
-    PASS  drc          3 of 3 items passed, 2969 s
+Two more ``make signoff`` runs, of 1fbc186 and 75bcc82, were stopped in
+their layout steps: the first for the date fault of the patched copy below,
+the second so that the run would include the configuration's list of the
+ECO's own targets. Neither reached a sign-off check.
+
+The release run of 2521f92 ended::
+
+    PASS  frozen       13 of 13 items passed, 408 s
+    PASS  drc          3 of 3 items passed, 1489 s
+    PASS  lvs          27 of 27 items passed, 1750 s
     PASS  goals        7 of 7 items passed, 0 s
     PASS  faults       1 of 1 items passed, 2 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pectolite_eco: 32 passed; not applicable: rebuilt, levels
+
+Its drc runs the kit's main deck and density (591 rules), as the release
+runs of 1.0.1 did, and its fault eco_gating_removed was caught (``FAIL
+scan_quiet_rtl``). CI (``.ci/run``) on a clean clone of 2521f92 with an
+empty HOME passed its three steps in 601 s.
+
+The ECO's whole sign-off in the run of 2521f92 ended::
+
+    PASS  frozen       13 of 13 items passed, 410 s
+    PASS  lvs          27 of 27 items passed, 1786 s
+    PASS  drc          3 of 3 items passed, 3526 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 4 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS pectolite_eco: 32 passed; not applicable: rebuilt, levels
 
@@ -193,15 +220,33 @@ setup +0.513 ns at the slow corner, hold +0.093 ns, 100.04 mW on the
 workload (typical corner), IR drop 0.654% on VDD, line and branch coverage
 98.7% and 95.0%, mutants 26 of 30 and 18 of 20. The release's whole run in
 the same target ended ``SIGNOFF PASS pectolite: 30 passed; not applicable:
-frozen, rebuilt, levels, record``, with runs/signoff.csv unchanged. The
-two branches ran side by side and the target took about 65 minutes.
+frozen, rebuilt, levels, record``, the MBIST power run gave 107.86 mW and
+0.669% IR drop, and runs/signoff.csv was left unchanged. The ECO's own
+checks gave the figures of the tables above: 0 macro pin edges on the
+patched RTL and the ECO netlist and 73,112 on the release netlist, MBIST
+after scan 10,333 cycles to done with all 12 macros passing, and the
+equivalence in test_mode equal in 185 s, with the release netlist not equal
+at T's A_WEN. The run of a36c367, which had no equivalence in test_mode
+yet, gave the same figures for the rest.
 
-The release run of ad32ce9 failed its fault: the patched copy could not be
-made, because a table added to tools/README.rst had moved the context of
-the bench patch's hunk there (``Hunk #1 FAILED``). The table now stands
-below that context, and CI makes the patched copy (``make eco-src``) so that
-such an edit fails there first. The release run of 1fbc186 then passed;
-its drc runs the kit's main deck and density (591 rules), as a release run
-does.
+Two faults of the project's own were found on the way:
 
-``make views`` on the build of a36c367 wrote the ECO's views: VIEWS_RESULT.
+* The release run of ad32ce9 failed its fault: the patched copy could not
+  be made, because a table added to tools/README.rst had moved the context
+  of the bench patch's hunk there (``Hunk #1 FAILED``). The table now
+  stands below that context, and CI makes the patched copy (``make
+  eco-src``), so that such an edit fails there first.
+* In the run of a36c367 the release branch's ``--record`` wrote
+  runs/signoff.csv again with the same bytes, and the patched copy, which
+  then followed the dates of all tracked files, was made again, so the ECO
+  stage ran a second time after its sign-off. The netlist checks that
+  followed ran on the remade netlist, and the judged GDS was then older
+  than the DEF; the two stages' outputs were not compared. From 75bcc82 the copy
+  follows the content sums of the patches and the tracked files; in the run
+  of 2521f92 the ECO stage ran once.
+
+``make views`` on the build of a36c367 wrote the ECO's 14 views in 486 s
+on 4 threads (the GDS merge and fill among them, which the second ECO
+stage had made due again). The netlist view holds the 96 ECO cells, and
+spi_miso's first rise delay in the timing views is 4.12 ns slow, 2.41 ns
+typical and 1.62 ns fast, each corner from a session of its own.
