@@ -123,19 +123,19 @@ On the ECO netlist of the clean-checkout build of a36c367:
 ============================== ===========================================
 figure                         ECO netlist against the patched RTL
 ============================== ===========================================
-verdict                        EQUIVALENT (exit 0), certificate checked
+verdict                        equal (exit 0), with its proof certificate
+                               checked
 points compared                3,279, among them 10 outputs and 3,253
                                pins of the 12 macros
 registers                      7,594 in the RTL, 7,561 in the netlist
                                (free, not paired one to one)
-candidate instances dropped    94,079, of them 94,063 fill cells and the
-                               8 lockup latches, which reach only scan
-                               data pins
+candidate instances dropped    94,079, among them the 94,063 fill cells;
+                               the other 16 were not listed
 wall time, 4 threads           164 s
 ============================== ===========================================
 
 The same comparison with the release netlist (``make
-eco-equiv-test-mode-bad``) ends NOT-EQUIVALENT (exit 1) in 4 s, with the
+eco-equiv-test-mode-bad``) ends not equal (exit 1) in 4 s, with the
 first difference at T's A_WEN, which is what the bad input must show.
 Shift (scan_en = 1) has no proof: there the macro pins rest on the
 scan-quiet runs, whose random data reaches every chain but is no proof of
