@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Copy a netlist with the core-side input of named pad cells tied low.
+"""Copy a netlist with one input pin of named instances tied low.
 
-In test_mode the afe_ctrl[5:0] output pads carry the scan chain ends in the
-laid-out netlist and the RTL's tied-low scan outputs in the reference, so a
-comparison in test_mode takes them off both copies this way. Every named
-instance must be found exactly once, with the pin connected.
+The pin is by default c2p, the core-side input of a pad cell. In test_mode
+the afe_ctrl[5:0] output pads carry the scan chain ends in the laid-out
+netlist and the RTL's tied-low scan outputs in the reference, so a
+comparison in test_mode takes them off both copies this way. With --pin B
+on an ECO gate it makes a damaged netlist for a comparison's bad input.
+Every named instance must be found exactly once, with the pin connected.
 """
 
 import argparse
