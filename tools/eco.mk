@@ -149,3 +149,53 @@ eco-equiv-test-mode-bad: $(ECO_EQUIV_REF)/ref.v $(ECO_RELEASE)/final.v tools/equ
 
 # Both runs are among the ECO's netlist checks.
 eco-netlist-checks: eco-equiv-test-mode eco-equiv-test-mode-bad
+
+# EQUIVALENCE IN NORMAL OPERATION
+
+# Sign-off proves the ECO netlist equal to the patched synthesized netlist,
+# and that to the patched RTL with some points on random runs. This run
+# compares the ECO netlist with the patched RTL directly, at test_mode = 0
+# and scan_en = 0, with nothing tied. Its bad input is the ECO netlist with
+# the B input of T's A_WEN gate tied low, which must be found not equal
+# (exit 1) at that pin.
+ECO_EQUIV_NORMAL = $(ECO_BUILD)/equiv_normal
+ECO_BROKEN_GATE = eco_gate_u_sram_t_A_WEN
+
+.PHONY: eco-equiv-normal eco-equiv-normal-bad
+
+# $(1) the candidate netlist, $(2) the run's folder
+define eco_equiv_normal_run
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(ECO_EQUIV_REF)/rtl_no_bond.v $(2)/in/ref.v
+	cp $(ECO_EQUIV_REF)/rtl.v.boxes $(2)/in/ref.v.boxes
+	cp $(ECO_EQUIV_REF)/bond_pad.lib $(2)/in/
+	$(ECO_NO_BOND_PADS) $(1) > $(2)/in/net.v
+	cp -r $(ECO_RELEASE)/synth_stages $(2)/in/stages
+	cp $(CELL_LIB) $(MACRO_LIBS) $(2)/in/
+	sed -e '/pad_cell *:/d' -e '/is_pad *:/d' $(PAD_LIB) > $(2)/in/pads.lib
+	cp tools/equiv.yaml $(2)/job.yaml
+	grep -qx 'constants: {scan_en: 0, test_mode: 0}' $(2)/job.yaml
+endef
+
+eco-equiv-normal: $(ECO_EQUIV_REF)/ref.v $(ECO_BUILD)/final.v tools/equiv.yaml
+	$(call eco_equiv_normal_run,$(ECO_BUILD)/final.v,$(ECO_EQUIV_NORMAL))
+	cd $$(realpath $(ECO_EQUIV_NORMAL)) || exit 5; \
+		start=$$(date +%s); \
+		timeout 2100 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -E 'Verdict' run.log; \
+		echo "equivalence in normal operation, ECO netlist: exit $$status after $$(( $$(date +%s) - start )) s"; \
+		exit $$status
+
+eco-equiv-normal-bad: $(ECO_EQUIV_REF)/ref.v $(ECO_BUILD)/final.v tools/equiv.yaml scripts/tie_pad_inputs.py
+	rm -rf $(ECO_EQUIV_NORMAL)_broken && mkdir -p $(ECO_EQUIV_NORMAL)_broken
+	python3 scripts/tie_pad_inputs.py $(ECO_BUILD)/final.v $(ECO_EQUIV_NORMAL)_broken/final.v \
+		--pin B --instance $(ECO_BROKEN_GATE)
+	$(call eco_equiv_normal_run,$(ECO_EQUIV_NORMAL)_broken/final.v,$(ECO_EQUIV_NORMAL)_bad)
+	cd $$(realpath $(ECO_EQUIV_NORMAL)_bad) || exit 5; \
+		start=$$(date +%s); \
+		timeout 2100 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -E 'Verdict' run.log; \
+		echo "equivalence in normal operation, damaged ECO netlist: exit $$status after $$(( $$(date +%s) - start )) s (1 expected)"; \
+		[ $$status -eq 1 ] && grep -E 'Found difference for PO: u_core\.u_sram_t\.u_macro\.A_WEN ' run.log
+
+eco-netlist-checks: eco-equiv-normal eco-equiv-normal-bad
