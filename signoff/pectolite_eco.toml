@@ -353,6 +353,8 @@ reason = "release 1.1 holds every SRAM macro's seven enable and BIST pins low in
 #                                       MBIST on the ECO netlist
 #   eco-equiv-test-mode                 the ECO netlist equal to the patched
 #                                       RTL at test_mode = 1 in capture
+#   eco-equiv-normal                    the same at test_mode = 0, with
+#                                       nothing tied
 #   eco-slack                           slack at the 84 macro pins before and
 #                                       after the ECO, every mode and corner
 
