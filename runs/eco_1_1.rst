@@ -141,6 +141,20 @@ Shift (scan_en = 1) has no proof: there the macro pins rest on the
 scan-quiet runs, whose random data reaches every chain but is no proof of
 all states.
 
+Equivalence in normal operation
+-------------------------------
+
+Sign-off proves the ECO netlist equal to the patched synthesized netlist,
+and that netlist equal to the patched RTL except for 228 of 25,955 points,
+which rest on 64 random runs of 20,000 cycles. ``make eco-equiv-normal``
+compares the ECO netlist with the patched RTL directly, at test_mode = 0
+and scan_en = 0, with nothing tied. It was added after the ``make signoff``
+of 2521f92 (below) and ran once by itself on that run's build: equal (exit
+0) in 210 s on 4 threads, 3,279 points compared, 7,594 and 7,561 registers.
+Its bad input, the ECO netlist with the B input of T's A_WEN gate tied low
+(``make eco-equiv-normal-bad``), ends not equal (exit 1) in 4 s, with the
+first difference at that pin.
+
 Sign-off runs
 -------------
 
