@@ -150,7 +150,8 @@ which rest on 64 random runs of 20,000 cycles. ``make eco-equiv-normal``
 compares the ECO netlist with the patched RTL directly, at test_mode = 0
 and scan_en = 0, with nothing tied. It was added after the ``make signoff``
 of 2521f92 (below) and ran once by itself on that run's build: equal (exit
-0) in 210 s on 4 threads, 3,279 points compared, 7,594 and 7,561 registers.
+0) in 210 s on 4 threads, 3,279 points compared, 7,594 and 7,561 registers;
+the ``make signoff`` of 575bd29 then ran it again (equal in 186 s).
 Its bad input, the ECO netlist with the B input of T's A_WEN gate tied low
 (``make eco-equiv-normal-bad``), ends not equal (exit 1) in 4 s, with the
 first difference at that pin.
@@ -196,6 +197,12 @@ ECO release run        1fbc186   SIGNOFF PASS pectolite_eco, 32 passed;
 ECO release run        2521f92   SIGNOFF PASS pectolite_eco, 32 passed;
                                  1,760 s, on the build of that
                                  ``make signoff``
+``make signoff``       575bd29   release: SIGNOFF PASS pectolite, 30 passed;
+                                 ECO: SIGNOFF PASS pectolite_eco, 32 passed;
+                                 every own check passed, the equivalence at
+                                 test_mode = 0 (186 s) and 1 (149 s) with
+                                 their bad inputs among them;
+                                 ``make signoff: passed``, 4,674 s
 ====================== ========= ===========================================
 
 Two more ``make signoff`` runs, of 1fbc186 and 75bcc82, were stopped in
