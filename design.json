@@ -89,7 +89,8 @@
       "+test=markers",
       "+test=resets",
       "+test=reset_sweep +seed=3",
-      "+test=spi"
+      "+test=spi",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,7 @@ module pectolite_tb;
   localparam int LATENCY_LIMIT = 28672;
   localparam int MARCH_CYCLES  = 10240;
   localparam int MACROS        = 12;
+  localparam int MBIST_LIMIT   = 25000;
   localparam int MAX_FRAMES    = 256;
 
   // Decorrelation starts 8,192 to 10,424 cycles after a frame's last sample and
@@ -195,6 +196,11 @@ module pectolite_tb;
   function automatic int cycles(input realtime span);
     return $rtoi(span / period_ns + 0.5);
   endfunction
+
+  longint core_cycles = 0;
+
+  always @(posedge core_clk)
+    core_cycles++;
 
   // PIN CHECKS
   always @(posedge irq) begin
@@ -1363,6 +1369,126 @@ module pectolite_tb;
     first_words_after_reset();
   endtask
 
+  // TEST MODE
+  // Captures MBIST_STATUS and shifts out its done bit alone, which keeps a
+  // poll to six tck cycles.
+  task automatic poll_mbist_done(output logic done, output longint capture_cycle);
+    logic unused;
+    jtag.step(1'b1, 1'b0, 1'b0, unused);
+    jtag.step(1'b0, 1'b0, 1'b0, unused);
+    jtag.step(1'b0, 1'b0, 1'b0, unused);
+    capture_cycle = core_cycles;
+    jtag.step(1'b1, 1'b0, 1'b1, done);
+    jtag.step(1'b1, 1'b0, 1'b0, unused);
+    jtag.step(1'b0, 1'b0, 1'b0, unused);
+  endtask
+
+  // A run through the TAP that must pass every macro within MBIST_LIMIT core
+  // cycles from the start to the first poll that sees done.
+  task automatic mbist_timed_run(input string label, output int run_length);
+    logic [127:0] unused;
+    logic [127:0] status;
+    logic         done;
+    longint       start_cycle;
+    longint       done_cycle;
+    load_ir(IR_MBIST_START);
+    jtag.dr_scan(1, 128'h1, unused);
+    start_cycle = core_cycles;
+    load_ir(IR_MBIST_STATUS);
+    do
+      poll_mbist_done(done, done_cycle);
+    while (done !== 1'b1 && done_cycle - start_cycle < 2 * MBIST_LIMIT);
+    jtag.dr_scan(126, 128'h0, status);
+    check_mbist_status(status, -1, 0);
+    run_length = int'(status[125:110]);
+    figure($sformatf("%s_cycles", label), done_cycle - start_cycle);
+    if (done !== 1'b1)
+      fail($sformatf("%s: MBIST not done %0d core cycles after the start", label, done_cycle - start_cycle));
+    else if (done_cycle - start_cycle > MBIST_LIMIT)
+      fail($sformatf("%s: MBIST takes %0d core cycles from start to done, more than %0d", label,
+                     done_cycle - start_cycle, MBIST_LIMIT));
+    if (run_length < MARCH_CYCLES || run_length > done_cycle - start_cycle)
+      fail($sformatf("%s: MBIST reports a run of %0d core cycles", label, run_length));
+  endtask
+
+  // Scan at the pins: test_mode high, scan_en low for one capture cycle in
+  // every 64, the clocks running and the lane stream on the scan inputs. It is
+  // entered in reset and left in reset, with spi_cs_n high.
+  task automatic scan_phase(input int cycle_count);
+    rst_n = 1'b0;
+    #(RST_MIN_NS);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    load_case("workload");
+    adc.looping = 1'b1;
+    adc.start();
+    for (int k = 0; k < cycle_count; k++) begin
+      @(negedge core_clk);
+      scan_en = k % 64 != 63;
+    end
+    adc.stop();
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    wait_cycles(2);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    fork
+      pulse_trst(TRST_MIN_NS);
+    join_none
+    #(RST_MIN_NS);
+    release_reset();
+    wait (trst_n === 1'b1);
+    jtag.idle(1);
+  endtask
+
+  // MBIST after a scan phase, then a run started with test_mode high, which
+  // fails every macro at address 0, then a run with test_mode low.
+  task automatic test_test_mode();
+    logic [127:0] status;
+    logic         unused;
+    int           run_length;
+    int           first_failing [0:MACROS-1];
+    longint       rise_cycle;
+
+    wait (trst_n === 1'b1);
+    jtag.idle(1);
+    scan_phase(4096);
+    check_idcode("IDCODE after scan");
+    mbist_timed_run("mbist_after_scan", run_length);
+
+    // MBIST_START in Shift-DR as test_mode rises, with the correlator disabled
+    reg_write(REG_CTRL, CTRL_RESET & ~16'h0001);
+    wait_cycles(100);
+    load_ir(IR_MBIST_START);
+    jtag.step(1'b1, 1'b0, 1'b0, unused);
+    jtag.step(1'b0, 1'b0, 1'b0, unused);
+    jtag.step(1'b0, 1'b0, 1'b0, unused);
+    @(negedge tck);
+    test_mode = 1'b1;
+    rise_cycle = core_cycles;
+    while (core_cycles - rise_cycle < run_length + 1000)
+      wait_cycles(16);
+    test_mode = 1'b0;
+    jtag.idle(1);
+    load_ir(IR_MBIST_STATUS);
+    jtag.dr_scan(126, 128'h0, status);
+    note($sformatf("MBIST_STATUS %032h after a run started with test_mode high", status[125:0]));
+    if (status[13:0] !== 14'h3FFD)
+      fail($sformatf("MBIST_STATUS bits 13:0 read %04h after a run with test_mode high, expected 3ffd",
+                     status[13:0]));
+    for (int m = 0; m < MACROS; m++)
+      first_failing[m] = 0;
+    check_mbist_macros(status, first_failing);
+    if (int'(status[125:110]) != run_length)
+      fail($sformatf("MBIST reports a run of %0d core cycles with test_mode high, %0d with it low",
+                     int'(status[125:110]), run_length));
+
+    mbist_timed_run("mbist_after_test_mode", run_length);
+  endtask
+
   // The receivers skip the first two adc_clk edges after rst_n rises, so a
   // frame whose marker comes at one of them is lost and the next one counts.
   task automatic first_words_after_reset();
@@ -1493,6 +1619,8 @@ module pectolite_tb;
       test_reset_sweep();
     else if (test_name == "spi")
       test_spi();
+    else if (test_name == "test_mode")
+      test_test_mode();
     else
       fail($sformatf("no test named %s", test_name));
     finish_run();
