@@ -17,7 +17,8 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08
 SRAM_MODELS = $(wildcard tb/sram_models/*.sv)
 EQUIV = $(PECTOLITE_BUILD)/equiv
 
-.PHONY: mbist-clock mbist-clock-bad equiv check-placed check-placed-bad reset-x reset-x-final reset-x-bad sim
+.PHONY: mbist-clock mbist-clock-bad equiv check-placed check-placed-bad reset-x reset-x-final reset-x-bad sim \
+	scan-quiet-rtl scan-quiet-rtl-bad mbist-test-mode mbist-test-mode-bad
 
 # PLACED NETLIST
 
@@ -131,6 +132,33 @@ mbist-clock-bad: $(RTL_LIST) $(MBIST_CLOCK_BENCH) tests/cases/mbist_clock_always
 		$$(sed 's#^rtl/mbist.sv$$#$(MBIST_CLOCK_COPY)/mbist.sv#' $(RTL_LIST)) > $(LOGS)/mbist_clock_always.log 2>&1
 	grep -F -f tests/cases/mbist_clock_always/expected.txt $(LOGS)/mbist_clock_always.log
 
+# SCAN QUIET ON THE RTL
+
+# Random MBIST, port and wrapper contents in test_mode must leave every
+# macro's enable pins still. The bad input ties the wrappers' test_mode low
+# in a copy of the core, which leaves the pins ungated as in release 1.0.1.
+SCAN_QUIET_RTL_BENCH = tb/scan_quiet_rtl_tb.sv tb/jtag_host.sv $(SRAM_MODELS) flow/bond_pad.v $(KIT_MODELS)
+SCAN_QUIET_COPY = $(PECTOLITE_BUILD)/scan_quiet_ungated
+
+scan-quiet-rtl: $(RTL_LIST) $(SCAN_QUIET_RTL_BENCH)
+	mkdir -p $(LOGS)
+	start=$$(date +%s); \
+		$(POPPY) --top scan_quiet_rtl_tb $(SCAN_QUIET_RTL_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/scan_quiet_rtl.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|FIGURE)|macro pin edges|^  macro' $(LOGS)/scan_quiet_rtl.log; \
+		echo "scan-quiet-rtl: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
+	grep -q '^PASS scan_quiet_rtl' $(LOGS)/scan_quiet_rtl.log
+	! grep -q 'FAIL' $(LOGS)/scan_quiet_rtl.log
+
+scan-quiet-rtl-bad: $(RTL_LIST) $(SCAN_QUIET_RTL_BENCH) tests/cases/scan_quiet_ungated/edit.sed
+	mkdir -p $(SCAN_QUIET_COPY) $(LOGS)
+	sed -f tests/cases/scan_quiet_ungated/edit.sed rtl/pectolite_core.sv > $(SCAN_QUIET_COPY)/pectolite_core.sv
+	! cmp -s rtl/pectolite_core.sv $(SCAN_QUIET_COPY)/pectolite_core.sv
+	! $(POPPY) --top scan_quiet_rtl_tb $(SCAN_QUIET_RTL_BENCH) \
+		$$(sed 's#^rtl/pectolite_core.sv$$#$(SCAN_QUIET_COPY)/pectolite_core.sv#' $(RTL_LIST)) \
+		> $(LOGS)/scan_quiet_ungated.log 2>&1
+	grep -E '^(PASS|FAIL)|macro pin edges|^  macro' $(LOGS)/scan_quiet_ungated.log
+	grep -F -f tests/cases/scan_quiet_ungated/expected.txt $(LOGS)/scan_quiet_ungated.log
+
 # BENCH
 
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -147,3 +175,128 @@ sim: $(RTL_LIST)
 		status=$$?; grep -E '^(BENCH|FIGURE)' $(LOGS)/sim_$(TEST).log; [ $$status -eq 0 ]
 	grep -q '^BENCH PASS' $(LOGS)/sim_$(TEST).log
 	! grep -q '^BENCH FAIL' $(LOGS)/sim_$(TEST).log
+
+# The bench run test=test_mode: MBIST after a scan phase, a run started
+# with test_mode high that fails every macro at address 0, and a run with
+# test_mode low. With the wrappers' test_mode tied low the macros pass the
+# second run, which the bench must report.
+TEST_MODE_BENCH = $(BENCH_FILES) $(filter-out $(BENCH_FILES),$(SRAM_MODELS)) flow/bond_pad.v $(KIT_MODELS)
+
+mbist-test-mode: $(RTL_LIST) $(TEST_MODE_BENCH)
+	mkdir -p $(LOGS)
+	start=$$(date +%s); \
+		$(POPPY) --top pectolite_tb +test=test_mode $(TEST_MODE_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/mbist_test_mode.log 2>&1; \
+		status=$$?; grep -E '^(BENCH|FIGURE|NOTE.*MBIST)' $(LOGS)/mbist_test_mode.log; \
+		echo "mbist-test-mode: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
+	grep -q '^BENCH PASS' $(LOGS)/mbist_test_mode.log
+	! grep -q '^BENCH FAIL' $(LOGS)/mbist_test_mode.log
+
+mbist-test-mode-bad: $(RTL_LIST) $(TEST_MODE_BENCH) tests/cases/scan_quiet_ungated/edit.sed
+	mkdir -p $(SCAN_QUIET_COPY) $(LOGS)
+	sed -f tests/cases/scan_quiet_ungated/edit.sed rtl/pectolite_core.sv > $(SCAN_QUIET_COPY)/pectolite_core.sv
+	$(POPPY) --top pectolite_tb +test=test_mode $(TEST_MODE_BENCH) \
+		$$(sed 's#^rtl/pectolite_core.sv$$#$(SCAN_QUIET_COPY)/pectolite_core.sv#' $(RTL_LIST)) \
+		> $(LOGS)/mbist_test_mode_ungated.log 2>&1; \
+		status=$$?; grep -E '^(BENCH|NOTE.*MBIST)' $(LOGS)/mbist_test_mode_ungated.log; [ $$status -eq 0 ]
+	! grep -q '^BENCH PASS' $(LOGS)/mbist_test_mode_ungated.log
+	grep -F -f tests/cases/scan_quiet_ungated/expected_test_mode.txt $(LOGS)/mbist_test_mode_ungated.log
+
+# EQUIVALENCE IN TEST MODE
+
+# Sign-off compares the netlist with the RTL at test_mode = 0. This run
+# compares the final netlist with the RTL at test_mode = 1 and scan_en = 0
+# (capture), where the gated macro pins must be low in both. The chain ends
+# that reach afe_ctrl[5:0] in test_mode exist only in the laid-out netlist,
+# and the RTL's scan outputs are tied low, so those six pad inputs are tied
+# low in both compared copies. The bad input is the ungated netlist, whose
+# macro pins follow the registers in test_mode: it must be found not equal
+# (exit 1) at a macro enable or BIST pin. No answer (exit 2) is no pass
+# either way.
+EQUIV_REF = $(PECTOLITE_BUILD)/equiv_ref
+EQUIV_TEST_MODE = $(PECTOLITE_BUILD)/equiv_test_mode
+EQUIV_NORMAL = $(PECTOLITE_BUILD)/equiv_normal
+CHAIN_END_PADS = $(foreach bit,0 1 2 3 4 5,--instance u_pad_afe_ctrl_$(bit))
+NO_BOND_PADS = perl -0p -e 's/\n\s*pectolite_bond_pad\s+\S+\s*\([^;]*?\);//g'
+FINAL_NETLIST ?= $(PECTOLITE_BUILD)/final.v
+
+.PHONY: equiv-test-mode equiv-test-mode-bad equiv-normal equiv-normal-bad
+
+$(EQUIV_REF)/ref.v: $(RTL_LIST) scripts/tie_pad_inputs.py flow/bond_pad.lib
+	rm -rf $(@D) && mkdir -p $(@D) $(LOGS)
+	sed -e 's/direction : inout/direction : input/' flow/bond_pad.lib > $(@D)/bond_pad.lib
+	gatesyn ref --top pectolite_chip --threads $(CHECK_THREADS) --three-state \
+		--lib $(CELL_LIB) --lib $(PAD_LIB) --lib $(@D)/bond_pad.lib $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+		-o $(@D)/rtl.v --findings $(@D)/ref.findings $$(cat $(RTL_LIST)) > $(LOGS)/equiv_ref_test_mode.log 2>&1
+	$(NO_BOND_PADS) $(@D)/rtl.v > $(@D)/rtl_no_bond.v
+	python3 scripts/tie_pad_inputs.py $(@D)/rtl_no_bond.v $@.new $(CHAIN_END_PADS)
+	cp $(@D)/rtl.v.boxes $@.boxes
+	mv $@.new $@
+
+# $(1) the candidate netlist, $(2) the run's folder
+define equiv_test_mode_run
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(EQUIV_REF)/ref.v $(EQUIV_REF)/ref.v.boxes $(EQUIV_REF)/bond_pad.lib $(2)/in/
+	$(NO_BOND_PADS) $(1) > $(2)/in/net_no_bond.v
+	python3 scripts/tie_pad_inputs.py $(2)/in/net_no_bond.v $(2)/in/net.v $(CHAIN_END_PADS)
+	rm $(2)/in/net_no_bond.v
+	cp -r $(PECTOLITE_BUILD)/synth_stages $(2)/in/stages
+	cp $(CELL_LIB) $(MACRO_LIBS) $(2)/in/
+	sed -e '/pad_cell *:/d' -e '/is_pad *:/d' $(PAD_LIB) > $(2)/in/pads.lib
+	sed -e 's/^constants: {scan_en: 0, test_mode: 0}$$/constants: {scan_en: 0, test_mode: 1}/' tools/equiv.yaml > $(2)/job.yaml
+	grep -qx 'constants: {scan_en: 0, test_mode: 1}' $(2)/job.yaml
+endef
+
+# $(1) the run's folder, $(2) what the line names
+define equiv_job
+	cd $$(realpath $(1)) || exit 5; \
+		start=$$(date +%s); \
+		timeout 2100 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -E 'Verdict' run.log; \
+		echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+equiv-test-mode: $(EQUIV_REF)/ref.v $(FINAL_NETLIST) tools/equiv.yaml
+	$(call equiv_test_mode_run,$(FINAL_NETLIST),$(EQUIV_TEST_MODE))
+	$(call equiv_job,$(EQUIV_TEST_MODE),equivalence in test_mode$(comma) final netlist); \
+		exit $$status
+
+equiv-test-mode-bad: $(EQUIV_REF)/ref.v $(RELEASE_NETLIST) tools/equiv.yaml
+	$(call equiv_test_mode_run,$(RELEASE_NETLIST),$(EQUIV_TEST_MODE)_bad)
+	$(call equiv_job,$(EQUIV_TEST_MODE)_bad,equivalence in test_mode$(comma) ungated netlist (1 expected)); \
+		[ $$status -eq 1 ] && grep -E 'Found difference for PO: u_core\.u_sram_\w+\.u_macro\.A_(BIST_)?(EN|MEN|WEN|REN) ' run.log
+
+# EQUIVALENCE IN NORMAL OPERATION
+
+# Sign-off proves the final netlist equal to the synthesized netlist, and
+# that to the RTL with some points on random runs. This run compares the
+# final netlist with the RTL directly, at test_mode = 0 and scan_en = 0, with
+# nothing tied. Its bad input is the final netlist with every input of the
+# cell that drives T's A_WEN tied low, which must be found not equal (exit 1)
+# at that pin.
+BROKEN_PIN = u_core.u_sram_t.u_macro:A_WEN
+
+# $(1) the candidate netlist, $(2) the run's folder
+define equiv_normal_run
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(EQUIV_REF)/rtl_no_bond.v $(2)/in/ref.v
+	cp $(EQUIV_REF)/rtl.v.boxes $(2)/in/ref.v.boxes
+	cp $(EQUIV_REF)/bond_pad.lib $(2)/in/
+	$(NO_BOND_PADS) $(1) > $(2)/in/net.v
+	cp -r $(PECTOLITE_BUILD)/synth_stages $(2)/in/stages
+	cp $(CELL_LIB) $(MACRO_LIBS) $(2)/in/
+	sed -e '/pad_cell *:/d' -e '/is_pad *:/d' $(PAD_LIB) > $(2)/in/pads.lib
+	cp tools/equiv.yaml $(2)/job.yaml
+	grep -qx 'constants: {scan_en: 0, test_mode: 0}' $(2)/job.yaml
+endef
+
+equiv-normal: $(EQUIV_REF)/ref.v $(FINAL_NETLIST) tools/equiv.yaml
+	$(call equiv_normal_run,$(FINAL_NETLIST),$(EQUIV_NORMAL))
+	$(call equiv_job,$(EQUIV_NORMAL),equivalence in normal operation$(comma) final netlist); \
+		exit $$status
+
+equiv-normal-bad: $(EQUIV_REF)/ref.v $(FINAL_NETLIST) tools/equiv.yaml scripts/tie_pad_inputs.py
+	rm -rf $(EQUIV_NORMAL)_broken && mkdir -p $(EQUIV_NORMAL)_broken
+	python3 scripts/tie_pad_inputs.py $(FINAL_NETLIST) $(EQUIV_NORMAL)_broken/final.v --driver-of $(BROKEN_PIN)
+	$(call equiv_normal_run,$(EQUIV_NORMAL)_broken/final.v,$(EQUIV_NORMAL)_bad)
+	$(call equiv_job,$(EQUIV_NORMAL)_bad,equivalence in normal operation$(comma) damaged netlist (1 expected)); \
+		[ $$status -eq 1 ] && grep -E 'Found difference for PO: u_core\.u_sram_t\.u_macro\.A_WEN ' run.log

@@ -18,7 +18,8 @@ MBIST_BENCH = tb/gate/mbist_tap_tb.sv tb/jtag_host.sv $(SRAM_MODELS) $(GATE_MODE
 # (exit 124) never passes.
 GATE_RUN = timeout $(GATESIM_TIMEOUT) $(POPPY) $(GATE_LIBRARY)
 
-.PHONY: scan-shift scan-shift-bad mbist-netlist mbist-netlist-bad
+.PHONY: scan-shift scan-shift-bad mbist-netlist mbist-netlist-bad scan-quiet scan-quiet-bad mbist-after-scan \
+	mbist-after-scan-bad
 
 # SCAN SHIFT
 
@@ -49,6 +50,61 @@ scan-shift-bad: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_table.py $(SC
 		echo "scan-shift-bad: exit $$status"; [ $$status -eq 1 ]
 	grep -F -f tests/cases/scan_broken_chain/expected.txt $(LOGS)/scan_shift_broken.log
 
+# SCAN QUIET
+
+# With test_mode high no macro enable pin may move in shift or capture.
+# FINAL_NETLIST and SCAN_CHAINS name the netlist under test. The bad input is
+# the placed and stitched netlist of a copy of the project whose SRAM wrappers
+# take test_mode tied low, so that the pins follow the chains as in release
+# 1.0.1, and its run must fail.
+UNGATED = $(PECTOLITE_BUILD)/ungated
+UNGATED_SRC = $(UNGATED)/src
+RELEASE_NETLIST ?= $(UNGATED)/6_place.v
+RELEASE_SCAN_CHAINS ?= $(UNGATED)/scan_chains.txt
+UNGATED_INPUTS = $(shell git ls-files rtl flow constraints tools scripts tb design.json Makefile 2>/dev/null)
+
+.PHONY: ungated-netlist
+
+ungated-netlist: $(RELEASE_NETLIST)
+
+$(UNGATED)/src.stamp: $(UNGATED_INPUTS) tests/cases/scan_quiet_ungated/edit.sed
+	rm -rf $(UNGATED_SRC) $@
+	mkdir -p $(UNGATED_SRC)/build
+	git ls-files -z rtl flow constraints tools scripts tb tests design.json Makefile | tar --null -T - -cf - | tar -xf - -C $(UNGATED_SRC)
+	sed -f tests/cases/scan_quiet_ungated/edit.sed rtl/pectolite_core.sv > $(UNGATED_SRC)/rtl/pectolite_core.sv
+	! cmp -s rtl/pectolite_core.sv $(UNGATED_SRC)/rtl/pectolite_core.sv
+	touch $@
+
+$(UNGATED)/6_place.v $(UNGATED)/scan_chains.txt &: $(UNGATED)/src.stamp
+	mkdir -p $(LOGS)
+	$(MAKE) -C $(UNGATED_SRC) PECTOLITE_BUILD=$(abspath $(UNGATED)) LAYOUT_THREADS=$(CHECK_THREADS) \
+		$(abspath $(UNGATED))/6_place.v > $(LOGS)/ungated_netlist.log 2>&1 || { tail -20 $(LOGS)/ungated_netlist.log; exit 1; }
+SCAN_QUIET_BENCH = tb/gate/scan_quiet_tb.sv tb/gate/sram_macro_stubs.sv $(GATE_MODELS)
+SCAN_QUIET_LINES = '^(PASS|FAIL)|^macro enable|^  macro'
+
+scan-quiet: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_table.py $(SCAN_QUIET_BENCH)
+	mkdir -p $(GATESIM)/scan_quiet $(LOGS)
+	python3 scripts/scan_chain_table.py $(SCAN_CHAINS) $(GATESIM)/scan_quiet/scan_chain_table.svh \
+		--netlist $(FINAL_NETLIST) > /dev/null
+	start=$$(date +%s); \
+		$(GATE_RUN) --top scan_quiet_tb +incdir+$(GATESIM)/scan_quiet $(SCAN_QUIET_BENCH) $(FINAL_NETLIST) \
+		> $(LOGS)/scan_quiet.log 2>&1; status=$$?; \
+		grep -E $(SCAN_QUIET_LINES) $(LOGS)/scan_quiet.log; \
+		echo "scan-quiet: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
+	grep -q '^PASS scan_quiet' $(LOGS)/scan_quiet.log
+	! grep -q 'FAIL' $(LOGS)/scan_quiet.log
+
+scan-quiet-bad: $(RELEASE_NETLIST) $(RELEASE_SCAN_CHAINS) scripts/scan_chain_table.py $(SCAN_QUIET_BENCH) \
+		tests/cases/scan_quiet_release/expected.txt
+	mkdir -p $(GATESIM)/scan_quiet_release $(LOGS)
+	python3 scripts/scan_chain_table.py $(RELEASE_SCAN_CHAINS) $(GATESIM)/scan_quiet_release/scan_chain_table.svh \
+		--netlist $(RELEASE_NETLIST) > /dev/null
+	$(GATE_RUN) --top scan_quiet_tb +incdir+$(GATESIM)/scan_quiet_release $(SCAN_QUIET_BENCH) $(RELEASE_NETLIST) \
+		> $(LOGS)/scan_quiet_release.log 2>&1; status=$$?; \
+		grep -E $(SCAN_QUIET_LINES) $(LOGS)/scan_quiet_release.log; \
+		echo "scan-quiet-bad: exit $$status"; [ $$status -eq 1 ]
+	grep -F -f tests/cases/scan_quiet_release/expected.txt $(LOGS)/scan_quiet_release.log
+
 # MBIST THROUGH THE TAP
 
 mbist-netlist: $(FINAL_NETLIST) $(MBIST_BENCH)
@@ -59,6 +115,38 @@ mbist-netlist: $(FINAL_NETLIST) $(MBIST_BENCH)
 		echo "mbist-netlist: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^PASS mbist_tap' $(LOGS)/mbist_netlist.log
 	! grep -q 'FAIL' $(LOGS)/mbist_netlist.log
+
+# MBIST AFTER SCAN
+
+# Random chain data, the scan exit in reset, then MBIST through the TAP. The
+# SRAM models also report any enable around a change of BIST_EN, which the
+# ungated netlist shows in the scan phase, so it is the bad input here too.
+MBIST_SCAN_BENCH = tb/gate/mbist_after_scan_tb.sv tb/jtag_host.sv $(SRAM_MODELS) $(GATE_MODELS)
+
+mbist-after-scan: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_table.py $(MBIST_SCAN_BENCH)
+	mkdir -p $(GATESIM)/mbist_after_scan $(LOGS)
+	python3 scripts/scan_chain_table.py $(SCAN_CHAINS) $(GATESIM)/mbist_after_scan/scan_chain_table.svh \
+		--netlist $(FINAL_NETLIST) > /dev/null
+	start=$$(date +%s); \
+		$(GATE_RUN) --top mbist_after_scan_tb +incdir+$(GATESIM)/mbist_after_scan $(MBIST_SCAN_BENCH) $(FINAL_NETLIST) \
+		> $(LOGS)/mbist_after_scan.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|FIGURE)' $(LOGS)/mbist_after_scan.log; \
+		echo "SRAM model reports: $$(grep -c '^BENCH FAIL' $(LOGS)/mbist_after_scan.log)"; \
+		echo "mbist-after-scan: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
+	grep -q '^PASS mbist_after_scan' $(LOGS)/mbist_after_scan.log
+	! grep -q 'FAIL' $(LOGS)/mbist_after_scan.log
+
+mbist-after-scan-bad: $(RELEASE_NETLIST) $(RELEASE_SCAN_CHAINS) scripts/scan_chain_table.py $(MBIST_SCAN_BENCH) \
+		tests/cases/scan_quiet_release/expected_mbist.txt
+	mkdir -p $(GATESIM)/mbist_after_scan_release $(LOGS)
+	python3 scripts/scan_chain_table.py $(RELEASE_SCAN_CHAINS) $(GATESIM)/mbist_after_scan_release/scan_chain_table.svh \
+		--netlist $(RELEASE_NETLIST) > /dev/null
+	$(GATE_RUN) --top mbist_after_scan_tb +incdir+$(GATESIM)/mbist_after_scan_release $(MBIST_SCAN_BENCH) \
+		$(RELEASE_NETLIST) > $(LOGS)/mbist_after_scan_release.log 2>&1; status=$$?; \
+		grep -E '^(PASS mbist|FAIL|FIGURE)' $(LOGS)/mbist_after_scan_release.log; \
+		echo "SRAM model reports: $$(grep -c '^BENCH FAIL' $(LOGS)/mbist_after_scan_release.log)"; \
+		echo "mbist-after-scan-bad: exit $$status"; [ $$status -eq 0 ]
+	grep -m 3 -F -f tests/cases/scan_quiet_release/expected_mbist.txt $(LOGS)/mbist_after_scan_release.log
 
 # One stuck cell per macro type. The bench must see exactly that macro fail
 # at the stuck address, so a good bad-input run ends in the bench's PASS line.
