@@ -19,10 +19,16 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--pin", default="c2p")
-    parser.add_argument("--instance", action="append", required=True)
+    parser.add_argument("--instance", action="append", default=[])
+    parser.add_argument("--driver-of", metavar="INSTANCE:PIN")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
+    if args.driver_of:
+        return tie_driver(text, args.driver_of, args.output)
+    if not args.instance:
+        print("no instance named", file=sys.stderr)
+        return 1
     for name in args.instance:
         start = re.compile(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\(", re.MULTILINE)
         matches = list(start.finditer(text))
@@ -41,6 +47,49 @@ def main():
         print(f"{name}.{args.pin}: {connections[0].strip()} tied low")
 
     with open(args.output, "w") as output:
+        output.write(text)
+    return 0
+
+
+def instance_body(text, name):
+    start = re.compile(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\(", re.MULTILINE)
+    matches = list(start.finditer(text))
+    if len(matches) != 1:
+        return None
+    return matches[0].end(), text.index(";", matches[0].end())
+
+
+def tie_driver(text, target, output_path):
+    name, _, pin_name = target.partition(":")
+    span = instance_body(text, name)
+    if span is None or not pin_name:
+        print(f"instance {name}: not found once", file=sys.stderr)
+        return 1
+    pin = re.compile(r"\." + re.escape(pin_name) + r"\s*\(\s*([^()\s]+)\s*\)")
+    nets = pin.findall(text[span[0]:span[1]])
+    if len(nets) != 1:
+        print(f"{target}: not connected once", file=sys.stderr)
+        return 1
+    net = nets[0]
+
+    # Cell outputs are X, Y or Q in this library
+    driver = re.compile(r"^\s*(\w+)\s+(\S+)\s*\(([^;]*?\.(?:X|Y|Q)\s*\(\s*" + re.escape(net) + r"\s*\)[^;]*);",
+                        re.MULTILINE)
+    drivers = list(driver.finditer(text))
+    if len(drivers) != 1:
+        print(f"{target}: net {net} has {len(drivers)} cell drivers, expected one", file=sys.stderr)
+        return 1
+    found = drivers[0]
+    body = found.group(3)
+    inputs = re.compile(r"\.(?!(?:X|Y|Q)\b)(\w+)\s*\(([^()]*)\)")
+    tied = [pin for pin, connection in inputs.findall(body) if connection.strip()]
+    if not tied:
+        print(f"{target}: driver {found.group(2)} has no connected input", file=sys.stderr)
+        return 1
+    body = inputs.sub(lambda match: f".{match.group(1)}(1'b0)", body)
+    text = text[:found.start(3)] + body + text[found.end(3):]
+    print(f"{target}: driver {found.group(1)} {found.group(2)}, inputs {' '.join(tied)} tied low")
+    with open(output_path, "w") as output:
         output.write(text)
     return 0
 
