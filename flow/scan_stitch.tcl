@@ -261,17 +261,26 @@ for {set i 0} {$i < $chain_count} {incr i} {
     }
     if {[string match *.stage1_q* $previous_name]} { error "chain $i ends on a synchronizer's first stage" }
 
-    # The test mux of the RTL was reduced to an AND with test_mode low, so it
-    # is rebuilt as a mux that puts the chain end on the pad in test mode.
+    # The test mux of the RTL was reduced to an AND with test_mode low, as
+    # and2 with inverted test_mode or as nor2b with test_mode on A, so it is
+    # rebuilt as a mux that puts the chain end on the pad in test mode.
     lassign [through_buffers [net_of [$block findInst u_pad_afe_ctrl_$i] c2p]] gate_net inverted
     set gate [[driver_of $gate_net] getInst]
-    if {$inverted || ![string match sg13g2_and2_* [[$gate getMaster] getName]]} {
-        error "afe_ctrl\[$i\] is not driven by an AND"
-    }
+    set gate_master [[$gate getMaster] getName]
     set functional ""
-    foreach pin {A B} {
-        set net [net_of $gate $pin]
-        if {[lindex [through_buffers $net] 0] ne $test_mode} { set functional $net }
+    if {$inverted} {
+        error "afe_ctrl\[$i\] is not driven by an AND"
+    } elseif {[string match sg13g2_and2_* $gate_master]} {
+        set gate_pins {A B}
+        foreach pin $gate_pins {
+            set net [net_of $gate $pin]
+            if {[lindex [through_buffers $net] 0] ne $test_mode} { set functional $net }
+        }
+    } elseif {[string match sg13g2_nor2b_* $gate_master]} {
+        set gate_pins {A B_N}
+        if {[through_buffers [net_of $gate A]] eq [list $test_mode 0]} { set functional [net_of $gate B_N] }
+    } else {
+        error "afe_ctrl\[$i\] is not driven by an AND"
     }
     if {$functional eq ""} { error "afe_ctrl\[$i\] has no functional input" }
     set select [odb::dbInst_create $block $mux scan_out_mux_$i]
@@ -279,7 +288,8 @@ for {set i 0} {$i < $chain_count} {incr i} {
     [$select findITerm A1] connect $previous_net
     [$select findITerm S] connect $test_mode
     lassign [centre $gate] x y
-    set gate_inputs [list [net_of $gate A] [net_of $gate B]]
+    set gate_inputs {}
+    foreach pin $gate_pins { lappend gate_inputs [net_of $gate $pin] }
     odb::dbInst_destroy $gate
     [$select findITerm X] connect $gate_net
     $select setLocation $x $y
