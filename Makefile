@@ -10,10 +10,8 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/metrics.mk
 -include tools/gatesim.mk
--include eco/eco.mk
--include tools/eco.mk
 
-.PHONY: all layout picture test model cases cases-check ci ci-flow ci-layout early own-checks own-checks-bad \
+.PHONY: all layout picture test model cases cases-check ci ci-flow ci-layout early own-checks own-checks-bad equiv-checks \
 	signoff signoff-quick clean
 
 all: place
@@ -44,16 +42,22 @@ cases-check:
 # What sign-off does not measure: the four-state reset simulation, hold buffer
 # share, utilization, scan chains, clock insertion, scan shift and MBIST on the
 # final netlist. Each also runs on a bad input that it must fail.
-own-checks: reset-x reset-x-final mbist-clock metrics scan-shift mbist-netlist pad-list-check area-breakdown
+own-checks: reset-x reset-x-final mbist-clock metrics scan-shift mbist-netlist pad-list-check area-breakdown \
+	scan-quiet-rtl mbist-test-mode scan-quiet mbist-after-scan
 
 own-checks-bad: reset-x-bad mbist-clock-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
-	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad
+	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad \
+	scan-quiet-rtl-bad mbist-test-mode-bad scan-quiet-bad mbist-after-scan-bad
+
+# The final netlist against the RTL in capture and in normal operation, each
+# with its bad input. They take minutes each, so only make signoff runs them.
+equiv-checks: equiv-test-mode equiv-test-mode-bad equiv-normal equiv-normal-bad
 
 # CONTINUOUS INTEGRATION
 
 ci: test ci-flow ci-layout
 
-ci-flow: place check-placed equiv early check-floorplan check-floorplan-bad check-placed-bad eco-src
+ci-flow: place check-placed equiv early check-floorplan check-floorplan-bad check-placed-bad
 
 ci-layout: route finish own-checks own-checks-bad
 
@@ -65,10 +69,8 @@ early: $(PLACED_DEF)
 signoff-quick: finish
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff_quick
 
-# The whole sign-off run, the MBIST power run and the own checks all run on
-# the release; beside them run the ECO stage of release 1.1 on the release's
-# routed database, its whole sign-off and its own checks. The two branches
-# share only the release's database, which is built first, and each writes
+# The whole sign-off run and the MBIST power run go side by side with the own
+# checks and the equivalence runs, on the same layout, and each branch writes
 # its log to build/logs. The target fails if any step fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_LOGS = build/logs
@@ -79,28 +81,21 @@ signoff: route gds
 	( branch=0; \
 	  $(SIGNOFF) run $(CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || branch=1; \
 	  $(SIGNOFF) run $(MBIST_CONFIG) --only power,ir --out build/signoff_mbist || branch=1; \
-	  $(MAKE) own-checks own-checks-bad || branch=1; \
-	  echo "release branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
-	  exit $$branch ) > $(SIGNOFF_LOGS)/signoff_release.log 2>&1 & release=$$!; \
+	  echo "sign-off branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
+	  exit $$branch ) > $(SIGNOFF_LOGS)/signoff_runs.log 2>&1 & runs=$$!; \
 	( branch=0; \
-	  $(MAKE) eco-gds eco-slack || branch=1; \
-	  $(SIGNOFF) run $(ECO_CONFIG) --out build/eco/signoff_full || branch=1; \
-	  $(MAKE) eco-rtl-checks eco-netlist-checks || branch=1; \
-	  echo "ECO branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
-	  exit $$branch ) > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/signoff_release.log $(SIGNOFF_LOGS)/signoff_eco.log; \
+	  $(MAKE) own-checks own-checks-bad || branch=1; \
+	  $(MAKE) equiv-checks || branch=1; \
+	  echo "own-check branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
+	  exit $$branch ) > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & checks=$$!; \
+	wait $$runs || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_LOGS)/signoff_runs.log $(SIGNOFF_LOGS)/own_checks.log; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 clean:
 	rm -rf build/*
-
-# HAND-OFF
-
-# From release 1.1 the hand-off views are the ECO's, in build/eco/views.
-views: eco-views
 
 # PICTURE
 

@@ -242,9 +242,11 @@ Late-change review: macro pins in scan test (release 1.1)
 
 Release 1.1 holds the seven enable pins of every SRAM macro low while
 test_mode is high (specification, Test modes). The change and its use were
-read against the hazards below. The RTL change and its bench are patches on
-the frozen release, and the ECO has its own sign-off configuration
-(signoff/pectolite_eco.toml).
+read against the hazards below. In release 1.1 the RTL change and its bench
+were patches on the frozen release, with a sign-off configuration of their
+own (runs/eco_1_1.rst). From release 2.0 the gating stands in the SRAM
+wrappers' RTL and the bench runs in tb/, and the targets below are those of
+the project's own checks on the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +267,11 @@ the frozen release, and the ECO has its own sign-off configuration
      - Each SRAM wrapper ANDs the seven pins with the inverted test_mode,
        beside the output register that already loads 0. The wrapper
        assertions judge the gated pins.
-     - ``make eco-scan-quiet-rtl`` and ``eco-scan-quiet``, which fail on
-       the release (``-bad`` twins) and on the fault eco_gating_removed;
-       ``make eco-equiv-test-mode``, the ECO netlist equal to the patched
-       RTL at test_mode = 1 in capture from any state, which the release
-       netlist fails; the release's bench runs on the patched RTL
+     - ``make scan-quiet-rtl`` and ``scan-quiet``, which fail on the
+       ungated copy (``-bad`` twins) and on the fault t_gating_removed;
+       ``make equiv-test-mode``, the final netlist equal to the RTL at
+       test_mode = 1 in capture from any state, which the ungated netlist
+       fails; every bench run
    * - E2
      - test_mode rises during an MBIST run. The gated BIST_EN falls in the
        same cycle as BIST_MEN, so the idle cycle around the change is lost,
@@ -281,7 +283,7 @@ the frozen release, and the ECO has its own sign-off configuration
        before test_mode falls. A run met by a change is repeated with
        test_mode low.
      - wrapper assertions in every run; MBIST after the scan phases in
-       ``eco-scan-quiet-rtl`` and ``eco-mbist-after-scan``
+       ``scan-quiet-rtl`` and ``mbist-after-scan``
    * - E3
      - A run begins with test_mode high (test_mode rising while the TAP is
        in Shift-DR with MBIST_START, or pattern data in capture). Every read
@@ -291,8 +293,8 @@ the frozen release, and the ECO has its own sign-off configuration
      - The outcome is specified (MBIST_STATUS bits 13:0 0x3FFD, every first
        address 0). The status is read after test_mode falls, and rst_n or a
        run with test_mode low clears T before reports are read.
-     - bench run test=test_mode (``make eco-mbist-test-mode`` and the ECO
-       sign-off's extra bench run)
+     - bench run test=test_mode (in design.json, and ``make
+       mbist-test-mode``)
    * - E4
      - The gate adds one level between the enable registers and the macro
        pins. The macro clock arrives about 0.6 ns early on its short branch,
@@ -304,5 +306,7 @@ the frozen release, and the ECO has its own sign-off configuration
      - The gates sit at the macro pins. Functional and MBIST timing is
        rerun at every corner after the ECO. test_mode is a case-analysis
        constant in every mode, so in shift and capture the pins are constant.
-     - ECO sign-off (signoff/pectolite_eco.toml), slack and corners;
-       ``make eco-slack`` at the 84 pins (runs/, Release 1.1 ECO)
+     - release 1.1: the ECO's sign-off, slack and corners, and its slack
+       report at the 84 pins (runs/eco_1_1.rst); from release 2.0 the
+       gates are synthesized with the wrappers and timed by sign-off's
+       slack and corners like any other path

@@ -381,10 +381,11 @@ in bits 85:78, and the other eleven macros pass.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.1, from the ECO's
-routed database, into ``build/eco/views``; release 1.0.1's views are made
-from its own database in ``build/pectolite/views`` by ``make -f
-tools/tools.mk views``. The ECO's netlist views hold its 96 added cells. Each timing view is made in a run of its own with
+``make views`` writes the hand-off views from the routed database into
+``build/pectolite/views``. Those of release 1.1 are made at its commit
+(README, Releases), where ``make views`` writes the ECO's views into
+``build/eco/views``, and its netlist views hold the ECO's 96 added cells.
+Each timing view is made in a run of its own with
 only its corner loaded, because with several corners loaded the fast view
 takes the slow corner's delays and hides hold misses on the board.
 

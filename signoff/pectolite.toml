@@ -390,3 +390,11 @@ needs = ["build/pectolite/final.odb"]
 [[fault]]
 patch = "tests/faults/irq_clear_beats_publish.patch"
 fails = "bench:run/test=spi"
+
+# Gating removed from the T wrapper
+# The scan-quiet run on the RTL must see T's pins move in test_mode.
+[[fault]]
+name = "t_gating_removed"
+patch = "tests/faults/t_gating_removed.patch"
+command = "make scan-quiet-rtl"
+says = "FAIL scan_quiet_rtl"

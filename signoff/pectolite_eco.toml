@@ -1,369 +1,0 @@
-include = "signoff/pectolite.limits.toml"
-design = "eco/design.json"
-patience = 4
-
-# The ECO's netlist, layout and GDS, built by make eco-synth, eco-layout and
-# eco-gds from the routed release.
-[files]
-synth = "build/eco/synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-# BENCH
-
-# The release's twelve runs stand in eco/design.json. MBIST after a scan
-# phase, and started with test_mode high, is a run of its own.
-[[extra_bench]]
-top = "pectolite_tb"
-files = ["build/eco/src/tb/adc_source.sv", "build/eco/src/tb/spi_host.sv", "build/eco/src/tb/jtag_host.sv", "build/eco/src/tb/pectolite_tb.sv"]
-plusargs = ["+test=test_mode"]
-
-# CORNERS
-
-# The pads' own Liberty views, named by the pad supply at each corner
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# CLOCKS AND PORTS
-
-# The SPI hold latch opens while spi_cs_n is high, so the select is its clock.
-[[timing.clock]]
-name = "spi_cs"
-modes = ["func", "mbist"]
-period_ns = 100.0
-uncertainty_ns = [0.05, 3.0]
-
-[[timing.port]]
-name = "spi_miso"
-modes = ["func", "mbist"]
-load_ff = 10000
-
-[[timing.port]]
-name = "irq"
-modes = ["func", "mbist"]
-load_ff = 10000
-
-# The tri-state pad's tables end at 10 pF with its own 0.25 pF.
-[[timing.port]]
-name = "tdo"
-modes = ["func", "mbist"]
-load_ff = 9500
-
-# The same loads in scan test, where irq and spi_miso have a bound but no
-# budget.
-[[timing.port]]
-name = "spi_miso"
-modes = ["shift", "capture"]
-load_ff = 10000
-
-[[timing.port]]
-name = "irq"
-modes = ["shift", "capture"]
-load_ff = 10000
-
-# Every output drives 10 pF on the board, above the pads' own Liberty limits
-# but inside their tables. The bond pad outside each pad cell is the pin that
-# the board load hangs on.
-[[timing.macro_pin]]
-name = ["u_pad_afe_ctrl_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad", "u_bond_afe_ctrl_*/pad", "u_bond_spi_miso/pad", "u_bond_irq/pad", "u_bond_tdo/pad"]
-reason = "a 10 pF board load on each output pad and its bond pad, inside the output pad's timing tables"
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# MACROS
-
-[[macro]]
-name = "pectolite_bond_pad"
-lef = "flow/bond_pad.lef"
-lib = { slow = "flow/bond_pad.lib", typical = "flow/bond_pad.lib", fast = "flow/bond_pad.lib" }
-model = ["flow/bond_pad.v"]
-gds = "build/pectolite/bond_pad.gds"
-netlist = "flow/bond_pad.cdl"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/sram_models/sram_array_model.sv", "tb/sram_models/sram_enable_guard.sv", "tb/sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/sram_models/sram_array_model.sv", "tb/sram_models/sram_enable_guard.sv", "tb/sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/sram_models/sram_array_model.sv", "tb/sram_models/sram_enable_guard.sv", "tb/sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
-
-# The pad ring is the kit's I/O library.
-
-[[macro]]
-name = "sg13g2_IOPadIn"
-model = ["tb/pad_models/sg13g2_IOPadIn.sv"]
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-
-[[macro]]
-name = "sg13g2_IOPadOut16mA"
-model = ["tb/pad_models/sg13g2_IOPadOut16mA.sv"]
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-
-[[macro]]
-name = "sg13g2_IOPadTriOut16mA"
-model = ["tb/pad_models/sg13g2_IOPadTriOut16mA.sv"]
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-
-[[macro]]
-name = "sg13g2_IOPadVdd"
-model = ["tb/pad_models/sg13g2_IOPadVdd.sv"]
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadVss"
-model = ["tb/pad_models/sg13g2_IOPadVss.sv"]
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-model = ["tb/pad_models/sg13g2_IOPadIOVdd.sv"]
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-model = ["tb/pad_models/sg13g2_IOPadIOVss.sv"]
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Corner"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler200"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler400"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler1000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler2000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler4000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-# SCAN
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "the chains are stitched after placement and the afe_ctrl[5:0] test mux then carries their ends"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock"
-
-[[allow]]
-what = "latch"
-names = ["u_core.u_spi.u_hold.u_cell"]
-reason = "the SPI hold latch of the RTL, open while spi_cs_n is high"
-
-# CROSSINGS
-
-# Scan test: every clock comes from the tester in phase, the reset
-# synchronizers are bypassed and the SPI and reset pins change only between
-# capture pulses.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "trst_n", "spi_cs_n", "spi_mosi"]
-modes = ["capture"]
-reason = "in scan test the tester holds the resets and SPI inputs steady around each capture pulse"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["afe_ctrl"]
-modes = ["capture"]
-reason = "in scan test the chain ends drive afe_ctrl[5:0], strobed by the tester in phase with every clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["spi_cs_n"]
-to = ["u_core.u_regs.u_sync_cs.stage1_q"]
-reason = "the end of an SPI transfer, into core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_rx_a.u_fifo.wgray", "u_core.u_rx_a.u_fifo.rgray", "u_core.u_rx_b.u_fifo.wgray", "u_core.u_rx_b.u_fifo.rgray"]
-reason = "Gray-coded pointers of the lane FIFOs"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_spi.req_toggle", "u_core.u_regs.rsp_toggle", "u_core.u_afe.toggle", "u_core.u_tap.mbist_start"]
-reason = "toggles of the SPI request and response, the AFE value and the MBIST start"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_mbist.done"]
-to = ["u_core.u_tap.u_sync_done.stage1_q"]
-reason = "the MBIST done level, into tck"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_rx_a.u_fifo.storage", "u_core.u_rx_b.u_fifo.storage"]
-reason = "FIFO words, read only below the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.req_we", "u_core.u_spi.req_addr", "u_core.u_spi.req_wdata"]
-reason = "the SPI request is held until its toggle has crossed into core_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_regs.rsp_data"]
-reason = "the response is held until its toggle has crossed into spi_sclk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_afe.held"]
-reason = "the AFE value is held until its toggle has crossed into adc_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_mbist.done", "u_core.u_mbist.busy", "u_core.u_mbist.run_length", "u_core.u_mbist.g_bank[*].u_collar.fail", "u_core.u_mbist.g_bank[*].u_collar.fail_addr", "u_core.u_mbist.u_collar_m.fail", "u_core.u_mbist.u_collar_m.fail_addr", "u_core.u_mbist.u_collar_t.fail", "u_core.u_mbist.u_collar_t.fail_addr"]
-to = ["u_core.u_tap.dr_shift"]
-reason = "the MBIST status is held, and the TAP loads it only once done has passed its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["spi_cs_n"]
-to = ["u_core.u_spi.u_hold.u_cell"]
-reason = "spi_cs_n clocks the SPI hold latch, whose data input is constant"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_spi.u_hold.u_cell"]
-reason = "the hold latch keeps the SPI side in reset until spi_cs_n rises, while spi_sclk is idle"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_spi.*"]
-modes = ["func", "mbist"]
-reason = "rst_n resets the SPI side directly and is released while spi_sclk is idle, because spi_cs_n is then high or the hold latch, which rst_n sets, keeps a transfer that overlapped the reset in reset until spi_cs_n rises"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core.u_rst_core.u_sync.*", "u_core.u_rst_adc.u_sync.*"]
-modes = ["func", "mbist"]
-reason = "rst_n asserts asynchronously and is released through the two-flop reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-modes = ["func", "mbist"]
-reason = "trst_n clears the TAP asynchronously, and the host releases it with tck idle"
-
-# OUTLINE
-
-# Fixed at RTL freeze: 56% of the synthesized cell and macro area gives a core
-# of 1,781.76 x 1,780.38 um and a die of 2,482 um on a side.
-[[goal]]
-figure = "die_width_um"
-max = 2482.0
-
-[[goal]]
-figure = "die_height_um"
-max = 2482.0
-
-[[goal]]
-figure = "core_area_um2"
-max = 3172200.0
-
-# FROZEN
-
-# The ECO adds one AND gate at each of the 84 macro enables and one buffer of
-# inverted test_mode a macro, all named eco_*, and changes nothing else of the
-# release. The macros' enable inputs are what differs in logic.
-[frozen]
-start = "build/pectolite/final.def"
-keep = ["ports", "logic", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["eco_*", "u_core.u_sram_*.u_macro"]
-reason = "release 1.1 holds every SRAM macro's seven enable and BIST pins low in test_mode, through new AND gates beside the macro pins"
-
-# THE ECO'S OWN TARGETS
-
-# Sign-off judges the patched RTL through design and the test_mode bench run
-# above, and the ECO netlist as equal to the patched RTL with test_mode at 0.
-# make signoff adds the ECO's own checks, each with a bad input that it must
-# fail (runs/eco_1_1.rst):
-#   eco-scan-quiet-rtl, eco-scan-quiet  no edge of a macro enable or BIST_EN
-#                                       pin while test_mode is high, on the
-#                                       patched RTL and on the ECO netlist;
-#                                       the release netlist must show edges
-#   eco-mbist-after-scan                MBIST through the TAP after random
-#                                       chain loads passes all 12 macros
-#                                       within the 25,000-cycle budget
-#   eco-scan-shift, eco-mbist-netlist   scan shift through all six chains and
-#                                       MBIST on the ECO netlist
-#   eco-equiv-test-mode                 the ECO netlist equal to the patched
-#                                       RTL at test_mode = 1 in capture
-#   eco-equiv-normal                    the same at test_mode = 0, with
-#                                       nothing tied
-#   eco-slack                           slack at the 84 macro pins before and
-#                                       after the ECO, every mode and corner
-
-# FAULTS
-
-# Gating removed from the T wrapper
-# The scan-quiet run on the patched RTL must see T's pins move in test_mode.
-[[fault]]
-name = "eco_gating_removed"
-patch = "tests/faults/eco_gating_removed.patch"
-command = "make eco-scan-quiet-rtl"
-says = "FAIL scan_quiet_rtl"
