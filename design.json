@@ -89,8 +89,7 @@
       "+test=markers",
       "+test=resets",
       "+test=reset_sweep +seed=3",
-      "+test=spi",
-      "+test=test_mode"
+      "+test=spi"
     ]
   },
   "spec": "doc/specification.rst",

@@ -293,8 +293,8 @@ the project's own checks on the final netlist.
      - The outcome is specified (MBIST_STATUS bits 13:0 0x3FFD, every first
        address 0). The status is read after test_mode falls, and rst_n or a
        run with test_mode low clears T before reports are read.
-     - bench run test=test_mode (in design.json, and ``make
-       mbist-test-mode``)
+     - bench run test=test_mode (an extra run of the bench in the sign-off
+       configuration, and ``make mbist-test-mode``)
    * - E4
      - The gate adds one level between the enable registers and the macro
        pins. The macro clock arrives about 0.6 ns early on its short branch,

@@ -7,6 +7,17 @@ synth = "build/pectolite/synth.v"
 def = "build/pectolite/final.def"
 gds = "build/pectolite/final.gds"
 
+# BENCH
+
+# design.json holds the twelve runs that the design check allows. MBIST after
+# a scan phase, and started with test_mode high, is the thirteenth run of the
+# same bench. A release run leaves extra benches out, so make own-checks also
+# runs it (mbist-test-mode, with its bad input).
+[[extra_bench]]
+top = "pectolite_tb"
+files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/jtag_host.sv", "tb/pectolite_tb.sv"]
+plusargs = ["+test=test_mode"]
+
 # CORNERS
 
 # The pads' own Liberty views, named by the pad supply at each corner
