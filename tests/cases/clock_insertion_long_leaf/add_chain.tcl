@@ -2,26 +2,27 @@ read_db $::env(CASE_INPUT)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Down the adc_clk tree along the first buffer of each net to a leaf, whose
-# input then goes through a chain of ten small buffers.
-set net [[[$block findInst u_pad_adc_clk] findITerm p2c] getNet]
+# Search the adc_clk tree, breadth first through its buffers, for the first
+# leaf buffer, whose input then goes through a chain of ten small buffers.
+set pending [list [[[$block findInst u_pad_adc_clk] findITerm p2c] getNet]]
 set leaf ""
-while {$leaf eq ""} {
-    set next ""
+while {$leaf eq "" && [llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set next [$iterm getInst]
-            break
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        foreach sink [$output getITerms] {
+            if {[[$sink getMTerm] getName] eq "CLK"} { set leaf $inst }
         }
+        if {$leaf ne ""} break
+        lappend pending $output
     }
-    if {$next eq ""} { error "no buffer on [$net getName]" }
-    set output [[$next findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} { set leaf $next }
-    }
-    set net $output
 }
+if {$leaf eq ""} { error "no leaf buffer on the adc_clk tree" }
 
 set input [$leaf findITerm A]
 set net [$input getNet]
