@@ -68,6 +68,29 @@ for {set i 1} {$i < [llength $row_faces]} {incr i} {
 set free [expr {$core_top - $core_bottom - [tcl::mathop::+ {*}$row_heights] - $back_pairs * $back_gap}]
 set band_total [tcl::mathop::+ {*}$band_heights]
 
+# FIT
+
+# Both columns and the channel must leave each side edge a halo at least, so
+# that the keep-out stays in the core and the side pads can pass the rows.
+set halo [ord::microns_to_dbu $macro_halo]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set widest 0
+foreach units $row_units {
+    set widest [expr {max($widest, [tcl::mathop::+ {*}[lmap inst $units {[$inst getMaster] getWidth}]])}]
+}
+set needed [expr {$widest + [ord::microns_to_dbu $channel_width] + 2 * $halo}]
+puts [format "macro columns: %.2f um of %.2f um, edge clearance %.2f um, halo %.2f um" \
+    [ord::dbu_to_microns [expr {$widest + 2 * $half_channel}]] [ord::dbu_to_microns $core_width] \
+    [ord::dbu_to_microns [expr {($core_width - $widest - 2 * $half_channel) / 2}]] $macro_halo]
+if {$needed > $core_width} {
+    error [format "macro columns need a core of %.2f um across, %.2f um more than this one" \
+        [ord::dbu_to_microns $needed] [ord::dbu_to_microns [expr {$needed - $core_width}]]]
+}
+set narrowest [expr {$free * [tcl::mathfunc::min {*}$band_heights] / $band_total}]
+if {$narrowest < 2 * $halo} {
+    error [format "the narrowest band gets %.2f um, less than a halo on each side" [ord::dbu_to_microns $narrowest]]
+}
+
 # Edges are planned without rounding and each row is then put on the nearest
 # row boundary, so the rounding does not pile up in the last band.
 proc on_rows {y} {
@@ -75,6 +98,7 @@ proc on_rows {y} {
 }
 set edge $core_top
 set limit $core_top
+set row_spans {}
 set band 0
 set row_count [llength $macro_rows]
 for {set i 0} {$i < $row_count} {incr i} {
@@ -96,6 +120,7 @@ for {set i 0} {$i < $row_count} {incr i} {
     }
     set edge [expr {$edge - $height}]
     set limit $bottom
+    lappend row_spans [list $bottom $top]
 
     foreach inst [lindex $row_units $i] column {left right} {
         set master [$inst getMaster]
@@ -120,13 +145,26 @@ for {set i 0} {$i < $row_count} {incr i} {
     }
 }
 
+set band 0
+for {set i 0} {$i < $row_count - 1} {incr i} {
+    lassign [lindex $row_spans $i] bottom top
+    if {[lindex $row_faces $i] eq "down" && [lindex $row_faces [expr {$i + 1}]] eq "up"} {
+        set height [expr {$bottom - [lindex $row_spans [expr {$i + 1}] 1]}]
+        puts [format "band %s: %.2f um" [lindex {alpha beta gamma} $band] [ord::dbu_to_microns $height]]
+        incr band
+    }
+}
+foreach row $macro_rows span $row_spans {
+    puts [format "macro row %s %s: y %.2f to %.2f um" {*}[lrange $row 0 1] \
+        {*}[lmap value $span {ord::dbu_to_microns [expr {$value - $core_bottom}]}]]
+}
+
 # KEEP-OUTS
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The channel beside the macro rows carries the wires between the bands, so
 # its cells are thinned out.
-set halo [ord::microns_to_dbu $macro_halo]
 set channel_left [expr {$core_middle - $half_channel + $halo}]
 set channel_right [expr {$core_middle + $half_channel - $halo}]
 foreach units $row_units {

@@ -21,6 +21,12 @@ set handoff_corners {
 # FLOORPLAN
 
 set core_side 1782.0                ;# um, square core at 56% utilization of the frozen synthesized area
+# A floorplan trial names its own side in CORE_SIDE and leaves the released
+# one here. The die, the pad pitch, the seal ring and the grid follow it.
+if {[info exists ::env(CORE_SIDE)]} {
+    if {![string is double -strict $::env(CORE_SIDE)]} { error "CORE_SIDE '$::env(CORE_SIDE)' is not a number" }
+    set core_side $::env(CORE_SIDE)
+}
 set core_ring_space 30.0            ;# core ring between the core and the pads
 set io_depth 180.0
 set io_outside 140.0                ;# bond pad, its exit metal and the seal ring

@@ -10,6 +10,8 @@ SIDES = ("west", "north", "south", "east")
 FLIPPED = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 PLAIN_FLOPS = re.compile(r"sg13g2_dfrbp")
 BUFFERS = re.compile(r"sg13g2_(buf|inv)_\d+$")
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
 
 
 # SETTINGS
@@ -176,7 +178,7 @@ class Report:
 def check_utilization(layout, settings, masters, report):
     rows = layout["rows"]
     core = (min(x for x, _, _ in rows), min(y for _, y, _ in rows),
-            max(x + width for x, _, width in rows), max(y for _, y, _ in rows) + 3.78)
+            max(x + width for x, _, width in rows), max(y for _, y, _ in rows) + ROW_HEIGHT)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for component in layout["components"].values():
@@ -191,6 +193,20 @@ def check_utilization(layout, settings, masters, report):
     report.item("utilization", low <= percent <= high, "core",
                 f"{percent:.1f}% of {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um (window {low:g} to {high:g}%)")
     return core
+
+
+def check_outline(layout, settings, core, report):
+    """Core and die against the side of the settings, or of a trial that names its own in CORE_SIDE."""
+    side = float(os.environ.get("CORE_SIDE", settings["core_side"]))
+    margin = sum(float(settings[name]) for name in ("core_ring_space", "io_depth", "io_outside"))
+    width, height = core[2] - core[0], core[3] - core[1]
+    # Both corners of the core snap inwards, to the site and to the row.
+    on_grid = side - 2 * SITE_WIDTH < width <= side + 0.01 and side - 2 * ROW_HEIGHT < height <= side + 0.01
+    report.item("outline", on_grid, "core", f"{width:.2f} x {height:.2f} um for a side of {side:g} um")
+    die = layout["die"]
+    wanted = side + 2 * margin
+    square = abs(die[2] - die[0] - wanted) < 0.01 and abs(die[3] - die[1] - wanted) < 0.01
+    report.item("outline", square, "die", f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um (wanted {wanted:g})")
 
 
 def find_macro(layout, unit):
@@ -225,6 +241,12 @@ def check_macros(layout, settings, masters, core, report):
             on_side = boxes[name][2] <= middle if column == "left" else boxes[name][0] >= middle
             report.item("macro_column", on_side, name, f"x {boxes[name][0]:.2f} to {boxes[name][2]:.2f}, {column} of {middle:.2f}")
         tops.append(max((boxes[name][3] for name in boxes if name.endswith((f".{left}.u_macro", f".{right}.u_macro"))), default=0))
+        pair = [boxes.get(find_macro(layout, unit)) for unit in (left, right)]
+        if None not in pair:
+            gap = pair[1][0] - pair[0][2]
+            width = float(settings["channel_width"])
+            report.item("macro_channel", width - 0.01 <= gap <= width + 2 * SITE_WIDTH, f"row {number}",
+                        f"{gap:.2f} um between the columns (wanted {width:g})")
     report.item("macro_rows", tops == sorted(tops, reverse=True), "rows", "stacked from the top in the order of the settings")
     for name, box in boxes.items():
         inside = core[0] - 0.01 <= box[0] and box[2] <= core[2] + 0.01 and core[1] - 0.01 <= box[1] and box[3] <= core[3] + 0.01
@@ -347,6 +369,7 @@ def main():
     layout = read_def(args.layout)
     report = Report()
     core = check_utilization(layout, settings, masters, report)
+    check_outline(layout, settings, core, report)
     check_macros(layout, settings, masters, core, report)
     check_pads(layout, settings, masters, report)
     check_layers(layout, settings, report)
