@@ -13,7 +13,7 @@ STAGE = DESIGN_DIR=$(PECTOLITE_BUILD) NETLIST=$(NETLIST)
 EXTRACT = EXTRACT_ARGS=-allow_connection_faults
 LOGS = $(PECTOLITE_BUILD)/logs
 
-.PHONY: synth floorplan place cts route finish gds views check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route finish gds views check-floorplan check-floorplan-bad FORCE
 
 # SYNTHESIS
 
@@ -32,7 +32,14 @@ $(NETLIST): $(RTL_LIST) tools/synth.tcl $(wildcard constraints/*.sdc) $(shell ca
 
 floorplan: $(PECTOLITE_BUILD)/5_grid.odb
 
-$(PECTOLITE_BUILD)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/settings.tcl flow/bond_pad.lef $(wildcard constraints/*.sdc)
+# A trial core side from CORE_SIDE is kept beside the layout, so that the
+# layout is made again whenever the side changes.
+$(PECTOLITE_BUILD)/core_side: FORCE
+	mkdir -p $(@D)
+	echo '$(CORE_SIDE)' | cmp -s - $@ || echo '$(CORE_SIDE)' > $@
+
+$(PECTOLITE_BUILD)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/settings.tcl flow/bond_pad.lef $(wildcard constraints/*.sdc) \
+		$(PECTOLITE_BUILD)/core_side
 	mkdir -p $(LOGS)
 	$(STAGE) $(LAYPNR) -log $(LOGS)/1_floorplan.log flow/floorplan.tcl > /dev/null
 
@@ -128,7 +135,7 @@ $(PECTOLITE_BUILD)/final.def: $(PECTOLITE_BUILD)/11_eco.odb flow/finish.tcl
 $(PECTOLITE_BUILD)/bond_pad.gds: flow/bond_pad.py
 	$(KLAYOUT_KIT) -r flow/bond_pad.py -rd output=$@ > $(LOGS)/bond_pad.log 2>&1
 
-$(PECTOLITE_BUILD)/seal_ring.gds: flow/settings.tcl
+$(PECTOLITE_BUILD)/seal_ring.gds: flow/settings.tcl $(PECTOLITE_BUILD)/core_side
 	$(KLAYOUT_KIT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
 		-rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$@ > $(LOGS)/seal_ring.log 2>&1
 
