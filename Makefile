@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/metrics.mk
 -include tools/gatesim.mk
+-include tools/area_plan.mk
 
 .PHONY: all layout picture test model cases cases-check ci ci-flow ci-layout early own-checks own-checks-bad equiv-checks \
 	signoff signoff-quick clean
@@ -34,7 +35,7 @@ cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --output build/cases
 	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' -x 'hold_share_*' -x 'utilization_*' \
-		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' -x 'mbist_clock_*' \
+		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' -x 'area_units_*' -x 'mbist_clock_*' \
 		tests/cases build/cases
 
 # OWN CHECKS ON THE FINAL LAYOUT
