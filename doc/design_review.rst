@@ -310,3 +310,82 @@ the project's own checks on the final netlist.
        report at the 84 pins (runs/eco_1_1.rst); from release 2.0 the
        gates are synthesized with the wrappers and timed by sign-off's
        slack and corners like any other path
+
+Review of the release 2.0 derivative plan
+-----------------------------------------
+
+The derivative keeps release 1.1's function and test on a smaller die
+(specification, Size, Area plan of release 2.0). Its plan was read against
+the requirements, the specification and the released RTL, for faults in
+ordinary operation, at limits and mode changes, and against the budgets.
+Rows D1 to D5 are the findings on the first plan. Rows marked "open" name a
+test or run that is not yet in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Frame f+1's chip-0 sum update waits for the loop update, and the
+       chip-1 snapshot 1,024 cycles after the last sample overwrites the
+       stored samples. The loop takes 720 cycles and the 16 sum updates
+       about 64, which leaves about 240. A shared loop datapath at 16 more
+       cycles a pen fits the 638-cycle latency margin but adds chip 1 onto
+       frame f's sums, and every later offset differs from the model.
+     - serious
+     - The loop update and the chip-0 update end before the chip-1
+       snapshot, and tracker changes are budgeted against that deadline.
+       The chosen changes add no cycles.
+     - RTL assertion that no snapshot is taken while a sum update is
+       pending, active in the workload run with SPI report reads during
+       processing, after soft reset and after MBIST exit (open)
+   * - D2
+     - Latches save at most 21.8 um2 a bit, so the 3,328 bits of per-pen
+       words and lane vectors give about 72,500 um2, and the die at that
+       saving is 2,445 um, not 2,400 um.
+     - serious
+     - The 2,400 um target stands only when the named changes add up to
+       160,000 um2. The plan counts the hold logic too (90,663 um2 in
+       front of 5,603 registers), and its changes add up to about 140,000
+       um2, so the target is the plan's die of about 2,410 um with the floor
+       listed.
+     - ``make area-units`` before and after each change, summed against the
+       plan (runs/area_plan_2_0.rst)
+   * - D3
+     - Every peak is electrode 0 after reset, soft reset and MBIST, and an
+       invalid pen returns to it. One comparator on a sorted pen list serves
+       one pen a lane A word, so 15 pens miss their sample in every chip.
+     - serious
+     - The tracker keeps its 16 comparators, and its saving comes from its
+       per-pen storage.
+     - bench cases against the model for the first two frames after reset
+       and after soft reset, two pens on one peak, and pens on adjacent
+       electrodes (open)
+   * - D4
+     - With a latch array transparent in test_mode, every word shows the
+       write data, so a stuck word enable, write decode, read select or
+       latch hold captures the same value, and neither scan nor MBIST
+       reaches it.
+     - serious
+     - Arrays stay opaque in test_mode, with write enables and read
+       addresses decoded from scan flops, so a capture writes a word and
+       the read path takes one back (specification, Latch arrays in
+       test_mode).
+     - gate-level capture run with a stuck fault forced on each array's
+       enable and select nets, each showing a scan-out mismatch (open)
+   * - D5
+     - The bench marks the peak-power window from 10,424 cycles after the
+       last sample. Cycles added before decorrelation move the burst later,
+       so part of the window has the correlator alone and the IR-drop run
+       is judged below the real peak.
+     - serious
+     - The phases before decorrelation stay within 10,424 cycles; cycles are
+       spent from decorrelation on or bought with lanes. The chosen changes
+       add none.
+     - RTL assertion that decorrelation starts 8,192 to 10,424 cycles after
+       the last sample, active in the workload run (open)

@@ -437,7 +437,7 @@ synchronizer.
 Macro pins in test_mode
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 (the ECO) holds the seven enable pins of every SRAM macro low
+From release 1.1 the wrappers hold the seven enable pins of every SRAM macro low
 while ``test_mode`` is high, in shift and in capture, whatever the chains or
 the MBIST registers hold. Release 1.0.1 does not. There the functional port
 registers and the MBIST control registers sit on the chains, and the macro
@@ -489,6 +489,29 @@ while the pins are still held. test_mode and scan_en then fall with the
 resets low, and the resets rise after at least 60 ns with core_clk and adc_clk
 running. The macro contents are undefined after scan test, so T is cleared
 after rst_n as usual and MBIST writes every word before reading it.
+
+Latch arrays in test_mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0 the per-pen words and the lane vectors are latch arrays
+(Size, Area plan of release 2.0). Latches are not scan elements, so an array
+is tested through the scan flops around it, and it stays opaque in
+``test_mode``:
+
+* Each word's clock gate has its test enable tied low, and its write enable
+  is ANDed with NOT ``scan_en``. No word opens during shift, and the arrays
+  keep their contents.
+* Write enables, write addresses and read addresses are decoded from
+  registers that sit on the chains, never from a pad or a macro output.
+  After a load, the capture cycle writes the word that the loaded registers
+  select with data from them, and the read path takes a word that they
+  select into scan flops, in the same capture or in a second one.
+* A word's enable stuck at either value, a write decode or a read select
+  stuck, or a latch that does not hold, therefore changes what the chains
+  unload. A gate-level capture run with each such fault forced shows the
+  mismatch (design review, D4).
+* MBIST does not reach the latch arrays. Their contents after scan test are
+  unknown, and every array is written before it is read after any reset.
 
 Memory BIST
 -----------
@@ -566,6 +589,146 @@ synthesized cells, and no accepted lane count comes near the estimate, since
 the fixed units alone exceed it (runs/, Sizing). The planned size is
 therefore the measured one: about 48,300 synthesized cells at four lanes.
 The estimate is kept beside it in the README.
+
+Area plan of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps the function, pads, memories, clocks, modes, test and
+``MAC_LANES`` of release 1.1 and aims at a smaller die. Its die follows from
+56% utilization like release 1.1's, and the macro columns set a floor: two
+columns of 784.48 um with the 100 um channel and a 10 um halo at each side
+edge need a core of 1,689 um, which gives a die of about 2,400 um. At 56% a
+core of 1,700 um holds 1.618 mm2, so a die of 2,400 um needs the standard
+cells at 0.586 mm2 or less at synthesis, 160,000 um2 less than the folded
+release 1.1 RTL.
+
+The plan starts from a synthesis of the folded RTL with every module kept
+(``make area-units``, runs/area_plan_2_0.rst). It gives 747,584 um2 of
+standard cells, within 0.33% of the flat netlist's 745,144 um2. Registers
+take 369,876 um2 (7,549 of them). The kit has no flip-flop with an enable,
+so 5,603 registers that hold their value have hold logic in front of them,
+90,663 um2 in all (about 16.2 um2 a register, mostly ``a22oi_1`` with an
+inverter, or ``nand2_1`` with ``o21ai_1``). The per-pen words and the lane
+vectors hold 3,312 bits in flip-flops:
+
+================ ================================= ======= ============== ==========
+unit             arrays (words x bits)             bits    register area  hold area
+================ ================================= ======= ============== ==========
+MAC lanes (x4)   ``x_q`` 16 x 16 each              1,024   50,164         16,761
+position unit    ``best_q``, ``left_q``,           1,136   55,651         18,605
+                 ``right_q``, ``prev_q`` 16 x 16,
+                 ``peak_q`` 16 x 7
+offset tracker   ``k`` 16 x 6, ``latch`` and       704     34,488         11,377
+                 ``snap`` 16 x 12, ``peak`` and
+                 ``next_peak`` 16 x 7
+matrix unit      ``prow_q`` 16 x 24,               448     21,947         7,333
+                 ``rowmap_q`` 16 x 4
+================ ================================= ======= ============== ==========
+
+Synthesized variants of a 16-word array give the unit costs, with write
+decode and read multiplexer: flip-flops with hold logic take 79 um2 a bit,
+flip-flops behind one clock gate a word 59 to 61 um2, and ``dlhrq_1``
+latches behind one clock gate a word 38 to 40 um2 (``dfrbpq_1`` is 49.0
+um2, ``dlhrq_1`` 27.2 um2 and ``slgcp_1`` 30.8 um2). A clock gate costs
+about as much as two hold cells, so it pays from two registers an enable.
+
+Synthesis already maps for area wherever a path has slack: the flat netlist
+meets its clock with 0.17 ns to spare, so the flow's setting leaves no
+saving there.
+
+The changes considered, with the saving estimated at synthesis from the
+figures above. A latch array saves the flip-flops' and hold logic's area
+less 27.2 um2 a latch and about 36 um2 for each word's clock gate with its
+share of the inverted clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 11 13 40
+
+   * - id
+     - change
+     - saving (um2)
+     - cycles
+     - test method
+   * - A1
+     - Each MAC lane's vector ``x_q`` as a latch array behind one clock gate,
+       written whole as now
+     - 38,800
+     - none
+     - locked bench, equivalence, the array's gate-level capture test (D4)
+   * - A2
+     - The position unit's five per-pen arrays as latch arrays, one clock
+       gate a word
+     - 40,500
+     - none
+     - the same, with the bench's peak and interpolation runs
+   * - A3
+     - The tracker's five per-pen arrays as latches, one clock gate a word
+       (one for ``snap`` and one for ``peak``, which load whole); the 16
+       comparators stay
+     - 24,900
+     - none
+     - the same, with the D1 deadline assertion and the D3 cases
+   * - A4
+     - The matrix unit's pivot row and row map as latch arrays
+     - 15,900
+     - none
+     - the same, with the singular-matrix runs
+   * - A5
+     - A clock gate for every other register group of eight or more that
+       loads together (about 1,340 registers in 45 groups, most in the
+       matrix, position and tracker units, the lanes' accumulators, the TAP
+       and the divider), in place of their hold logic
+     - 20,000
+     - none
+     - locked bench, equivalence, mutants on the enables, scan shift
+   * - A6
+     - The ADC FIFOs' storage (232 bits) as latches
+     - 9,000
+     - none
+     - not chosen: the storage crosses from adc_clk to core_clk, and
+       latches there add a crossing case for little area
+   * - A7
+     - Scaling each correlation once per multiply in the lane instead of 16
+       shifters at load, with 20-bit vectors
+     - about 12,000
+     - 64 (one stage a group)
+     - not chosen: it lengthens the lane's multiply path, which already
+       fills most of a cycle, and adds 320 latch bits
+   * - A8
+     - The register file's code table (96 bits) as latches
+     - 3,400
+     - none
+     - not chosen: its words have reset values, which latches lack
+
+A1 to A5 are chosen and add up to about 140,000 um2, short of the 160,000
+um2 that a 2,400 um die needs. The target of release 2.0 is therefore the
+die that the plan gives: standard cells of about 0.605 mm2 at synthesis
+(745,144 um2 of the flat netlist less 140,000),
+1.637 mm2 with the macros, a core of about 1,710 um at 56% and a die of
+about 2,410 um (5.81 mm2, 5.7% less than release 1.1). The floor of 2,400 um
+stays listed with the plan's best figure. The floorplan trial on the
+present netlist (runs/floorplan_2_0.rst) failed global routing on a core of
+1,700 and 1,740 um and passed on 1,750 um, because the nets that cross the
+back-to-back macro rows outgrow the 130 um beside the columns. The
+derivative's netlist is tried again at the planned core once its RTL exists,
+and a core that does not route moves the target up to the smallest that
+does. Every chosen change keeps the
+cycle counts of the processing schedule, so the loop update still ends
+before the chip-1 snapshot (D1), decorrelation still starts 8,192 to 10,424
+cycles after the last sample (D5), and four lanes remain the smallest die
+within the 28,672-cycle latency limit.
+
+A latch array keeps the cycle behaviour of the flip-flops that it replaces.
+A word's clock gate runs on the inverted core clock, so the word is open in
+the second half of the cycle in which its write enable is high and closes on
+the rising edge, holding the data of that cycle as a flip-flop would. A read
+in a later cycle sees the new word, as before. A read of the same word in
+the cycle of its write sees the new data flowing through, where a flip-flop
+gives the old one, so each unit shows that no such read is used. Latches
+have no reset, so an array may hold only words that are written after every
+reset before they are read. The arrays in test mode are described under Test
+modes.
 
 RTL freeze
 ----------
