@@ -77,8 +77,10 @@ faults, the clean-checkout sign-off and the release),
 ``function_checks.rst`` (mutants and the tests that followed),
 ``clock_tree.rst`` (the tree size of L15 and L16) and ``release_1_0_1.rst``
 (the fill, the extra rules, the MBIST faults and the runs of release 1.0.1),
-``eco_1_1.rst`` (the release 1.1 ECO) and ``floorplan_2_0.rst`` (the
-1,700 um core trial for release 2.0, placed and globally routed only).
+``eco_1_1.rst`` (the release 1.1 ECO), ``area_plan_2_0.rst`` (the
+standard-cell area by unit behind the release 2.0 area plan) and
+``floorplan_2_0.rst`` (the 1,700 um core trial for release 2.0, placed and
+globally routed only).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
 committed as written. Its figures are those of L16, written at commit 50df807
