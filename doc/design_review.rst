@@ -318,8 +318,9 @@ The derivative keeps release 1.1's function and test on a smaller die
 (specification, Size, Area plan of release 2.0). Its plan was read against
 the requirements, the specification and the released RTL, for faults in
 ordinary operation, at limits and mode changes, and against the budgets.
-Rows D1 to D5 are the findings on the first plan. Rows marked "open" name a
-test or run that is not yet in place.
+Rows D1 to D5 are the findings on the first plan, and D6 to D15 those of a
+second reading of the area plan against the released RTL. Rows marked
+"open" name a test or run that is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +390,113 @@ test or run that is not yet in place.
        add none.
      - RTL assertion that decorrelation starts 8,192 to 10,424 cycles after
        the last sample, active in the workload run (open)
+   * - D6
+     - The tracker's ``k``, ``peak`` and ``next_peak`` are cleared by the
+       datapath reset and by ``init``, and read before any write: frame 0's
+       sums and loop update read ``k`` (offset_tracker, the sum and loop
+       reads), and frame 1 copies ``next_peak`` into ``peak`` long before
+       the first X peak is written. As reset-free latches they give X in
+       simulation and random electrodes and phases on silicon, and after a
+       soft reset an old ``k`` of 26 against a cleared offset makes an error
+       of about 6,656.
+     - serious
+     - ``k`` and ``next_peak`` take ``dlhrq_1``'s reset and a write of zeros
+       on ``init`` (about 2,900 um2); ``peak`` stays in flip-flops. The
+       specification no longer says that latches have no reset.
+     - D3's bench cases after reset and soft reset against the model;
+       assertions that ``k`` and ``peak`` are never X when read (open)
+   * - D7
+     - The position unit writes ``prev_q[pen]`` and copies the old
+       ``prev_q[pen]`` into ``left_q[pen]`` in the same cycle. With both as
+       latches open in the same half cycle, ``left_q`` takes the new value:
+       X electrodes 4, 5, 6 with y = 100, 1000, 200 give 1,152 instead of
+       1,287.
+     - serious
+     - ``prev_q[pen]`` is read one stage earlier into a register, with a
+       bypass from the stage's own result when the pen repeats (about 5,000
+       um2, no cycles).
+     - equivalence of the changed RTL with the released RTL; the bench's
+       peak and interpolation runs (open)
+   * - D8
+     - ``new_peak`` compares with ``best_q[pen]`` in the cycle that writes
+       it, and also selects the data of ``right_q`` and ``want_q``. As a
+       latch the word changes in the second half of that cycle, so with
+       y = 10, 50, 30 the right neighbour becomes 50 and the fraction clamps
+       to 127 instead of 42.
+     - serious
+     - The comparison takes ``best_q[pen]`` from a register loaded one stage
+       earlier, with the same bypass as D7, which also makes the word
+       enables come from registers.
+     - as D7 (open)
+   * - D9
+     - The enable of a word gate on the inverted clock has half a cycle, and
+       a read out of a latch the half cycle after it opens. The position
+       unit's enables pass a 16-to-1 read, a negation and a compare, and
+       ``rowmap_q`` drives M's address, whose clock comes 0.6 ns early.
+     - serious
+     - Enables come from registers (D8). Each array's gate and read paths
+       are timed at the slow corner on a synthesized netlist before the
+       array is adopted, and no exception hides a same-cycle read.
+     - static timing of the latch netlists of the position and matrix units
+       (open)
+   * - D10
+     - ``next_peak`` written and copied into ``peak`` in the same cycle when
+       a frame starts off the grid (marker resynchronization, correlator
+       enabled during processing): flip-flops copy the old word, latches
+       the new one.
+     - minor
+     - The ``next_peak`` write waits one cycle when it meets the frame
+       start.
+     - equivalence; the markers run (open)
+   * - D11
+     - A stuck fault on a tracker array reaches a scan flop only through
+       ``next_peak``, ``peak``, ``latch``, ``snap`` and the sum update,
+       about five captures sequenced by the frame start and the samples;
+       ``prev_q`` is read only into ``left_q``. Two captures show no
+       mismatch for them.
+     - serious
+     - ``peak`` stays in flip-flops. The specification states that arrays
+       read through other arrays need several captures, and each array's
+       D4 test states how many it uses.
+     - the D4 capture run, with its capture count for each array (open)
+   * - D12
+     - A 1,719 um core leaves about 150 um beside the macro columns, about
+       350 nets of upright tracks past a pair of back-to-back rows. The
+       released 1,782 um core, where beta does not spill, already has 395
+       such nets past rows 2 and 3; 1,740 um failed and 1,750 um passed
+       with the present netlist.
+     - serious
+     - The planned core needs floorplan changes that lower the crossing
+       count (beta fenced, band heights from cell area, T against the back
+       edge of its row), tried before freeze. Until a trial routes, the
+       best figure is 1,750 um (die 2,450 um).
+     - floorplan trial of the derivative's netlist at the planned core
+       with beta fenced (open)
+   * - D13
+     - The enable-group table holds 59 groups of eight or more outside the
+       plan's arrays, with 1,664 registers, where the plan said 45 and
+       1,340, and 13 groups mix array bits with other registers (392 bits
+       that would count twice). The TAP's largest group is on tck with an
+       asynchronous reset.
+     - minor
+     - A5 counts only core_clk groups with array bits left out (about 1,270
+       registers, 19,000 um2), and its list by name and domain is written
+       with the change.
+     - ``make area-units`` after the change (open)
+   * - D14
+     - ``rowmap_q`` is read for pens that were not swept during
+       decorrelation; the coefficient is masked, but M's address then
+       carries a stale or X row where the released RTL gives row 0.
+     - minor
+     - The read address is ANDed with the pen's swept bit.
+     - equivalence at M's pins; the singular runs (open)
+   * - D15
+     - The matrix, decorrelator and position units run on gated clocks. A
+       word gate on the inverted core clock writes while the unit clock is
+       stopped if a frozen enable is high; one on the inverted unit clock
+       stays open for the whole stop.
+     - minor
+     - The word gates run on the inverted core clock, and each word's
+       enable is ANDed with the unit's clock enable as the unit's gate holds
+       it for that cycle, so no word opens while the unit clock is stopped.
+     - equivalence; the MBIST traffic run, which stops the units (open)

@@ -503,9 +503,11 @@ is tested through the scan flops around it, and it stays opaque in
   keep their contents.
 * Write enables, write addresses and read addresses are decoded from
   registers that sit on the chains, never from a pad or a macro output.
-  After a load, the capture cycle writes the word that the loaded registers
-  select with data from them, and the read path takes a word that they
-  select into scan flops, in the same capture or in a second one.
+  After a load, a capture writes the word that the loaded registers select
+  with data from them, and the read path takes a word that they select into
+  scan flops. Where an array is read only through another array or a
+  compare, that takes several captures, and the D4 test of each array
+  states how many.
 * A word's enable stuck at either value, a write decode or a read select
   stuck, or a latch that does not hold, therefore changes what the chains
   unload. A gate-level capture run with each such fault forced shows the
@@ -658,15 +660,21 @@ share of the inverted clock:
      - locked bench, equivalence, the array's gate-level capture test (D4)
    * - A2
      - The position unit's five per-pen arrays as latch arrays, one clock
-       gate a word
-     - 40,500
+       gate a word. ``best_q`` and ``prev_q`` are read one stage earlier
+       into registers, with a bypass when the pen repeats, because the
+       released RTL reads them in the cycle that writes them (design
+       review, D7 and D8)
+     - 30,500
      - none
      - the same, with the bench's peak and interpolation runs
    * - A3
-     - The tracker's five per-pen arrays as latches, one clock gate a word
-       (one for ``snap`` and one for ``peak``, which load whole); the 16
-       comparators stay
-     - 24,900
+     - The tracker's ``k``, ``latch``, ``snap`` and ``next_peak`` arrays as
+       latches, one clock gate a word (one for ``snap``, which loads
+       whole); ``peak`` and the 16 comparators stay in flip-flops. ``k`` and
+       ``next_peak`` take ``dlhrq_1``'s reset and a write of zeros on
+       ``init``, since the released RTL reads them before any write after a
+       reset (D6)
+     - 18,100
      - none
      - the same, with the D1 deadline assertion and the D3 cases
    * - A4
@@ -675,11 +683,11 @@ share of the inverted clock:
      - none
      - the same, with the singular-matrix runs
    * - A5
-     - A clock gate for every other register group of eight or more that
-       loads together (about 1,340 registers in 45 groups, most in the
-       matrix, position and tracker units, the lanes' accumulators, the TAP
-       and the divider), in place of their hold logic
-     - 20,000
+     - A clock gate for every other core_clk register group of eight or
+       more that loads together, array bits excluded (about 1,270
+       registers), in place of their hold logic; the list by name and
+       domain is written with the change (D13)
+     - 19,000
      - none
      - locked bench, equivalence, mutants on the enables, scan shift
    * - A6
@@ -701,33 +709,43 @@ share of the inverted clock:
      - none
      - not chosen: its words have reset values, which latches lack
 
-A1 to A5 are chosen and add up to about 140,000 um2, short of the 160,000
-um2 that a 2,400 um die needs. The target of release 2.0 is therefore the
-die that the plan gives: standard cells of about 0.605 mm2 at synthesis
-(745,144 um2 of the flat netlist less 140,000),
-1.637 mm2 with the macros, a core of about 1,710 um at 56% and a die of
-about 2,410 um (5.81 mm2, 5.7% less than release 1.1). The floor of 2,400 um
+A1 to A5 are chosen and add up to about 122,000 um2 after the review's
+corrections, short of the 160,000 um2 that a 2,400 um die needs. The area
+target of release 2.0 is therefore the die that the plan gives: standard
+cells of about 0.623 mm2 at synthesis (745,144 um2 of the flat netlist less
+122,000), 1.655 mm2 with the macros, a core of about 1,719 um at 56% and a
+die of about 2,420 um (5.86 mm2, 4.9% less than release 1.1). The floor of 2,400 um
 stays listed with the plan's best figure. The floorplan trial on the
 present netlist (runs/floorplan_2_0.rst) failed global routing on a core of
 1,700 and 1,740 um and passed on 1,750 um, because the nets that cross the
 back-to-back macro rows outgrow the 130 um beside the columns. The
-derivative's netlist is tried again at the planned core once its RTL exists,
-and a core that does not route moves the target up to the smallest that
-does. Every chosen change keeps the
+count of those nets at 1,782 um, where beta does not spill, is already 395,
+above the about 350 that a 1,719 um core carries (design review, D12). So
+the planned core also needs floorplan changes that lower the count (beta's
+logic fenced in beta, band heights from cell area, T against the back edge
+of its row), tried on the derivative's netlist before freeze. Until a trial
+routes there, the smallest core that routes, 1,750 um (die 2,450 um), is the
+best figure, and a core that does not route moves the target up to the
+smallest that does. Every chosen change keeps the
 cycle counts of the processing schedule, so the loop update still ends
 before the chip-1 snapshot (D1), decorrelation still starts 8,192 to 10,424
 cycles after the last sample (D5), and four lanes remain the smallest die
 within the 28,672-cycle latency limit.
 
-A latch array keeps the cycle behaviour of the flip-flops that it replaces.
+A latch array keeps the cycle behaviour of the flip-flops that it replaces
+where the unit reads no word in the cycle that writes it.
 A word's clock gate runs on the inverted core clock, so the word is open in
 the second half of the cycle in which its write enable is high and closes on
 the rising edge, holding the data of that cycle as a flip-flop would. A read
 in a later cycle sees the new word, as before. A read of the same word in
 the cycle of its write sees the new data flowing through, where a flip-flop
-gives the old one, so each unit shows that no such read is used. Latches
-have no reset, so an array may hold only words that are written after every
-reset before they are read. The arrays in test mode are described under Test
+gives the old one, so each unit shows that no such read is used. An
+array whose words are read before any write after a reset takes the latch's
+reset and a write of zeros on the unit's ``init``. A word's enable comes
+from registers, and must be valid by the falling edge, and a read out of a
+latch has the half of the cycle after it opens, so each array's gate and
+read paths are timed as such at the slow corner before the array is
+adopted. The arrays in test mode are described under Test
 modes.
 
 RTL freeze
