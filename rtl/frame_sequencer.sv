@@ -137,4 +137,18 @@ module frame_sequencer (
   assign t_addr  = clear_q;
   assign t_wdata = '0;
 
+  // ASSERTIONS
+
+  // Decorrelation starts 8,192 to 10,424 cycles after frame_end. The bench
+  // marks the peak-power window from those bounds, so a phase before it that
+  // runs longer would move the burst out of the window.
+  localparam logic [13:0] DECOR_LATEST = 14'd10424;
+
+  property decor_start_window;
+    @(posedge clk) disable iff (!rst_n)
+      dec_start |-> elapsed_q >= DECOR_EARLIEST && elapsed_q <= DECOR_LATEST;
+  endproperty
+
+  assert property (decor_start_window);
+
 endmodule
