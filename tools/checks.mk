@@ -172,9 +172,10 @@ sim: $(RTL_LIST)
 	$(POPPY) --top pectolite_tb +test=$(TEST) $(BENCH_FILES) $(filter-out $(BENCH_FILES),$(SRAM_MODELS)) \
 		$$(cat $(RTL_LIST)) flow/bond_pad.v $(KIT_MODELS) \
 		> $(LOGS)/sim_$(TEST).log 2>&1; \
-		status=$$?; grep -E '^(BENCH|FIGURE)' $(LOGS)/sim_$(TEST).log; [ $$status -eq 0 ]
+		status=$$?; grep -E '^(BENCH|FIGURE|ERROR)' $(LOGS)/sim_$(TEST).log; [ $$status -eq 0 ]
 	grep -q '^BENCH PASS' $(LOGS)/sim_$(TEST).log
 	! grep -q '^BENCH FAIL' $(LOGS)/sim_$(TEST).log
+	! grep -q '^ERROR:' $(LOGS)/sim_$(TEST).log
 
 # The bench run test=test_mode: MBIST after a scan phase, a run started
 # with test_mode high that fails every macro at address 0, and a run with
