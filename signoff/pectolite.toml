@@ -409,3 +409,8 @@ name = "t_gating_removed"
 patch = "tests/faults/t_gating_removed.patch"
 command = "make scan-quiet-rtl"
 says = "FAIL scan_quiet_rtl"
+
+# D5, decorrelation started after its latest start
+[[fault]]
+patch = "tests/faults/d5_decorrelation_late.patch"
+fails = "bench:run/test=workload"
