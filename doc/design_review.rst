@@ -342,9 +342,10 @@ second reading of the area plan against the released RTL. Rows marked
      - The loop update and the chip-0 update end before the chip-1
        snapshot, and tracker changes are budgeted against that deadline.
        The chosen changes add no cycles.
-     - RTL assertion that no snapshot is taken while a sum update is
-       pending, active in the workload run with SPI report reads during
-       processing, after soft reset and after MBIST exit (open)
+     - the tracker's assertion ``snap_consumed`` (no snapshot while a sum
+       update is pending or running), in the released RTL already and active
+       in every bench run, among them the workload, resets and MBIST-traffic
+       runs
    * - D2
      - Latches save at most 21.8 um2 a bit, so the 3,328 bits of per-pen
        words and lane vectors give about 72,500 um2, and the die at that
@@ -388,8 +389,10 @@ second reading of the area plan against the released RTL. Rows marked
      - The phases before decorrelation stay within 10,424 cycles; cycles are
        spent from decorrelation on or bought with lanes. The chosen changes
        add none.
-     - RTL assertion that decorrelation starts 8,192 to 10,424 cycles after
-       the last sample, active in the workload run (open)
+     - the sequencer's assertion ``decor_start_window`` (decorrelation starts
+       8,192 to 10,424 cycles after frame_end), active in every bench run;
+       the fault d5_decorrelation_late, which ``make sim TEST=workload``
+       fails on
    * - D6
      - The tracker's ``k``, ``peak`` and ``next_peak`` are cleared by the
        datapath reset and by ``init``, and read before any write: frame 0's

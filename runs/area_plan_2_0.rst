@@ -88,3 +88,15 @@ word width             flip-flops, hold logic  flip-flops, a clock gate  ``dlhrq
 
 These are synthesis areas only. Timing, layout, the latch write path, scan
 and hold at the latch gates were not measured in these variants.
+
+RTL changes so far
+------------------
+
+The only RTL change since the fold is an assertion in the frame sequencer,
+for review row D5: decorrelation starts 8,192 to 10,424 cycles after
+frame_end. It changes no logic. ``make test`` passed with it (bench 18 of 18
+items, coverage and mutants), and a copy that opens the window at 10,600
+cycles fails ``make sim TEST=workload`` on it (fault
+d5_decorrelation_late). The simulator reported that failed assertion with
+exit 0 and ``BENCH PASS``, so ``make sim`` now also fails on an ``ERROR``
+line. D1's deadline was already asserted in the tracker (``snap_consumed``).
