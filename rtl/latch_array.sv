@@ -1,0 +1,51 @@
+// Words held in latches, each written through a clock gate on the inverted clock.
+module latch_array #(
+  parameter int WORDS = 16,
+  parameter int BITS  = 16,
+  parameter bit RESET = 1'b0
+) (
+  input  logic                       clk,           // free-running core clock
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic [WORDS-1:0]           write_enable,  // from registers, valid by the falling edge
+  input  logic [WORDS-1:0][BITS-1:0] write_data,    // stable until the next rising edge
+  output logic [WORDS-1:0][BITS-1:0] words
+);
+
+  logic clk_n;
+
+  assign clk_n = ~clk;
+
+  // WORDS
+  // A word is open in the second half of the cycle in which its enable is
+  // high and closes on the rising edge. Shift never opens a word, so the
+  // gate's test enable is tied low.
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic            gclk;
+    logic [BITS-1:0] word_q;
+
+    clock_gate u_gate (
+      .clk         (clk_n),
+      .enable      (write_enable[w] & ~scan_en),
+      .test_enable (1'b0),
+      .gclk        (gclk)
+    );
+
+    if (RESET) begin : g_reset
+      always_latch begin
+        if (!rst_n)
+          word_q = '0;
+        else if (gclk)
+          word_q = write_data[w];
+      end
+    end else begin : g_plain
+      always_latch begin
+        if (gclk)
+          word_q = write_data[w];
+      end
+    end
+
+    assign words[w] = word_q;
+  end
+
+endmodule
