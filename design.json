@@ -4,6 +4,7 @@
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/latch_array.sv",
     "rtl/spi_hold_latch.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",
