@@ -31,18 +31,15 @@ module latch_array #(
       .gclk        (gclk)
     );
 
-    if (RESET) begin : g_reset
-      always_latch begin
-        if (!rst_n)
-          word_q = '0;
-        else if (gclk)
-          word_q = write_data[w];
-      end
-    end else begin : g_plain
-      always_latch begin
-        if (gclk)
-          word_q = write_data[w];
-      end
+    // The resettable latch is the kit's smallest, so arrays without a reset
+    // use it too, with the reset held off.
+    for (genvar b = 0; b < BITS; b++) begin : g_bit
+      sg13g2_dlhrq_1 u_cell (
+        .D       (write_data[w][b]),
+        .GATE    (gclk),
+        .RESET_B (RESET ? rst_n : 1'b1),
+        .Q       (word_q[b])
+      );
     end
 
     assign words[w] = word_q;

@@ -211,6 +211,11 @@ what = "latch"
 names = ["u_core.u_spi.u_hold.u_cell"]
 reason = "the SPI hold latch of the RTL, open while spi_cs_n is high"
 
+[[allow]]
+what = "latch"
+names = ["*.g_word*.g_bit*.u_cell"]
+reason = "the latch arrays of the per-pen words and lane vectors, one clock gate a word, opaque in test_mode"
+
 # CROSSINGS
 
 # Scan test: every clock comes from the tester in phase, the reset
