@@ -43,6 +43,14 @@ module latch_array #(
     end
 
     assign words[w] = word_q;
+
+    // ASSERTIONS
+
+    property closed_in_shift;
+      @(posedge clk) scan_en |-> !gclk;
+    endproperty
+
+    assert property (closed_in_shift);
   end
 
 endmodule
