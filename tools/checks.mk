@@ -144,10 +144,11 @@ scan-quiet-rtl: $(RTL_LIST) $(SCAN_QUIET_RTL_BENCH)
 	mkdir -p $(LOGS)
 	start=$$(date +%s); \
 		$(POPPY) --top scan_quiet_rtl_tb $(SCAN_QUIET_RTL_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/scan_quiet_rtl.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|FIGURE)|macro pin edges|^  macro' $(LOGS)/scan_quiet_rtl.log; \
+		status=$$?; grep -E '^(PASS|FAIL|FIGURE|ERROR)|macro pin edges|^  macro' $(LOGS)/scan_quiet_rtl.log; \
 		echo "scan-quiet-rtl: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^PASS scan_quiet_rtl' $(LOGS)/scan_quiet_rtl.log
 	! grep -q 'FAIL' $(LOGS)/scan_quiet_rtl.log
+	! grep -q '^ERROR:' $(LOGS)/scan_quiet_rtl.log
 
 scan-quiet-rtl-bad: $(RTL_LIST) $(SCAN_QUIET_RTL_BENCH) tests/cases/scan_quiet_ungated/edit.sed
 	mkdir -p $(SCAN_QUIET_COPY) $(LOGS)
@@ -187,10 +188,11 @@ mbist-test-mode: $(RTL_LIST) $(TEST_MODE_BENCH)
 	mkdir -p $(LOGS)
 	start=$$(date +%s); \
 		$(POPPY) --top pectolite_tb +test=test_mode $(TEST_MODE_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/mbist_test_mode.log 2>&1; \
-		status=$$?; grep -E '^(BENCH|FIGURE|NOTE.*MBIST)' $(LOGS)/mbist_test_mode.log; \
+		status=$$?; grep -E '^(BENCH|FIGURE|ERROR|NOTE.*MBIST)' $(LOGS)/mbist_test_mode.log; \
 		echo "mbist-test-mode: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^BENCH PASS' $(LOGS)/mbist_test_mode.log
 	! grep -q '^BENCH FAIL' $(LOGS)/mbist_test_mode.log
+	! grep -q '^ERROR:' $(LOGS)/mbist_test_mode.log
 
 mbist-test-mode-bad: $(RTL_LIST) $(TEST_MODE_BENCH) tests/cases/scan_quiet_ungated/edit.sed
 	mkdir -p $(SCAN_QUIET_COPY) $(LOGS)
