@@ -50,7 +50,8 @@ module latch_array #(
       @(posedge clk) scan_en |-> !gclk;
     endproperty
 
-    assert property (closed_in_shift);
+    assert property (closed_in_shift)
+      else $error("latch array word open while scan_en is high");
   end
 
 endmodule
