@@ -204,6 +204,44 @@ mbist-test-mode-bad: $(RTL_LIST) $(TEST_MODE_BENCH) tests/cases/scan_quiet_ungat
 	! grep -q '^BENCH PASS' $(LOGS)/mbist_test_mode_ungated.log
 	grep -F -f tests/cases/scan_quiet_ungated/expected_test_mode.txt $(LOGS)/mbist_test_mode_ungated.log
 
+# TRACKER CASES
+
+# Resets in traffic and pens at the ends of the axis, against the model's
+# vectors in tests/cases/tracker. Each bad input is an edit of the tracker in
+# a copy, and the runs that it names must report the expected difference.
+TRACKER_BENCH = tb/adc_source.sv tb/spi_host.sv tb/jtag_host.sv tb/tracker_tb.sv $(SRAM_MODELS) flow/bond_pad.v \
+	$(KIT_MODELS)
+TRACKER_RUNS = rst_n soft_reset peaks
+TRACKER_BAD = $(notdir $(patsubst %/edit.sed,%,$(wildcard tests/cases/tracker_*/edit.sed)))
+TRACKER_COPY = $(PECTOLITE_BUILD)/tracker_copy
+
+.PHONY: tracker-cases tracker-cases-bad $(addprefix tracker-run-,$(TRACKER_RUNS)) $(TRACKER_BAD)
+
+tracker-cases: $(addprefix tracker-run-,$(TRACKER_RUNS))
+
+$(addprefix tracker-run-,$(TRACKER_RUNS)): tracker-run-%: $(RTL_LIST) $(TRACKER_BENCH)
+	mkdir -p $(LOGS)
+	$(POPPY) --top tracker_tb +test=$* $(TRACKER_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/tracker_$*.log 2>&1; \
+		status=$$?; grep -E '^(BENCH|ERROR)' $(LOGS)/tracker_$*.log; [ $$status -eq 0 ]
+	grep -q '^BENCH PASS' $(LOGS)/tracker_$*.log
+	! grep -q '^BENCH FAIL' $(LOGS)/tracker_$*.log
+	! grep -q '^ERROR:' $(LOGS)/tracker_$*.log
+
+tracker-cases-bad: $(TRACKER_BAD)
+
+$(TRACKER_BAD): %: tests/cases/%/edit.sed tests/cases/%/expected.txt tests/cases/%/runs.txt $(RTL_LIST) $(TRACKER_BENCH)
+	mkdir -p $(TRACKER_COPY)/$@ $(LOGS)
+	sed -f tests/cases/$@/edit.sed rtl/offset_tracker.sv > $(TRACKER_COPY)/$@/offset_tracker.sv
+	! cmp -s rtl/offset_tracker.sv $(TRACKER_COPY)/$@/offset_tracker.sv
+	for run in $$(cat tests/cases/$@/runs.txt); do \
+		$(POPPY) --top tracker_tb +test=$$run $(TRACKER_BENCH) \
+			$$(sed 's#^rtl/offset_tracker.sv$$#$(TRACKER_COPY)/$@/offset_tracker.sv#' $(RTL_LIST)) \
+			> $(LOGS)/$@_$$run.log 2>&1; \
+		grep -E '^BENCH' $(LOGS)/$@_$$run.log | head -3; \
+		! grep -q '^BENCH PASS' $(LOGS)/$@_$$run.log || exit 1; \
+		grep -q -F -f tests/cases/$@/expected.txt $(LOGS)/$@_$$run.log || exit 1; \
+	done
+
 # EQUIVALENCE IN TEST MODE
 
 # Sign-off compares the netlist with the RTL at test_mode = 0. This run
