@@ -18,6 +18,13 @@ top = "pectolite_tb"
 files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/jtag_host.sv", "tb/pectolite_tb.sv"]
 plusargs = ["+test=test_mode"]
 
+# The tracker's cases around resets in traffic and at the ends of the axis
+# (design review, D3). make own-checks runs them too, with their bad inputs.
+[[extra_bench]]
+top = "tracker_tb"
+files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/jtag_host.sv", "tb/tracker_tb.sv"]
+plusargs = ["+test=rst_n", "+test=soft_reset", "+test=peaks"]
+
 # CORNERS
 
 # The pads' own Liberty views, named by the pad supply at each corner
