@@ -46,7 +46,7 @@ $(PECTOLITE_BUILD)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/settings.
 $(PECTOLITE_BUILD)/2_pads.odb: $(PECTOLITE_BUILD)/1_floorplan.odb flow/pads.tcl
 	$(STAGE) $(LAYPNR) -log $(LOGS)/2_pads.log flow/pads.tcl > /dev/null
 
-$(PECTOLITE_BUILD)/3_macros.odb: $(PECTOLITE_BUILD)/2_pads.odb flow/macros.tcl
+$(PECTOLITE_BUILD)/3_macros.odb: $(PECTOLITE_BUILD)/2_pads.odb flow/macros.tcl flow/bands.tcl
 	$(STAGE) $(LAYPNR) -log $(LOGS)/3_macros.log flow/macros.tcl > /dev/null
 
 $(PECTOLITE_BUILD)/4_scan.odb: $(PECTOLITE_BUILD)/3_macros.odb flow/scan_swap.tcl
@@ -59,14 +59,14 @@ $(PECTOLITE_BUILD)/5_grid.odb: $(PECTOLITE_BUILD)/4_scan.odb flow/pdn.tcl
 
 place: $(PECTOLITE_BUILD)/6_place_timing.rpt $(PECTOLITE_BUILD)/6_place.png
 
-$(PECTOLITE_BUILD)/6_global.odb: $(PECTOLITE_BUILD)/5_grid.odb flow/place.tcl
+$(PECTOLITE_BUILD)/6_global.odb: $(PECTOLITE_BUILD)/5_grid.odb flow/place.tcl flow/bands.tcl
 	$(STAGE) $(LAYPNR) -log $(LOGS)/6_global.log flow/place.tcl > /dev/null
 
 $(PECTOLITE_BUILD)/6_stitch.odb: $(PECTOLITE_BUILD)/6_global.odb flow/scan_stitch.tcl
 	$(STAGE) $(LAYPNR) -log $(LOGS)/6_stitch.log flow/scan_stitch.tcl > /dev/null
 	grep -E '^(chain|lockup|scan_en)' $(LOGS)/6_stitch.log
 
-$(PECTOLITE_BUILD)/6_place.odb: $(PECTOLITE_BUILD)/6_stitch.odb flow/legalize.tcl
+$(PECTOLITE_BUILD)/6_place.odb: $(PECTOLITE_BUILD)/6_stitch.odb flow/legalize.tcl flow/bands.tcl
 	$(STAGE) $(LAYPNR) -log $(LOGS)/6_place.log flow/legalize.tcl > /dev/null
 
 $(PECTOLITE_BUILD)/6_place_timing.rpt: $(PECTOLITE_BUILD)/6_place.odb flow/report.tcl
