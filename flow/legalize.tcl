@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/views.tcl
+source flow/bands.tcl
 set results $::env(DESIGN_DIR)
 
 read_db $results/6_stitch.odb
@@ -19,6 +20,7 @@ set_dont_use $dont_use
 # there. Shared nets such as test_mode stay where they are.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set edge_groups {}
 foreach pad_name $edge_register_pads {
     set pad [$block findInst $pad_name]
     set pad_box [$pad getBBox]
@@ -40,6 +42,10 @@ foreach pad_name $edge_register_pads {
             $inst setLocation [expr {min($x, [$core xMax] - [[$inst getMaster] getWidth])}] \
                 [expr {min($y, [$core yMax] - [[$inst getMaster] getHeight])}]
             $inst setPlacementStatus PLACED
+            if {[$inst getGroup] ne "NULL"} {
+                lappend edge_groups $inst [$inst getGroup]
+                [$inst getGroup] removeInst $inst
+            }
             puts "edge register: [$inst getName] beside $pad_name"
             if {$sequential || $depth >= $edge_register_depth} continue
             foreach input [$inst getITerms] {
@@ -53,10 +59,19 @@ foreach pad_name $edge_register_pads {
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+fence_loose_cells $block
+
+# An edge register beside no fence goes back to its own, since the pieces of
+# rows beside the macro rows can be too narrow for a flop.
+foreach {inst group} $edge_groups {
+    if {[$inst getGroup] eq "NULL"} { $group addInst $inst }
+}
 detailed_placement
 repair_timing -setup
+fence_loose_cells $block
 detailed_placement
 check_placement
+drop_fences $block
 global_connect
 
 write_db $results/6_place.odb

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/bands.tcl
 set results $::env(DESIGN_DIR)
 
 read_db $results/2_pads.odb
@@ -66,13 +67,44 @@ for {set i 1} {$i < [llength $row_faces]} {incr i} {
     if {[lindex $row_faces [expr {$i - 1}]] eq "up" && [lindex $row_faces $i] eq "down"} { incr back_pairs }
 }
 set free [expr {$core_top - $core_bottom - [tcl::mathop::+ {*}$row_heights] - $back_pairs * $back_gap}]
-set band_total [tcl::mathop::+ {*}$band_heights]
+
+# BAND HEIGHTS
+
+# Each band keeps a halo at both edges and shares the rest of the height in
+# proportion to the cell area of its units. A band never gets less than
+# band_min_height, because the wires between a thin band and the crossings
+# beside the macro rows run along it.
+set halo [ord::microns_to_dbu $macro_halo]
+set least [ord::microns_to_dbu $band_min_height]
+set members [band_members $block]
+set band_names [dict keys $band_units]
+set band_areas [lmap name $band_names {cell_area [dict get $members $name]}]
+set floored {}
+while 1 {
+    set spare [expr {$free - 2 * $halo * [llength $band_names] - ($least - 2 * $halo) * [llength $floored]}]
+    set area_total 0.0
+    foreach name $band_names area $band_areas {
+        if {$name ni $floored} { set area_total [expr {$area_total + $area}] }
+    }
+    if {$spare <= 0} {
+        error [format "the bands get %.2f um, less than a halo on each side of each" [ord::dbu_to_microns $free]]
+    }
+    set band_heights [lmap name $band_names area $band_areas {
+        expr {$name in $floored ? $least : 2 * $halo + round($spare * $area / $area_total)}
+    }]
+    set low [lmap name $band_names height $band_heights {expr {$height < $least ? $name : [continue]}}]
+    if {![llength $low]} break
+    lappend floored {*}$low
+}
+foreach name $band_names area $band_areas height $band_heights {
+    puts [format "band %s: %d cells, %.0f um2, planned %.2f um" $name [llength [dict get $members $name]] $area \
+        [ord::dbu_to_microns $height]]
+}
 
 # FIT
 
 # Both columns and the channel must leave each side edge a halo at least, so
 # that the keep-out stays in the core and the side pads can pass the rows.
-set halo [ord::microns_to_dbu $macro_halo]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set widest 0
 foreach units $row_units {
@@ -85,10 +117,6 @@ puts [format "macro columns: %.2f um of %.2f um, edge clearance %.2f um, halo %.
 if {$needed > $core_width} {
     error [format "macro columns need a core of %.2f um across, %.2f um more than this one" \
         [ord::dbu_to_microns $needed] [ord::dbu_to_microns [expr {$needed - $core_width}]]]
-}
-set narrowest [expr {$free * [tcl::mathfunc::min {*}$band_heights] / $band_total}]
-if {$narrowest < 2 * $halo} {
-    error [format "the narrowest band gets %.2f um, less than a halo on each side" [ord::dbu_to_microns $narrowest]]
 }
 
 # Edges are planned without rounding and each row is then put on the nearest
@@ -122,10 +150,19 @@ for {set i 0} {$i < $row_count} {incr i} {
     set limit $bottom
     lappend row_spans [list $bottom $top]
 
+    # A macro lower than its row stands against the row's back edge, so that
+    # the strip in front of its pins opens onto the band. Its back edge keeps
+    # to a row boundary, which may widen the gap to the next row a little.
     foreach inst [lindex $row_units $i] column {left right} {
         set master [$inst getMaster]
         set orient [expr {[pin_edge $master] eq $face ? "R0" : "MX"}]
-        set y [expr {$face eq "down" ? $bottom : $top - [$master getHeight]}]
+        if {[$master getHeight] == $height} {
+            set y $bottom
+        } elseif {$face eq "down"} {
+            set y [expr {$core_bottom + (($top - $core_bottom) / $row_height) * $row_height - [$master getHeight]}]
+        } else {
+            set y [expr {$core_bottom + (($bottom - $core_bottom + $row_height - 1) / $row_height) * $row_height}]
+        }
         if {$column eq "left"} {
             set x [expr {$core_middle - $half_channel - [$master getWidth]}]
             set x [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}]
@@ -140,7 +177,7 @@ for {set i 0} {$i < $row_count} {incr i} {
 
     set next_face [lindex $row_faces [expr {$i + 1}]]
     if {$face eq "down" && $next_face eq "up"} {
-        set edge [expr {$edge - $free * [lindex $band_heights $band] / $band_total}]
+        set edge [expr {$edge - [lindex $band_heights $band]}]
         incr band
     }
 }
@@ -150,13 +187,60 @@ for {set i 0} {$i < $row_count - 1} {incr i} {
     lassign [lindex $row_spans $i] bottom top
     if {[lindex $row_faces $i] eq "down" && [lindex $row_faces [expr {$i + 1}]] eq "up"} {
         set height [expr {$bottom - [lindex $row_spans [expr {$i + 1}] 1]}]
-        puts [format "band %s: %.2f um" [lindex {alpha beta gamma} $band] [ord::dbu_to_microns $height]]
+        puts [format "band %s: %.2f um" [lindex $band_names $band] [ord::dbu_to_microns $height]]
         incr band
     }
 }
 foreach row $macro_rows span $row_spans {
     puts [format "macro row %s %s: y %.2f to %.2f um" {*}[lrange $row 0 1] \
         {*}[lmap value $span {ord::dbu_to_microns [expr {$value - $core_bottom}]}]]
+}
+
+# FENCES
+
+# Each band's cells are kept to a region over the band and over the free
+# parts of the two macro rows that face it, between the columns' outer edges.
+# The channel and side edges beside the rows stay outside every fence.
+# The groups are filled at placement, after the scan swap has made the
+# flops anew.
+proc pockets {units span face} {
+    lassign $span bottom top
+    set boxes {}
+    foreach inst $units column {left right} {
+        set box [$inst getBBox]
+        set width [expr {$::widest / 2}]
+        if {$column eq "left" && [$box xMin] > [$box xMax] - $width} {
+            lappend boxes [list [expr {[$box xMax] - $width}] $bottom [$box xMin] $top]
+        }
+        if {$column eq "right" && [$box xMax] < [$box xMin] + $width} {
+            lappend boxes [list [$box xMax] $bottom [expr {[$box xMin] + $width}] $top]
+        }
+        if {$face eq "up" && [$box yMax] < $top} {
+            lappend boxes [list [$box xMin] [$box yMax] [$box xMax] $top]
+        }
+        if {$face eq "down" && [$box yMin] > $bottom} {
+            lappend boxes [list [$box xMin] $bottom [$box xMax] [$box yMin]]
+        }
+    }
+    return $boxes
+}
+
+set band 0
+for {set i 0} {$i < $row_count - 1} {incr i} {
+    set next [expr {$i + 1}]
+    if {[lindex $row_faces $i] ne "down" || [lindex $row_faces $next] ne "up"} continue
+    set name [lindex $band_names $band]
+    set boxes [list [list [$core xMin] [lindex $row_spans $next 1] [$core xMax] [lindex $row_spans $i 0]]]
+    lappend boxes {*}[pockets [lindex $row_units $i] [lindex $row_spans $i] down]
+    lappend boxes {*}[pockets [lindex $row_units $next] [lindex $row_spans $next] up]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+        puts [format "fence %s: %.2f %.2f %.2f %.2f um" $name {*}[lmap value $box {ord::dbu_to_microns $value}]]
+    }
+    odb::dbGroup_create $region $name
+    incr band
 }
 
 # KEEP-OUTS

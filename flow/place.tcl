@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/views.tcl
+source flow/bands.tcl
 set results $::env(DESIGN_DIR)
 
 read_db $results/5_grid.odb
@@ -20,6 +21,15 @@ set tie_library [get_name [get_property [lindex [get_lib_cells sg13g2_tiehi] 0] 
 repair_tie_fanout -separation $tie_separation $tie_library/sg13g2_tiehi/L_HI
 set tie_library [get_name [get_property [lindex [get_lib_cells sg13g2_tielo] 0] library]]
 repair_tie_fanout -separation $tie_separation $tie_library/sg13g2_tielo/L_LO
+
+# FENCES
+
+set block [ord::get_db_block]
+dict for {name insts} [band_members $block] {
+    set group [$block findGroup $name]
+    foreach inst $insts { $group addInst $inst }
+    puts [format "fence %s: %d cells, %.0f um2" $name [llength $insts] [cell_area $insts]]
+}
 
 # GLOBAL PLACEMENT
 

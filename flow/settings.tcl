@@ -83,7 +83,16 @@ set macro_rows {
     {u_sram_a3 u_sram_a4 down}
     {u_sram_b3 u_sram_b4 up}
 }
-set band_heights {270.0 480.0 270.0}  ;# alpha, beta and gamma before scaling to the core
+# Units whose logic belongs in a band other than beta. Each band is fenced and
+# gets a height in proportion to its cell area, on top of a halo at each edge.
+set band_units {
+    alpha {u_sram_a0 u_sram_a1 u_sram_b0 u_sram_b1 u_rx_b}
+    beta {}
+    gamma {u_sram_a3 u_sram_a4 u_sram_b3 u_sram_b4 u_afe}
+}
+set default_band beta
+set band_min_height 110.0            ;# um, room for the wires along a thin band
+set band_net_limit 32               ;# pins, larger nets do not pull a cell into a band
 set channel_width 100.0
 set macro_halo 10.0
 set macro_back_gap 3.78             ;# between rows back to back, one cell row

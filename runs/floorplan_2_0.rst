@@ -184,3 +184,205 @@ The bounding runs took the trial's netlist::
         floorplan place cts build/core_1750/9_groute.odb
 
 and the same with 1740 and 1760 in place of 1750.
+
+Fenced bands: a 1,719 um core
+-----------------------------
+
+The planned core of about 1,719 um (die 2,420 um, design review D12) was
+tried again on the present netlist, with the floorplan changes that the
+review named. Every run below is from the worktree at commit 63a5ecd with
+uncommitted changes to the flow, on 4 threads and in a build folder of its
+own, with the netlist that synthesis gives at that commit (48,163 cells,
+the same file as the earlier trial's). Each was judged at global route, and
+none was routed in detail.
+
+Cause
+~~~~~
+
+Beta's units did not stay in beta on any earlier side. On the released
+outline the placer put most of the matrix unit in alpha and half of the
+tracker in gamma, with the MBIST controller, the TAP and the lane A receiver
+beside the gamma pads. The cells below are counted in ``8_hold.def`` of the
+earlier 1,782 um run, each cell taking the unit of its nearest named
+neighbours.
+
+================ ======== ======= ======== ======= ========
+unit             alpha    rows    beta     rows    gamma
+                          2-3              4-5
+================ ======== ======= ======== ======= ========
+matrix unit      8,230    787     2,149    0       0
+tracker          0        0       2,614    592     3,262
+MBIST            4        0       14       3       971
+lane A receiver  3        8       10       4       814
+TAP              6        4       14       6       666
+================ ======== ======= ======== ======= ========
+
+Beta's units hold 833,000 of the 946,000 um2 of placed cells (88%), so the
+band heights of 270, 480 and 270 um could not hold them, and the wires of a
+spilled unit cross the back-to-back rows on their way home. The crossing
+count is therefore set by the split of the logic between the bands, not by
+the netlist's real interface between them.
+
+Fix
+~~~
+
+The flow now gives every cell a band and fences it there
+(``flow/bands.tcl``, used by the macro and placement stages).
+
+* Band of a cell. Registers, SRAMs and a few modules keep their unit's name
+  after synthesis, and ``band_units`` in the settings names the units of
+  alpha and gamma (the SRAM wrappers of their rows, the lane B receiver and
+  the AFE outputs), with beta for the rest. Every other cell takes the band
+  of most of its labelled neighbours, one net step at a time, over nets of
+  at most 32 pins. Single cells then move between beta and the other bands
+  wherever that lowers the number of nets that join two bands. The SRAMs
+  must be seeds as well, or the correlator slice adders between an SRAM's
+  output register and its input pins are split between alpha and beta.
+* Band heights. Each band gets its two halos and a share of the remaining
+  height in proportion to its cell area, but never less than 110 um
+  (``band_min_height``). On 1,719 um that gives 109.62, 774.90 and
+  108.02 um.
+* Fences. Each band is an inclusive region over the band itself and the free
+  parts of the two macro rows that face it (the strip in front of T and the
+  part of row 3 beside M). The channel and side edges beside the macro rows
+  stay outside every fence. The groups are filled before global placement,
+  after the scan swap. The legalizer keeps a cell without a group out of the
+  fences, so the cells that placement, scan stitching and repair add join
+  the fence they stand in before each legalization, and the fences are
+  removed once the placement is legal.
+* T stands against the back edge of row 4, on a row boundary, so the 54 um
+  strip in front of its pins opens onto beta.
+* The tdo registers leave their fence to stand beside the pad, and go back
+  to it where the pad faces no fence (on 1,700 um the piece of row beside
+  the pad was too narrow for them, and legalization failed).
+
+``make check-floorplan`` now also prints the nets past each back-to-back row
+pair against the upright tracks beside it. This is a note, not a check,
+because the 1,700 um run below routed with 102% of those tracks taken.
+
+Results
+~~~~~~~
+
+The crossing counts are nets with pins both above and below the row pair in
+``8_hold.def``, as in the earlier trial. Overflow is the router's first
+summary line (gcell edges over the adjusted capacity, by how many tracks,
+and how many of them have no free track left). Placement slack is core_clk
+in ``6_place_timing.rpt``, the tree figure is the worst group in
+``8_hold_timing.rpt``, and the global route figures are from the end of the
+global route stage, after its repair.
+
+======= ====== ============================ =========== ============================ ======== ============ ============= ============
+run     side   flow                         nets past   overflow at global route     tightest placement    after the     global route
+                                            rows 2-3,                                area     WNS / TNS,   trees, worst  WNS / TNS,
+                                            4-5                                               ns           group, ns     ns
+======= ====== ============================ =========== ============================ ======== ============ ============= ============
+before  1,700  earlier trial, c59c04a       467, 375    failed, GRT-0116, 2,899      214%     +0.740 / 0   -2.355 (tdo)  not reached
+                                                        edges short
+before  1,750  earlier trial                423, 355    4,341 edges, 10,218 tracks,  139%     +0.806 / 0   +0.470 (tck)  +0.52 / 0
+                                                        all with free tracks
+before  1,782  earlier trial                395, 288    3,066 edges, 6,012 tracks,   142%     +0.989 / 0   +0.425 (tck)  +0.47 / 0
+                                                        all with free tracks
+F1      1,719  fences, heights by area,     423, 260    7,947 edges, 22,803 tracks,  138%     -2.157 /     +0.294 (tck)  -1.11 /
+               T at the back edge                       8 short, 457 short after              -171                       -39.83
+                                                        repair
+F2      1,719  F1, 110 um floor, moves      406, 279    2,291 edges, 5,409 tracks,   109%     -6.483 /     -0.972        -1.16 /
+               that lower the cut                       all with free tracks                  -779         (core_clk)    -23.67
+F3      1,719  F2, SRAMs as seeds           318, 226    1,704 edges, 2,759 tracks,   100%     -2.109 /     +0.168 (tck)  +0.30 / 0
+                                                        all with free tracks                  -554
+F3      1,782  the same                     312, 242    2,366 edges, 4,095 tracks,   109%     -2.084 /     -0.845 (tck)  -0.72 / -0.72
+                                                        all with free tracks                  -129                       (tdo)
+F4      1,719  F3, T on a row boundary,     321, 249    2,694 edges, 4,229 tracks,   105%     -3.383 /     +0.319 (tck)  +0.43 / 0
+               tdo registers back in                    all with free tracks                  -554
+               their fence
+F4      1,700  the same                     332, 244    2,993 edges, 4,818 tracks,   110%     -12.342 /    +0.189        +0.45 / 0
+                                                        all with free tracks                  -6,276       (core_clk)
+F4      1,782  the same                     298, 242    2,223 edges, 3,712 tracks,   107%     -2.902 /     +0.268 (tck)  +0.48 / 0
+                                                        all with free tracks                  -466
+F4      1,690  the same                     none        not reached, legalization    none     none         none          none
+                                                        failed (DPL-0036)
+======= ====== ============================ =========== ============================ ======== ============ ============= ============
+
+F1 moved beta's cells home, and the nets past rows 4-5 fell to 260, but its
+bands of 68 and 59 um could not carry the wires that run along them to the
+channel and the west edge. Most of its overflow lay there, 6,450 tracks
+along alpha and 5,429 along gamma, and the floor of 110 um in F2 removed
+it. Labelling the SRAMs in F3 cut the nets that join alpha and beta in the
+band split from 407 to 367 (counted outside the flow on F1's
+``5_grid.odb``), and the crossings past rows 2-3 from 406 to 318. F4 is F3 with the two small
+corrections above, and its differences from F3 at 1,719 um (1,704 against
+2,694 edges over) are of the size that a changed placement gives.
+
+The congestion report places the overflow as follows, in tracks over the
+capacity summed over the gcells of each area (west edge, channel and east
+edge beside the row pairs, and the length of the two thin bands).
+
+================================ ============== ==============
+area                             before, 1,750  F4, 1,719
+================================ ============== ==============
+rows 2-3, upright, west edge     1,783          43
+rows 2-3, upright, channel       2,274          1,261
+rows 2-3, upright, east edge     633            3
+rows 4-5, upright, west edge     448            0
+rows 4-5, upright, channel       1,932          1,034
+rows 4-5, upright, east edge     1,236          3
+alpha, along the band            96             499
+gamma, along the band            23             389
+================================ ============== ==============
+
+The tightest area of F4 at 1,719 um is 105% at (964.8, 1857.6) um, in alpha
+over the left column. With the final flow the smallest core
+that routed globally is 1,700 um (die 2,400 um), and 1,690 um did not reach
+global routing, since its fenced rows were 1,006 sites short at 69.7%
+utilization. The released outline routes with less overflow than before
+(2,223 against 3,066 edges over, 107% against 142%), and ``make
+check-floorplan`` and ``make check-placed`` pass on it.
+
+Failed or unchecked
+~~~~~~~~~~~~~~~~~~~
+
+* No run reached zero overflow. Every fenced run from F2 on ended with all
+  edges within their free tracks, as the released side did before, but with
+  1,700 to 3,000 edges over the adjusted capacity. None was routed in
+  detail, so whether the detailed router clears them is unknown.
+* Placement slack is far from met on every fenced run, -2.1 to -3.4 ns on
+  1,719 um and -12.3 ns on 1,700 um, against +0.8 ns before. The worst paths
+  run from the correlator's select registers (``proc_set``, ``sel_a``,
+  ``group_sign``) through the slices to the decorrelator's ``x_q`` registers
+  or to the SRAM inputs, and cross rows 2-3 several times where the band
+  split cuts a cone. The clock tree stage's repair meets them (+0.32 ns
+  worst group on 1,719 um), and global routing ends with +0.43 ns and no
+  negative slack. Hold there is +0.26 ns in normal operation, and the test
+  modes were not timed on the global routes.
+* F3 at 1,782 um left tdo 0.845 ns short after the trees, which F4 met with
+  0.268 ns. We did not trace the difference.
+* Of the CI flow's checks, only ``check-floorplan`` and ``check-floorplan-bad``
+  (on F4 at 1,782 um) and ``check-placed`` (on F4 at 1,719 and 1,782 um) were
+  run. Equivalence and the early sign-off run on the placed layout were
+  not, and the released outline, whose bands and fences change with the
+  flow, was neither routed in detail nor signed off.
+* The utilization window of 52 to 66% fails on 1,719 um (66.9%) and 1,700 um
+  (68.6%) with the present netlist. The derivative's netlist has not been
+  tried.
+* The specification still gives bands of about 270, 480 and 270 um (Floorplan,
+  Sizes), which the flow no longer draws.
+* The band split counts nets, not wire length or timing, and single moves
+  stop at a local minimum. The 367 nets that join alpha and beta are about
+  twice the 128 bits of read data that slices 0 and 1 pass to the
+  decorrelator with their few tens of control nets, which a better split
+  could approach.
+
+Commands
+~~~~~~~~
+
+Synthesis ran once, on the 8 threads of its script, and every layout took
+its netlist. The build folders lay outside the worktree, and are shown here
+under ``build/``::
+
+    make LAYOUT_THREADS=4 PECTOLITE_BUILD=build/synth synth
+    make LAYOUT_THREADS=4 PECTOLITE_BUILD=build/fence_1719 NETLIST=build/synth/synth.v \
+        RTL_LIST=build/synth/rtl.f CORE_SIDE=1719 floorplan place cts build/fence_1719/9_groute.odb
+
+and the same with 1700, 1690 and 1782 in place of 1719. The floorplan check
+ran on ``8_hold.def`` with ``CORE_SIDE`` set to the run's side::
+
+    CORE_SIDE=1719 python3 scripts/check_floorplan.py --def build/fence_1719/8_hold.def --settings flow/settings.tcl

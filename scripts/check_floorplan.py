@@ -12,6 +12,7 @@ PLAIN_FLOPS = re.compile(r"sg13g2_dfrbp")
 BUFFERS = re.compile(r"sg13g2_(buf|inv)_\d+$")
 ROW_HEIGHT = 3.78
 SITE_WIDTH = 0.48
+UPRIGHT_LAYERS = ("Metal2", "Metal4")
 
 
 # SETTINGS
@@ -276,6 +277,42 @@ def check_macros(layout, settings, masters, core, report):
     report.item("channel_blockage", covered == rows, "central channel", f"{covered} of {rows} macro rows thinned out beside the channel")
 
 
+def report_crossings(layout, settings, masters):
+    """Nets past each pair of back-to-back macro rows against the upright tracks beside the pair.
+
+    The count is printed, not checked, because the router may fill a gcell
+    past its adjusted capacity where free tracks remain, so the share alone
+    does not decide whether the pair routes."""
+    components, rows = layout["components"], settings["macro_rows"]
+    adjustments = dict(zip(settings["route_adjustments"][::2], map(float, settings["route_adjustments"][1::2])))
+    per_micron = sum(1 - adjustments.get(layer, 0.0) for layer in UPRIGHT_LAYERS) / float(settings["track_pitch_x"])
+    row_list = layout["rows"]
+    core = (min(x for x, _, _ in row_list), max(x + width for x, _, width in row_list))
+    for upper, lower in zip(rows, rows[1:]):
+        if upper[2] != "up" or lower[2] != "down":
+            continue
+        names = [find_macro(layout, unit) for unit in upper[:2] + lower[:2]]
+        if None in names:
+            continue
+        boxes = [outline(components[name], masters) for name in names]
+        bottom, top = min(box[1] for box in boxes), max(box[3] for box in boxes)
+        spans = sorted((box[0], box[2]) for box in boxes)
+        blocked, reach = 0.0, core[0]
+        for left, right in spans:
+            blocked += max(0.0, right - max(left, reach))
+            reach = max(reach, right)
+        width = core[1] - core[0] - blocked
+        count = 0
+        for net in layout["nets"].values():
+            heights = [components[inst][2] for inst, _ in net["pins"]
+                       if inst in components and components[inst][2] is not None]
+            if heights and min(heights) < bottom and max(heights) > top:
+                count += 1
+        tracks = width * per_micron
+        print(f"NOTE crossings {upper[0]}/{upper[1]} and {lower[0]}/{lower[1]}: {count} nets past the rows, "
+              f"{100 * count / tracks:.0f}% of {tracks:.0f} upright tracks in {width:.2f} um")
+
+
 def check_pads(layout, settings, masters, report):
     die = layout["die"]
     middle = (die[0] + die[2]) / 2
@@ -371,6 +408,7 @@ def main():
     core = check_utilization(layout, settings, masters, report)
     check_outline(layout, settings, core, report)
     check_macros(layout, settings, masters, core, report)
+    report_crossings(layout, settings, masters)
     check_pads(layout, settings, masters, report)
     check_layers(layout, settings, report)
     check_scan(layout, settings, report)
