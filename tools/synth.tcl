@@ -26,6 +26,15 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# CLOCK GATES
+
+# Every core_clk register group of eight bits or more that loads together
+# gets a clock gate in place of its hold logic. The other clock domains keep
+# their hold logic.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -except {
+    u_core.u_tap u_core.u_spi u_core.u_rx_a u_core.u_rx_b u_core.u_afe.afe_q u_core.u_afe.toggle_seen
+}
+
 # DESIGN
 
 set files {}
@@ -37,6 +46,7 @@ foreach line [split [read $list] \n] {
 close $list
 read_rtl -top pectolite_chip {*}$files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc constraints/synthesis.sdc
 
 # The stages guide the equivalence check and leave the netlist as it is.
 synthesize -stages $report_dir/synth_stages

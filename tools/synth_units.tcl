@@ -23,6 +23,15 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# CLOCK GATES
+
+# Every core_clk register group of eight bits or more that loads together
+# gets a clock gate in place of its hold logic. The other clock domains keep
+# their hold logic.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -except {
+    u_core/u_tap u_core/u_spi u_core/u_rx_a u_core/u_rx_b u_core/u_afe/afe_q u_core/u_afe/toggle_seen
+}
+
 # HIERARCHY
 
 # Every module keeps its place, with logic optimised over the borders so that
@@ -63,6 +72,7 @@ set copy [open $sdc w]
 puts -nonewline $copy $constraints
 close $copy
 read_sdc -read_dir /opt/signoff $sdc
+read_sdc constraints/synthesis.sdc
 
 synthesize
 write_netlist $netlist
