@@ -27,11 +27,21 @@ $(AREA_UNITS)/synth_units.v: $(RTL_LIST) tools/synth_units.tcl $(wildcard constr
 	gatesyn tools/synth_units.tcl $(RTL_LIST) $@ $(@D) > $(@D)/synth_units.log 2>&1
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth_units.log
 
-$(AREA_UNITS)/area_units.rst: $(AREA_UNITS)/synth_units.v $(NETLIST) scripts/area_units.py
+# The flat reference has no clock gates, as the kept build. The gates' saving
+# is the difference between it and the flat netlist of synth.
+$(AREA_UNITS)/synth_flat.v: $(RTL_LIST) tools/synth.tcl $(wildcard constraints/*.sdc) $(shell cat $(RTL_LIST) 2>/dev/null)
+	mkdir -p $(AREA_UNITS)/flat
+	gatesyn tools/synth.tcl $(RTL_LIST) $@ $(AREA_UNITS)/flat off > $(AREA_UNITS)/synth_flat.log 2>&1
+	grep -E 'FLOW-040|PROOF-001' $(AREA_UNITS)/synth_flat.log
+
+$(AREA_UNITS)/area_units.rst: $(AREA_UNITS)/synth_units.v $(AREA_UNITS)/synth_flat.v $(NETLIST) scripts/area_units.py
 	python3 scripts/area_units.py --netlist $< --total $$($(AREA_NOTE) $(AREA_UNITS)/synth_units.log) \
-		--reference $(NETLIST) --reference-total $$($(AREA_NOTE) $(LOGS)/synth.log) $(AREA_ARGS) \
+		--reference $(AREA_UNITS)/synth_flat.v --reference-total $$($(AREA_NOTE) $(AREA_UNITS)/synth_flat.log) \
+		$(AREA_ARGS) \
 		--csv $(AREA_UNITS)/area_units.csv --groups $(AREA_UNITS)/enable_groups.csv \
 		--arrays $(AREA_UNITS)/arrays.csv --rst $@
+	echo "flat cells and area without clock gates: $$($(AREA_NOTE) $(AREA_UNITS)/synth_flat.log)," \
+		"with: $$($(AREA_NOTE) $(LOGS)/synth.log)"
 
 # The same breakdown of a copy of the netlist with one cell that no Liberty
 # file holds must stop.

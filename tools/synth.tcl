@@ -1,4 +1,4 @@
-lassign $argv file_list netlist report_dir
+lassign $argv file_list netlist report_dir gating
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -34,6 +34,9 @@ set_keep_registers
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -except {
     u_core.u_tap u_core.u_spi u_core.u_rx_a u_core.u_rx_b u_core.u_afe.afe_q u_core.u_afe.toggle_seen
 }
+
+# The area breakdown builds a flat netlist without them as its reference.
+if {$gating eq "off"} { set_clock_gating -off }
 
 # DESIGN
 

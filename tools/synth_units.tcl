@@ -25,12 +25,9 @@ set_keep_registers
 
 # CLOCK GATES
 
-# Every core_clk register group of eight bits or more that loads together
-# gets a clock gate in place of its hold logic. The other clock domains keep
-# their hold logic.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -except {
-    u_core/u_tap u_core/u_spi u_core/u_rx_a u_core/u_rx_b u_core/u_afe/afe_q u_core/u_afe/toggle_seen
-}
+# None here. With every module kept, synthesis gates few of the groups that
+# the flat build gates, so the units are compared with a flat build without
+# clock gates, and the gates' saving is taken from the two flat builds.
 
 # HIERARCHY
 
