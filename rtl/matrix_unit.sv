@@ -1,7 +1,10 @@
 // Builds the pen cross-correlation matrix in M and inverts it in place.
 module matrix_unit (
   input  logic        clk,
+  input  logic        core_clk,      // free-running, for the latch arrays
+  input  logic        clock_enable,  // enable of the gate that drives clk
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        init,
   input  logic        start,
   output logic        done,
@@ -116,7 +119,8 @@ module matrix_unit (
   logic        ready_q;  // candidate for col_q already collected
   logic [15:0] used_q;
   logic [15:0] swept_q;
-  logic [3:0]  rowmap_q [16];
+  logic [15:0][3:0] rowmap_q;
+  logic [15:0][3:0] rowmap_swept;  // zero for a pen not swept
   logic [15:0] fail_q;
   logic [15:0] pen_valid_q;
   logic        done_q;
@@ -131,7 +135,7 @@ module matrix_unit (
   logic [23:0] snoop_val_q;
 
   logic [3:0]  pivot_row_q;
-  logic [23:0] prow_q [16];
+  logic [15:0][23:0] prow_q;
   logic [23:0] inv_q;
   logic        inv_valid_q;
   logic [23:0] gain_next_q;
@@ -396,17 +400,62 @@ module matrix_unit (
       elem_q <= m_dout[23:0];
   end
 
-  // PIVOT ROW AND GAIN REGISTERS
+  // GAIN AND INVERSE REGISTERS
   always_ff @(posedge clk) begin
     if (r2_valid_q && (r2_kind_q == RD_GAIN))
       gain_next_q <= m_dout[23:0];
-    if (r2_valid_q && (r2_kind_q == RD_PROW))
-      prow_q[r2_index_q] <= m_dout[23:0];
-    if (wr_active && (t3_kind_q == OP_PIVOT))
-      prow_q[wr_col] <= wr_value;
     if ((state_q == S_RECIP) && div_done)
       inv_q <= div_quo;
   end
+
+  // PIVOT ROW
+  // Pivot products enter the row a cycle after their write to M, from
+  // registers, so no product path runs through an open latch into mul_a_q.
+  // The first elimination read (word 0) can meet the last of these writes
+  // (word 15), never the word it reads.
+  logic              pivot_write_q;
+  logic [3:0]        pivot_col_q;
+  logic [23:0]       pivot_value_q;
+  logic              prow_load;
+  logic [15:0]       prow_write;
+  logic [23:0]       prow_data;
+  logic [15:0][23:0] prow_data_words;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pivot_write_q <= 1'b0;
+    else
+      pivot_write_q <= wr_active && (t3_kind_q == OP_PIVOT);
+  end
+
+  always_ff @(posedge clk) begin
+    pivot_col_q   <= wr_col;
+    pivot_value_q <= wr_value;
+  end
+
+  // Loads from M come in S_RECIP and pivot writes in S_STREAM, never in one
+  // cycle.
+  assign prow_load = r2_valid_q && (r2_kind_q == RD_PROW);
+  assign prow_data = pivot_write_q ? pivot_value_q : m_dout[23:0];
+
+  always_comb begin
+    for (int w = 0; w < 16; w++) begin
+      prow_write[w]      = clock_enable && ((prow_load && (r2_index_q == 4'(w))) || (pivot_write_q && (pivot_col_q == 4'(w))));
+      prow_data_words[w] = prow_data;
+    end
+  end
+
+  latch_array #(
+    .WORDS (16),
+    .BITS  (24)
+  ) u_prow (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (prow_write),
+    .write_data   (prow_data_words),
+    .words        (prow_q)
+  );
 
   // BUILD PIPELINE
   always_ff @(posedge clk) begin
@@ -429,6 +478,35 @@ module matrix_unit (
       offset_q <= t_rdata[13:0];
   end
 
+  // ROW MAP
+  // The column's word takes the candidate row in every S_COLUMN cycle, taken
+  // or not, so that the word gate sees a decode of registers rather than the
+  // pivot compare. Reads are masked with the swept bit, which rises at the
+  // end of the write cycle and gives row 0 for an unswept pen as release 1.1
+  // did.
+  logic [15:0]      rowmap_write;
+  logic [15:0][3:0] rowmap_data_words;
+
+  always_comb begin
+    for (int w = 0; w < 16; w++) begin
+      rowmap_write[w]      = clock_enable && (state_q == S_COLUMN) && ready_q && (col_q == 4'(w));
+      rowmap_data_words[w] = cand_row_q;
+      rowmap_swept[w]      = rowmap_q[w] & {4{swept_q[w]}};
+    end
+  end
+
+  latch_array #(
+    .WORDS (16),
+    .BITS  (4)
+  ) u_rowmap (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (rowmap_write),
+    .write_data   (rowmap_data_words),
+    .words        (rowmap_q)
+  );
+
   // M PORT
   always_comb begin
     m_men  = 1'b0;
@@ -447,7 +525,7 @@ module matrix_unit (
     end else if (state_q == S_IDLE && coef_req) begin
       m_men  = 1'b1;
       m_ren  = 1'b1;
-      m_addr = {rowmap_q[coef_pen], coef_col};
+      m_addr = {rowmap_swept[coef_pen], coef_col};
     end
   end
 
@@ -463,7 +541,7 @@ module matrix_unit (
     end else begin
       coef_mask_q[0] <= coef_req && pen_valid_q[coef_pen] && swept_q[coef_col];
       coef_mask_q[1] <= coef_mask_q[0];
-      coef_xsel1_q   <= swept_q[coef_col] ? rowmap_q[coef_col] : 4'd0;
+      coef_xsel1_q   <= rowmap_swept[coef_col];
       coef_xsel2_q   <= coef_xsel1_q;
     end
   end
@@ -556,8 +634,6 @@ module matrix_unit (
       check_col_q     <= '0;
       div_start       <= 1'b0;
       div_den         <= '0;
-      for (int i = 0; i < 16; i++)
-        rowmap_q[i] <= '0;
     end else if (init || start) begin
       state_q         <= init ? S_IDLE : S_BUILD;
       col_q           <= '0;
@@ -584,8 +660,6 @@ module matrix_unit (
       r2_valid_q      <= 1'b0;
       stream_issued_q <= 1'b0;
       div_start       <= 1'b0;
-      for (int i = 0; i < 16; i++)
-        rowmap_q[i] <= '0;
     end else begin
       done_q    <= 1'b0;
       div_start <= 1'b0;
@@ -646,7 +720,6 @@ module matrix_unit (
             pivot_row_q          <= cand_row_q;
             used_q[cand_row_q]   <= 1'b1;
             swept_q[col_q]       <= 1'b1;
-            rowmap_q[col_q]      <= cand_row_q;
             div_start            <= 1'b1;
             div_den              <= cand_val_q;
           end else if (col_q == 4'd15) begin
@@ -743,7 +816,7 @@ module matrix_unit (
 
   always_comb begin
     for (int i = 0; i < 16; i++)
-      rowmap[4*i +: 4] = rowmap_q[i];
+      rowmap[4*i +: 4] = rowmap_swept[i];
   end
 
 endmodule
