@@ -3,7 +3,10 @@ module decorrelator #(
   parameter int MAC_LANES = 6
 ) (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         clock_enable,  // enable of the gate that drives clk
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         init,
   input  logic         start,
   input  logic [2:0]   xshift,
@@ -102,26 +105,32 @@ module decorrelator #(
   end
 
   // REQUEST TAGS
-  logic [1:0]           load_pipe_q;
-  logic [LANE_BITS-1:0] load_lane1_q, load_lane2_q;
+  // The second load stage is decoded into one register a lane, because a
+  // lane's vector is written through a clock gate that samples its enable at
+  // the falling edge.
+  logic                 load_pipe_q;
+  logic [LANE_BITS-1:0] load_lane_q;
+  logic [MAC_LANES-1:0] lane_load_q;
   logic [1:0]           coef_pipe_q;
   logic [1:0]           coef_first_q, coef_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_pipe_q  <= '0;
-      load_lane1_q <= '0;
-      load_lane2_q <= '0;
+      load_pipe_q  <= 1'b0;
+      load_lane_q  <= '0;
+      lane_load_q  <= '0;
       coef_pipe_q  <= '0;
       coef_first_q <= '0;
       coef_last_q  <= '0;
     end else if (init || start) begin
-      load_pipe_q <= '0;
+      load_pipe_q <= 1'b0;
+      lane_load_q <= '0;
       coef_pipe_q <= '0;
     end else begin
-      load_pipe_q  <= {load_pipe_q[0], proc_rd_en};
-      load_lane1_q <= lane_q;
-      load_lane2_q <= load_lane1_q;
+      load_pipe_q  <= proc_rd_en;
+      load_lane_q  <= lane_q;
+      for (int k = 0; k < MAC_LANES; k++)
+        lane_load_q[k] <= load_pipe_q && (load_lane_q == LANE_BITS'(k));
       coef_pipe_q  <= {coef_pipe_q[0], coef_req};
       coef_first_q <= {coef_first_q[0], mac_q[3:0] == 4'd0};
       coef_last_q  <= {coef_last_q[0], mac_q[3:0] == 4'd15};
@@ -150,18 +159,21 @@ module decorrelator #(
 
   for (genvar k = 0; k < MAC_LANES; k++) begin : g_lane
     mac_lane u_lane (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .clear      (init || start),
-      .load       (load_pipe_q[1] && (load_lane2_q == LANE_BITS'(k))),
-      .load_x     (load_x),
-      .coef_valid (coef_pipe_q[1]),
-      .coef_first (coef_first_q[1]),
-      .coef_last  (coef_last_q[1]),
-      .coef       (coef),
-      .coef_xsel  (coef_xsel),
-      .y_valid    (lane_y_valid[k]),
-      .y          (lane_y[k])
+      .clk          (clk),
+      .core_clk     (core_clk),
+      .clock_enable (clock_enable),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .clear        (init || start),
+      .load         (lane_load_q[k]),
+      .load_x       (load_x),
+      .coef_valid   (coef_pipe_q[1]),
+      .coef_first   (coef_first_q[1]),
+      .coef_last    (coef_last_q[1]),
+      .coef         (coef),
+      .coef_xsel    (coef_xsel),
+      .y_valid      (lane_y_valid[k]),
+      .y            (lane_y[k])
     );
   end
 

@@ -1,9 +1,12 @@
 // One decorrelator lane: an electrode's correlations times the broadcast inverse.
 module mac_lane (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         clock_enable,  // enable of the gate that drives clk
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
-  input  logic         load,
+  input  logic         load,          // register output
   input  logic [255:0] load_x,       // x[j] at bits 16j+15:16j
   input  logic         coef_valid,
   input  logic         coef_first,
@@ -14,7 +17,7 @@ module mac_lane (
   output logic [15:0]  y
 );
 
-  logic [15:0] x_q [16];
+  logic [15:0][15:0] x_q;
 
   logic        in_valid_q, in_first_q, in_last_q;
   logic signed [15:0] in_coef_q;
@@ -32,14 +35,25 @@ module mac_lane (
   logic signed [25:0] acc_scaled;
 
   // CORRELATION VECTOR
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int j = 0; j < 16; j++)
-        x_q[j] <= load_x[16*j +: 16];
-    end
-  end
+  // The vector is written whole and sits behind a single gate on the core
+  // clock. Its enable is ANDed with the lane clock's enable, because a load
+  // left high while that clock is stopped would otherwise write every cycle.
+  latch_array #(
+    .WORDS (1),
+    .BITS  (256)
+  ) u_x (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (load & clock_enable),
+    .write_data   (load_x),
+    .words        (x_q)
+  );
 
   // INPUT REGISTER
+  // In a load cycle the read sees the new vector, where flip-flops gave the
+  // old one. The decorrelator never sends a coefficient in a load cycle, so
+  // that value is never accumulated.
   always_ff @(posedge clk) begin
     in_coef_q <= coef;
     in_x_q    <= x_q[coef_xsel];

@@ -775,7 +775,10 @@ module pectolite_core #(
     .MAC_LANES (MAC_LANES)
   ) u_dec (
     .clk          (dec_clk),
+    .core_clk     (core_clk),
+    .clock_enable (cg_dec_en),
     .rst_n        (dp_rst_n),
+    .scan_en      (scan_en),
     .init         (init),
     .start        (dec_start),
     .xshift       (xshift),
