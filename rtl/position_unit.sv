@@ -1,7 +1,10 @@
 // Peak search, interpolation and report writes for every pen and axis.
 module position_unit (
   input  logic        clk,
+  input  logic        core_clk,      // free-running, for the word gates
+  input  logic        clock_enable,  // enable of the gate that makes clk
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        init,
 
   input  logic        in_valid,
@@ -119,30 +122,107 @@ module position_unit (
   end
 
   // PEAK SEARCH
-  logic [15:0] best_q  [16];
-  logic [15:0] left_q  [16];
-  logic [15:0] right_q [16];
-  logic [15:0] prev_q  [16];
-  logic [6:0]  peak_q  [16];
-  logic        want_q  [16];  // next electrode becomes right
+  // A latch word shows its new data in the cycle that writes it, where a
+  // flip-flop still gives the old. So the best and previous words of a pen are
+  // read one stage early, at the input register, and a pen that follows
+  // itself takes the stage's own result instead of its word.
+  logic [15:0] prev_words [16];
+  logic [15:0] best_words [16];
+  logic [15:0] left_words [16];
+  logic [15:0] right_words [16];
+  logic [6:0]  peak_words [16];
+  logic        want_q [16];  // next electrode becomes right
 
-  logic new_peak;
-  assign new_peak = (s1_elec_q == 7'd0) || (s1_mag_q > magnitude(best_q[s1_pen_q]));
+  logic        s1_new_peak_q;
+  logic [14:0] s1_best_mag_q;  // magnitude of the pen's best word
+  logic [15:0] s1_prev_q;      // the pen's previous word
+
+  logic        same_pen;
+  logic [14:0] best_mag;
+  logic [15:0] prev;
+
+  assign same_pen = s1_valid_q && (s1_pen_q == in_pen);
+  assign best_mag = !same_pen    ? magnitude(best_words[in_pen]) :
+                    s1_new_peak_q ? s1_mag_q : s1_best_mag_q;
+  assign prev     = same_pen ? s1_y_q : prev_words[in_pen];
 
   always_ff @(posedge clk) begin
-    if (s1_valid_q) begin
-      prev_q[s1_pen_q] <= s1_y_q;
-      if (new_peak) begin
-        best_q[s1_pen_q]  <= s1_y_q;
-        left_q[s1_pen_q]  <= (s1_elec_q == 7'd0) ? 16'd0 : prev_q[s1_pen_q];
-        right_q[s1_pen_q] <= 16'd0;
-        peak_q[s1_pen_q]  <= s1_elec_q;
-        want_q[s1_pen_q]  <= 1'b1;
-      end else if (want_q[s1_pen_q]) begin
-        right_q[s1_pen_q] <= s1_y_q;
-        want_q[s1_pen_q]  <= 1'b0;
-      end
-    end
+    s1_new_peak_q <= (in_elec[6:0] == 7'd0) || (magnitude(in_y) > best_mag);
+    s1_best_mag_q <= best_mag;
+    s1_prev_q     <= prev;
+  end
+
+  // Word enables
+  // A word gate runs on the free-running clock, so its enable also needs the
+  // unit's clock enable, or a frozen enable would write while clk is stopped.
+  logic [15:0] pen_write;
+  logic [15:0] peak_write;
+  logic [15:0] right_write;
+
+  for (genvar p = 0; p < 16; p++) begin : g_enable
+    assign pen_write[p]   = clock_enable && s1_valid_q && (s1_pen_q == 4'(p));
+    assign peak_write[p]  = pen_write[p] && s1_new_peak_q;
+    assign right_write[p] = pen_write[p] && (s1_new_peak_q || want_q[p]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid_q)
+      want_q[s1_pen_q] <= s1_new_peak_q;
+  end
+
+  // Word arrays
+  // Best, left and peak are written together, so they share one gate a word.
+  logic [15:0][15:0] prev_array;
+  logic [15:0][38:0] peak_array;
+  logic [15:0][15:0] right_array;
+  logic [38:0]       peak_data;
+  logic [15:0]       right_data;
+
+  assign peak_data  = {s1_y_q, (s1_elec_q == 7'd0) ? 16'd0 : s1_prev_q, s1_elec_q};
+  assign right_data = s1_new_peak_q ? 16'd0 : s1_y_q;
+
+  latch_array #(
+    .WORDS (16),
+    .BITS  (16)
+  ) u_prev_array (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (pen_write),
+    .write_data   ({16{s1_y_q}}),
+    .words        (prev_array)
+  );
+
+  latch_array #(
+    .WORDS (16),
+    .BITS  (39)
+  ) u_peak_array (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (peak_write),
+    .write_data   ({16{peak_data}}),
+    .words        (peak_array)
+  );
+
+  latch_array #(
+    .WORDS (16),
+    .BITS  (16)
+  ) u_right_array (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (right_write),
+    .write_data   ({16{right_data}}),
+    .words        (right_array)
+  );
+
+  for (genvar p = 0; p < 16; p++) begin : g_words
+    assign prev_words[p]  = prev_array[p];
+    assign best_words[p]  = peak_array[p][38:23];
+    assign left_words[p]  = peak_array[p][22:7];
+    assign peak_words[p]  = peak_array[p][6:0];
+    assign right_words[p] = right_array[p];
   end
 
   // FINALIZATION STATE
@@ -186,7 +266,7 @@ module position_unit (
       F_DUMP: begin
         t_req   = 1'b1;
         t_we    = 1'b1;
-        t_wdata = {best_q[pen_q], 9'd0, peak_q[pen_q], right_q[pen_q], left_q[pen_q]};
+        t_wdata = {best_words[pen_q], 9'd0, peak_words[pen_q], right_words[pen_q], left_words[pen_q]};
       end
       F_XREAD: begin
         t_req   = 1'b1;
@@ -227,9 +307,9 @@ module position_unit (
   logic signed [17:0] launch_curve;
 
   assign launch_pen   = (state_q == F_XDONE) ? 4'd0 : pen_q + 4'd1;
-  assign launch_curve = curvature(left_q[launch_pen], best_q[launch_pen], right_q[launch_pen]);
-  assign launch_div   = (peak_q[launch_pen] != 7'd0) && (peak_q[launch_pen] != 7'd127) && (launch_curve != 18'sd0);
-  assign launch_num   = slope(left_q[launch_pen], right_q[launch_pen]);
+  assign launch_curve = curvature(left_words[launch_pen], best_words[launch_pen], right_words[launch_pen]);
+  assign launch_div   = (peak_words[launch_pen] != 7'd0) && (peak_words[launch_pen] != 7'd127) && (launch_curve != 18'sd0);
+  assign launch_num   = slope(left_words[launch_pen], right_words[launch_pen]);
   assign launch_den   = 24'(launch_curve);
 
   // X INTERPOLATION OPERANDS
@@ -431,7 +511,7 @@ module position_unit (
     if (state_q == F_YRUN && div_wait_q && div_done)
       y_frac_q <= clamp8(div_quo);
     if ((state_q == F_XDONE && (y_seen_q || s1_yend_q)) || y_complete) begin
-      fin_peak_q <= peak_q[launch_pen];
+      fin_peak_q <= peak_words[launch_pen];
       y_frac_q   <= 8'd0;
     end
     if (rd_pipe_q[1] && (rd_kind2_q == RD_XWORD))
