@@ -2,6 +2,7 @@
 module offset_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        init,
   input  logic [95:0] code,
   input  logic [2:0]  gain,
@@ -57,9 +58,20 @@ module offset_tracker (
 
   // PEAKS AND WHOLE-CHIP DELAYS
 
-  logic [6:0]  next_peak [16];
-  logic [6:0]  peak [16];
-  logic [5:0]  k [16];
+  logic [15:0][6:0] next_peak;
+  logic [15:0]      next_peak_we;
+  logic [6:0]       next_peak_data;
+  logic             peak_write;
+  logic             peak_defer;     // write held back from a frame start
+  logic [3:0]       defer_pen;
+  logic [6:0]       defer_elec;
+  logic [6:0]       peak [16];
+  logic [15:0][5:0] k;
+  logic [15:0]      k_we;
+  logic             k_loop_write;   // write_pen and write_offset are new
+  logic             k_offset_write;
+  logic [3:0]       k_pen;
+  logic [5:0]       k_data;
 
   // SAMPLE CAPTURE
 
@@ -67,8 +79,10 @@ module offset_tracker (
   logic [6:0]  smp_elec_q;
   logic [5:0]  smp_chip_q;
   logic [11:0] smp_data_q;
-  logic [11:0] latch [16];
-  logic [11:0] snap [16];
+  logic [15:0][11:0] latch;
+  logic [15:0]       latch_we;
+  logic [15:0][11:0] snap;
+  logic [15:0][11:0] snap_data;
   logic [5:0]  snap_chip;
   logic        snap_now;
 
@@ -134,48 +148,108 @@ module offset_tracker (
   logic        back2_valid;
   tag_t        back2_tag;
 
+  // NEXT PEAKS
+
+  // A peak write that meets a frame start waits one cycle, because its word
+  // would be open while peak copies it, and the copy must take the old value.
+  // Peak writes come at least four cycles apart and frame starts too, so a
+  // write in the next cycle can only be the same one, held while the
+  // position clock stops, and it then goes ahead of the waiting copy.
+  assign peak_write = peak_we && !frame_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_defer <= 1'b0;
+      defer_pen <= '0;
+      defer_elec <= '0;
+    end else begin
+      peak_defer <= peak_we && frame_start && !init;
+      defer_pen <= peak_pen;
+      defer_elec <= peak_elec;
+    end
+  end
+
+  always_comb begin
+    for (int pen = 0; pen < 16; pen++) begin
+      next_peak_we[pen] = init || (peak_write ? peak_pen == 4'(pen) : peak_defer && defer_pen == 4'(pen));
+    end
+    next_peak_data = init ? '0 : peak_write ? peak_elec : defer_elec;
+  end
+
+  latch_array #(
+    .WORDS (16),
+    .BITS  (7),
+    .RESET (1'b1)
+  ) u_next_peak (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (next_peak_we),
+    .write_data   ({16{next_peak_data}}),
+    .words        (next_peak)
+  );
+
   // PEAK REGISTERS
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int pen = 0; pen < 16; pen++) begin
-        next_peak[pen] <= '0;
         peak[pen] <= '0;
       end
     end else if (init) begin
       for (int pen = 0; pen < 16; pen++) begin
-        next_peak[pen] <= '0;
         peak[pen] <= '0;
       end
+    end else if (frame_start) begin
+      for (int pen = 0; pen < 16; pen++) begin
+        peak[pen] <= next_peak[pen];
+      end
+    end
+  end
+
+  // WHOLE-CHIP DELAYS
+
+  // The T grant settles too late for a word gate, which samples its enable at
+  // the falling edge, so k is written from registers. A loop result is written
+  // in the first cycle of its T write, before the grant, and an OFFSET
+  // register write one cycle after offset_we, while the register file still
+  // holds its pen and value. No pen's k is read in between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_loop_write <= 1'b0;
+      k_offset_write <= 1'b0;
+    end else if (init) begin
+      k_loop_write <= 1'b0;
+      k_offset_write <= 1'b0;
     end else begin
-      if (peak_we) begin
-        next_peak[peak_pen] <= peak_elec;
-      end
-      if (frame_start) begin
-        for (int pen = 0; pen < 16; pen++) begin
-          peak[pen] <= next_peak[pen];
-        end
-      end
+      k_loop_write <= b_valid;
+      k_offset_write <= offset_we;
     end
   end
 
   // The loop update and an OFFSET register write are never at the same time,
   // because register writes wait while processing is busy.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int pen = 0; pen < 16; pen++) begin
-        k[pen] <= '0;
-      end
-    end else if (init) begin
-      for (int pen = 0; pen < 16; pen++) begin
-        k[pen] <= '0;
-      end
-    end else if (t_req && t_gnt && t_tag == TAG_LOOP_WRITE) begin
-      k[t_addr[5:2]] <= t_wdata[13:8];
-    end else if (offset_we) begin
-      k[offset_pen] <= offset_value[13:8];
+  assign k_pen = k_loop_write ? write_pen : offset_pen;
+
+  always_comb begin
+    for (int pen = 0; pen < 16; pen++) begin
+      k_we[pen] = init || ((k_loop_write || k_offset_write) && k_pen == 4'(pen));
     end
+    k_data = init ? '0 : k_loop_write ? write_offset[13:8] : offset_value[13:8];
   end
+
+  latch_array #(
+    .WORDS (16),
+    .BITS  (6),
+    .RESET (1'b1)
+  ) u_k (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (k_we),
+    .write_data   ({16{k_data}}),
+    .words        (k)
+  );
 
   // SAMPLE LATCHES
 
@@ -197,15 +271,41 @@ module offset_tracker (
 
   assign snap_now = smp_valid_q && smp_elec_q == 7'd127;
 
-  always_ff @(posedge clk) begin
+  // A pen on electrode 127 takes the sample itself, so snap never reads a
+  // latch word in the cycle that writes it.
+  always_comb begin
     for (int pen = 0; pen < 16; pen++) begin
-      if (smp_valid_q && smp_elec_q == peak[pen]) begin
-        latch[pen] <= smp_data_q;
-      end
-      if (snap_now) begin
-        snap[pen] <= peak[pen] == 7'd127 ? smp_data_q : latch[pen];
-      end
+      latch_we[pen] = smp_valid_q && smp_elec_q == peak[pen];
+      snap_data[pen] = peak[pen] == 7'd127 ? smp_data_q : latch[pen];
     end
+  end
+
+  latch_array #(
+    .WORDS (16),
+    .BITS  (12)
+  ) u_latch (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (latch_we),
+    .write_data   ({16{smp_data_q}}),
+    .words        (latch)
+  );
+
+  // Snap loads whole, so one gate serves every pen
+  latch_array #(
+    .WORDS (1),
+    .BITS  (192)
+  ) u_snap (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (snap_now),
+    .write_data   (snap_data),
+    .words        (snap)
+  );
+
+  always_ff @(posedge clk) begin
     if (snap_now) begin
       snap_chip <= smp_chip_q;
     end
@@ -519,5 +619,41 @@ module offset_tracker (
   endproperty
 
   assert property (snap_consumed);
+
+  // A held-back peak write would be lost to a second frame start or to a
+  // write of another pen in the next cycle.
+  property peak_defer_alone;
+    @(posedge clk) disable iff (!rst_n || init)
+      peak_defer |-> !frame_start && (!peak_we || peak_pen == defer_pen);
+  endproperty
+
+  assert property (peak_defer_alone);
+
+  // The register file keeps an OFFSET write's pen and value until its next
+  // command, which is many cycles away.
+  property offset_held;
+    @(posedge clk) disable iff (!rst_n || init)
+      k_offset_write |-> $stable(offset_pen) && $stable(offset_value);
+  endproperty
+
+  assert property (offset_held);
+
+  // Delays and peaks are known wherever they are read
+  property k_known_sums;
+    @(posedge clk) disable iff (!rst_n)
+      rmw_state == RMW_READ || rmw_state == RMW_WAIT |-> !$isunknown(k[rmw_pen]);
+  endproperty
+
+  property k_known_loop;
+    @(posedge clk) disable iff (!rst_n)
+      take_next && !next_zero |-> !$isunknown(k[next_pen]);
+  endproperty
+
+  assert property (k_known_sums);
+  assert property (k_known_loop);
+
+  for (genvar pen = 0; pen < 16; pen++) begin : g_peak_known
+    assert property (@(posedge clk) disable iff (!rst_n) smp_valid_q |-> !$isunknown(peak[pen]));
+  end
 
 endmodule

@@ -679,6 +679,7 @@ module pectolite_core #(
   offset_tracker u_trk (
     .clk          (core_clk),
     .rst_n        (dp_rst_n),
+    .scan_en      (scan_en),
     .init         (init),
     .code         (code),
     .gain         (gain),
