@@ -318,9 +318,27 @@ foreach lockup $lockups { puts "  $lockup" }
 
 # SCAN ENABLE TREE
 
-# scan_en reaches every scan flop and clock gate, so it gets a tree of its
-# own with at most eight loads on each buffer. The buffers that placement put
-# on it are taken out first.
+# scan_en reaches every scan flop and clock gate, and the word enables of the
+# latch arrays, so it gets a tree of its own with at most eight loads on each
+# buffer. The buffers that placement put on it are taken out first. An
+# inverter that feeds logic other than test enables stays, as a load of the
+# tree.
+proc feeds_logic {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_} $master]} {
+            if {[feeds_logic [net_of $inst X]]} { return 1 }
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+            if {[feeds_logic [net_of $inst Y]]} { return 1 }
+        } elseif {[[$iterm getMTerm] getName] ne "SCE"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_enable [net_of [$block findInst $scan_enable_pad] p2c]
 set enable_buffer [$db findMaster sg13g2_buf_4]
 set sinks {}
@@ -336,10 +354,10 @@ while {[llength $pending]} {
         if {[string match sg13g2_buf_* $master]} {
             lappend old_buffers $inst
             lappend pending [net_of $inst X] $inverted
-        } elseif {[string match sg13g2_inv_* $master]} {
+        } elseif {[string match sg13g2_inv_* $master] && ![feeds_logic [net_of $inst Y]]} {
             lappend old_buffers $inst
             lappend pending [net_of $inst Y] [expr {!$inverted}]
-        } elseif {[[$iterm getMTerm] getName] eq "SCE" && !$inverted} {
+        } elseif {!$inverted} {
             lassign [centre $inst] x y
             lappend sinks [list $iterm $x $y]
         } else {
