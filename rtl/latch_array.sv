@@ -46,8 +46,10 @@ module latch_array #(
 
     // ASSERTIONS
 
+    // A word that opened before scan_en rose may finish its half cycle, so
+    // the check starts a cycle after the rise.
     property closed_in_shift;
-      @(posedge clk) scan_en |-> !gclk;
+      @(posedge clk) scan_en && $past(scan_en) |-> !gclk;
     endproperty
 
     assert property (closed_in_shift)
