@@ -318,30 +318,16 @@ foreach lockup $lockups { puts "  $lockup" }
 
 # SCAN ENABLE TREE
 
-# scan_en reaches every scan flop and clock gate, and the word enables of the
-# latch arrays, so it gets a tree of its own with at most eight loads on each
-# buffer. The buffers that placement put on it are taken out first. An
-# inverter that feeds logic other than test enables stays, as a load of the
-# tree.
-proc feeds_logic {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_buf_} $master]} {
-            if {[feeds_logic [net_of $inst X]]} { return 1 }
-        } elseif {[regexp {^sg13g2_inv_} $master]} {
-            if {[feeds_logic [net_of $inst Y]]} { return 1 }
-        } elseif {[[$iterm getMTerm] getName] ne "SCE"} {
-            return 1
-        }
-    }
-    return 0
-}
-
+# scan_en reaches every scan flop and clock gate, and in inverted form the
+# word enables of the latch arrays. Every buffer and inverter that synthesis
+# and placement put on it is taken out, and each polarity gets a tree of its
+# own with at most eight loads on each buffer, the inverted one behind a
+# single inverter.
 set scan_enable [net_of [$block findInst $scan_enable_pad] p2c]
 set enable_buffer [$db findMaster sg13g2_buf_4]
+set enable_inverter [$db findMaster sg13g2_inv_4]
 set sinks {}
+set inverted_sinks {}
 set old_buffers {}
 set pending [list $scan_enable 0]
 while {[llength $pending]} {
@@ -354,60 +340,86 @@ while {[llength $pending]} {
         if {[string match sg13g2_buf_* $master]} {
             lappend old_buffers $inst
             lappend pending [net_of $inst X] $inverted
-        } elseif {[string match sg13g2_inv_* $master] && ![feeds_logic [net_of $inst Y]]} {
+        } elseif {[string match sg13g2_inv_* $master]} {
             lappend old_buffers $inst
             lappend pending [net_of $inst Y] [expr {!$inverted}]
         } elseif {!$inverted} {
             lassign [centre $inst] x y
             lappend sinks [list $iterm $x $y]
+        } elseif {[[$iterm getMTerm] getName] ne "SCE"} {
+            lassign [centre $inst] x y
+            lappend inverted_sinks [list $iterm $x $y]
         } else {
-            error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName]"
+            error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] inverted"
         }
     }
 }
-foreach sink $sinks {
+foreach sink [concat $sinks $inverted_sinks] {
     [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $scan_enable
 }
 foreach inst $old_buffers {
     set net [net_of $inst [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
-puts "scan_en sinks: [llength $sinks], old buffers removed: [llength $old_buffers]"
+puts "scan_en sinks: [llength $sinks], inverted: [llength $inverted_sinks], old buffers removed: [llength $old_buffers]"
 
-set level 0
-set buffer_count 0
-while {[llength $sinks] > 8} {
-    set ordered [serpentine $sinks]
-    set parents {}
-    for {set start 0} {$start < [llength $ordered]} {incr start 8} {
-        set group [lrange $ordered $start [expr {$start + 7}]]
-        set name scan_en_buf_${level}_[llength $parents]
-        set buffer [odb::dbInst_create $block $enable_buffer $name]
-        set net [new_net ${name}_out]
-        [$buffer findITerm X] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach sink $group {
-            lassign $sink iterm x y
-            $iterm disconnect
-            $iterm connect $net
-            incr sum_x $x
-            incr sum_y $y
+# Buffers in levels of eight, from the sinks up to the root net
+proc build_tree {sinks root prefix} {
+    set block [ord::get_db_block]
+    set level 0
+    set count 0
+    while {[llength $sinks] > 8} {
+        set ordered [serpentine $sinks]
+        set parents {}
+        for {set start 0} {$start < [llength $ordered]} {incr start 8} {
+            set group [lrange $ordered $start [expr {$start + 7}]]
+            set name ${prefix}_${level}_[llength $parents]
+            set buffer [odb::dbInst_create $block $::enable_buffer $name]
+            set net [new_net ${name}_out]
+            [$buffer findITerm X] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                lassign $sink iterm x y
+                $iterm connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend parents [list [$buffer findITerm A] $x $y]
+            incr count
         }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $scan_enable
-        lappend parents [list [$buffer findITerm A] $x $y]
-        incr buffer_count
+        set sinks $parents
+        incr level
     }
-    set sinks $parents
-    incr level
+    foreach sink $sinks { [lindex $sink 0] connect $root }
+    return [list $count $level]
 }
-puts "scan_en tree: $buffer_count buffers in $level levels"
+
+if {[llength $inverted_sinks]} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $inverted_sinks {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $inverted_sinks]}]
+    set y [expr {$sum_y / [llength $inverted_sinks]}]
+    set inverter [odb::dbInst_create $block $enable_inverter scan_en_inv]
+    set inverted_net [new_net scan_en_inv_out]
+    [$inverter findITerm Y] connect $inverted_net
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    lassign [build_tree $inverted_sinks $inverted_net scan_en_n_buf] count level
+    puts "scan_en inverted tree: $count buffers in $level levels"
+    lappend sinks [list [$inverter findITerm A] $x $y]
+}
+lassign [build_tree $sinks $scan_enable scan_en_buf] count level
+puts "scan_en tree: $count buffers in $level levels"
 
 write_db $results/6_stitch.odb
 write_def $results/6_stitch.def
