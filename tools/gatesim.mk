@@ -166,3 +166,39 @@ $(MBIST_STUCK_CASES): %: tests/cases/%/plusargs.txt tests/cases/%/expected.txt $
 		done < tests/cases/$@/expected.txt
 	grep -q '^PASS mbist_tap' $(LOGS)/$@.log
 	! grep -q 'FAIL' $(LOGS)/$@.log
+
+# LATCH ARRAY CAPTURE
+
+# Each listed fault is forced on a latch array's enable or select net during
+# the capture cycles of its own pattern, and the chains must unload a known
+# bit that differs from the good machine's. The bad input lists a fault whose
+# pattern has too few captures to write a word and read it back.
+CAPTURE_FAULTS ?= $(wildcard tests/capture/*.txt)
+CAPTURE_BENCH = tb/gate/capture_fault_tb.sv tb/gate/sram_macro_stubs.sv $(GATE_MODELS)
+CAPTURE_LINES = '^(DETECTED|UNDETECTED|PASS|FAIL|capture_faults)'
+
+.PHONY: capture-faults capture-faults-bad
+
+define capture_run
+	mkdir -p $(GATESIM)/$(2) $(LOGS)
+	python3 scripts/capture_faults.py $(SCAN_CHAINS) $(FINAL_NETLIST) $(GATESIM)/$(2)/capture_faults.svh $(1) \
+		> $(LOGS)/$(2).log
+	cat $(LOGS)/$(2).log
+	start=$$(date +%s); \
+		$(GATE_RUN) --top capture_fault_tb +incdir+$(GATESIM)/$(2) $(CAPTURE_BENCH) $(FINAL_NETLIST) \
+		>> $(LOGS)/$(2).log 2>&1; status=$$?; \
+		grep -E $(CAPTURE_LINES) $(LOGS)/$(2).log; \
+		echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s"; echo $$status > $(GATESIM)/$(2)/status
+endef
+
+capture-faults: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/capture_faults.py $(CAPTURE_FAULTS) $(CAPTURE_BENCH)
+	$(call capture_run,$(CAPTURE_FAULTS),capture_faults)
+	[ "$$(cat $(GATESIM)/capture_faults/status)" -eq 0 ]
+	grep -q '^PASS capture_faults' $(LOGS)/capture_faults.log
+	! grep -qE '^(UNDETECTED|FAIL)' $(LOGS)/capture_faults.log
+
+capture-faults-bad: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/capture_faults.py $(CAPTURE_BENCH) \
+		tests/cases/capture_one_cycle/faults.txt tests/cases/capture_one_cycle/expected.txt
+	$(call capture_run,tests/cases/capture_one_cycle/faults.txt,capture_one_cycle)
+	[ "$$(cat $(GATESIM)/capture_one_cycle/status)" -eq 1 ]
+	grep -F -f tests/cases/capture_one_cycle/expected.txt $(LOGS)/capture_one_cycle.log
