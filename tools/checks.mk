@@ -242,6 +242,63 @@ $(TRACKER_BAD): %: tests/cases/%/edit.sed tests/cases/%/expected.txt tests/cases
 		grep -q -F -f tests/cases/$@/expected.txt $(LOGS)/$@_$$run.log || exit 1; \
 	done
 
+# LOCKSTEP
+
+# Each changed unit of release 2.0 runs beside its released form under random
+# legal traffic, and every output is compared in every cycle. The released
+# units are taken from the last commit before the derivative's RTL, renamed
+# with _reference. Each bad input is an edit of one unit's new RTL that the
+# run must see.
+LOCKSTEP_REFERENCE = f784dcc
+LOCKSTEP = $(PECTOLITE_BUILD)/lockstep
+LOCKSTEP_UNITS = decorrelator position_unit offset_tracker matrix_unit
+LOCKSTEP_KIT = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+LOCKSTEP_RTL_decorrelator = rtl/clock_gate.sv rtl/latch_array.sv rtl/mac_lane.sv rtl/decorrelator.sv
+LOCKSTEP_RTL_position_unit = rtl/clock_gate.sv rtl/latch_array.sv rtl/divider.sv rtl/position_unit.sv
+LOCKSTEP_RTL_offset_tracker = rtl/clock_gate.sv rtl/latch_array.sv rtl/offset_tracker.sv
+LOCKSTEP_RTL_matrix_unit = rtl/clock_gate.sv rtl/latch_array.sv rtl/divider.sv rtl/matrix_unit.sv
+LOCKSTEP_BAD = $(notdir $(patsubst %/edit.sed,%,$(wildcard tests/cases/lockstep_*/edit.sed)))
+
+.PHONY: lockstep lockstep-bad $(addprefix lockstep-,$(LOCKSTEP_UNITS)) $(LOCKSTEP_BAD)
+
+$(LOCKSTEP)/reference.sv:
+	mkdir -p $(@D)
+	git show $(LOCKSTEP_REFERENCE):rtl/mac_lane.sv | sed 's/^module mac_lane\b/module mac_lane_reference/' > $@.part
+	git show $(LOCKSTEP_REFERENCE):rtl/decorrelator.sv | sed -e 's/^module decorrelator\b/module decorrelator_reference/' \
+		-e 's/^\(\s*\)mac_lane u_lane/\1mac_lane_reference u_lane/' >> $@.part
+	for unit in position_unit offset_tracker matrix_unit; do \
+		git show $(LOCKSTEP_REFERENCE):rtl/$$unit.sv | sed "s/^module $$unit\b/module $${unit}_reference/" >> $@.part \
+			|| exit 1; \
+	done
+	test $$(grep -c '^module .*_reference' $@.part) -eq 5
+	mv $@.part $@
+
+lockstep: $(addprefix lockstep-,$(LOCKSTEP_UNITS))
+
+$(addprefix lockstep-,$(LOCKSTEP_UNITS)): lockstep-%: $(LOCKSTEP)/reference.sv tb/lockstep_%_tb.sv
+	mkdir -p $(LOGS)
+	$(POPPY) --top lockstep_$*_tb tb/lockstep_$*_tb.sv $(LOCKSTEP)/reference.sv $(LOCKSTEP_RTL_$*) $(LOCKSTEP_KIT) \
+		> $(LOGS)/lockstep_$*.log 2>&1; status=$$?; grep -E '^(LOCKSTEP|ERROR)' $(LOGS)/lockstep_$*.log; \
+		[ $$status -eq 0 ]
+	grep -q '^LOCKSTEP PASS' $(LOGS)/lockstep_$*.log
+	! grep -qE '^(LOCKSTEP FAIL|ERROR:)' $(LOGS)/lockstep_$*.log
+
+lockstep-bad: $(LOCKSTEP_BAD)
+
+$(LOCKSTEP_BAD): lockstep_%: $(LOCKSTEP)/reference.sv tests/cases/lockstep_%/edit.sed tests/cases/lockstep_%/file.txt \
+		tests/cases/lockstep_%/expected.txt
+	mkdir -p $(LOCKSTEP)/$@ $(LOGS)
+	unit=$$(echo $* | sed 's/^\(decorrelator\|position_unit\|offset_tracker\|matrix_unit\)_.*/\1/'); \
+		file=$$(cat tests/cases/$@/file.txt); copy=$(LOCKSTEP)/$@/$$(basename $$file); \
+		sed -f tests/cases/$@/edit.sed $$file > $$copy; \
+		! cmp -s $$file $$copy || { echo "$@: the edit changes nothing"; exit 1; }; \
+		$(POPPY) --top lockstep_$${unit}_tb tb/lockstep_$${unit}_tb.sv $(LOCKSTEP)/reference.sv \
+			$$(for f in $(LOCKSTEP_RTL_decorrelator) $(LOCKSTEP_RTL_position_unit) $(LOCKSTEP_RTL_offset_tracker) \
+				$(LOCKSTEP_RTL_matrix_unit); do echo $$f; done | awk '!seen[$$0]++' | sed "s#^$$file\$$#$$copy#") \
+			$(LOCKSTEP_KIT) > $(LOGS)/$@.log 2>&1; \
+		grep -E '^(LOCKSTEP|ERROR)' $(LOGS)/$@.log | head -3
+	grep -q -F -f tests/cases/$@/expected.txt $(LOGS)/$@.log
+
 # EQUIVALENCE IN TEST MODE
 
 # Sign-off compares the netlist with the RTL at test_mode = 0. This run
