@@ -43,8 +43,14 @@ puts "SRAM clock pins: [llength $sram_pins]"
 
 # REGISTER TREES
 
+# Buffers only, so that the falling-edge inverters below can be traced to the
+# pad. The latch arrays' word gates sit behind an inverter and a gating cell,
+# so their latches come about 0.8 ns after the registers, and a read out of a
+# latch has half a cycle. The tree may skew registers by up to 10% of the
+# period where that pays on such paths.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none
+    -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none -no_inverters \
+    -useful_skew 0.75
 set_propagated_clock [all_clocks]
 
 # INVERTED BRANCHES
@@ -231,6 +237,87 @@ $head_input disconnect
 $head_input connect $best
 estimate_parasitics -placement
 puts [format "SRAM branch taps %s, lead %.3f ns" [$best getName] $best_lead]
+
+# EARLY WORD GATES
+
+# A read out of a latch array has the half cycle after its word opens, and
+# the word gate's inverter and gating cell put the latches about 0.8 ns behind
+# the registers. For the units in early_word_gate_units, whose read paths are
+# long and whose data into the latches has time to spare, each array's clock
+# inverter is moved up the tree to the tap whose latch arrival lies nearest
+# the registers' mean arrival at the slow corner.
+proc latch_arrival {gates corner} {
+    set total 0.0
+    set count 0
+    foreach gate $gates {
+        set latch_pin [lindex [loads_of [[$gate findITerm GCLK] getNet]] 0]
+        while {[[[$latch_pin getInst] getMaster] getName] ne "sg13g2_dlhrq_1"} {
+            set latch_pin [lindex [loads_of [output_of [$latch_pin getInst]]] 0]
+        }
+        set name "[[$latch_pin getInst] getName]/GATE"
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $name]}
+        set late [lindex [regexp -inline {\(core_clk v\) r [-0-9.]+:([-0-9.]+)} $text] 1]
+        if {$late eq ""} { error "no falling core_clk arrival at $name" }
+        set total [expr {$total + $late - [get_property [get_clocks core_clk] period] / 2.0}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+set register_mean [register_arrival core_clk slow]
+foreach unit $early_word_gate_units {
+    set gates_of [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        if {![string match "$unit.*.g_word*.u_gate.u_cell" [$inst getName]]} continue
+        set driver [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+        while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set driver [[driver_of [[$driver findITerm A] getNet]] getInst]
+        }
+        if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+            error "word gate [$inst getName] is not behind an inverter"
+        }
+        dict lappend gates_of [$driver getName] $inst
+    }
+    dict for {name gates} $gates_of {
+        set inverter [$block findInst $name]
+        set input [$inverter findITerm A]
+        set start [$input getNet]
+        set taps {}
+        set net $start
+        while {1} {
+            lappend taps $net
+            set cell [[driver_of $net] getInst]
+            if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} break
+            set net [[$cell findITerm A] getNet]
+        }
+        set best ""
+        foreach tap $taps {
+            $input disconnect
+            $input connect $tap
+            estimate_parasitics -placement
+            set behind [expr {[latch_arrival $gates slow] - $register_mean}]
+            if {$best eq "" || abs($behind) < abs($best_behind)} {
+                set best $tap
+                set best_behind $behind
+            }
+            if {$tap eq $start} { set start_behind $behind }
+        }
+        $input disconnect
+        $input connect $best
+        set old_net $start
+        while {$old_net ne $best && ![llength [loads_of $old_net]]} {
+            set buffer [[driver_of $old_net] getInst]
+            set next_net [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old_net
+            set old_net $next_net
+        }
+        puts [format "word gates of %s: inverter %s on %s, latches %.3f ns behind the registers, %.3f before" \
+            $unit [$inverter getName] [$best getName] $best_behind $start_behind]
+    }
+}
+estimate_parasitics -placement
 
 report_clock_skew > $results/7_cts_skew.rpt
 set latency_report [open $results/7_cts_latency.rpt w]

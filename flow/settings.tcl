@@ -129,6 +129,7 @@ set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_d
 set cts_cluster_size 8              ;# the Liberty fanout limit binds clocks too
 set cts_cluster_diameter 60.0
 set sram_branch_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set early_word_gate_units {u_core.u_pos}  ;# latch reads into the curvature and peak compare
 set sram_clock_lead 0.6             ;# ns at the slow corner, for the SRAM input hold
 
 # REPAIR
