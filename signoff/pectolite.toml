@@ -426,3 +426,16 @@ says = "FAIL scan_quiet_rtl"
 [[fault]]
 patch = "tests/faults/d5_decorrelation_late.patch"
 fails = "bench:run/test=workload"
+
+# D1, loop update held past the chip-1 snapshot
+[[fault]]
+patch = "tests/faults/d1_loop_past_snapshot.patch"
+fails = "bench:run/test=workload"
+
+# Latch array words open during shift
+# The test-mode run must see a word gate open while scan_en is high.
+[[fault]]
+name = "latch_array_open_in_shift"
+patch = "tests/faults/latch_array_open_in_shift.patch"
+command = "make mbist-test-mode"
+says = "latch array word open while scan_en is high"
