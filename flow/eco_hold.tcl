@@ -30,6 +30,12 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Hold buffers from scan capture land on paths that setup had just mended
+# (the lane FIFO pointers into the frame check), so setup is mended once more
+# and hold checked again.
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
