@@ -129,17 +129,23 @@ def write_include(path, chains, faults, instances, latches, seed):
     lines += ["endfunction", ""]
 
     # The latch arrays start from known random words, so that a word that a
-    # fault leaves unwritten differs from the good one as on silicon.
+    # fault leaves unwritten differs from the good one as on silicon. Each
+    # word draws its value from its own name, so that it keeps it when a fault
+    # list gains a pattern or another array changes. The words of an array
+    # share their data nets, and a force on a pin holds the whole net, so the
+    # words are opened one at a time.
     lines.append("task automatic preload_latches();")
-    values = [generator.getrandbits(1) for _ in latches]
-    for latch, value in zip(latches, values):
-        lines.append(f"  force dut.\\{latch} .D = 1'b{value};")
+    words = {}
     for latch in latches:
-        lines.append(f"  force dut.\\{latch} .GATE = 1'b1;")
-    lines.append("  #1;")
-    for latch in latches:
-        lines.append(f"  release dut.\\{latch} .GATE;")
-    lines.append("  #1;")
+        words.setdefault(latch.split(".g_bit[", 1)[0], []).append(latch)
+    for word, bits in words.items():
+        start = random.Random(f"{seed} {word}")
+        for latch in bits:
+            lines.append(f"  force dut.\\{latch} .D = 1'b{start.getrandbits(1)};")
+        lines += [f"  force dut.\\{latch} .GATE = 1'b1;" for latch in bits]
+        lines.append("  #1;")
+        lines += [f"  release dut.\\{latch} .GATE;" for latch in bits]
+        lines.append("  #1;")
     for latch in latches:
         lines.append(f"  release dut.\\{latch} .D;")
     lines += ["endtask", ""]
