@@ -20,7 +20,7 @@ set handoff_corners {
 
 # FLOORPLAN
 
-set core_side 1782.0                ;# um, square core at 56% utilization of the frozen synthesized area
+set core_side 1709.0                ;# um, square core at 56% utilization of the frozen synthesized area
 # A floorplan trial names its own side in CORE_SIDE and leaves the released
 # one here. The die, the pad pitch, the seal ring and the grid follow it.
 if {[info exists ::env(CORE_SIDE)]} {

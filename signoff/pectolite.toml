@@ -322,19 +322,20 @@ reason = "trst_n clears the TAP asynchronously, and the host releases it with tc
 
 # OUTLINE
 
-# Fixed at RTL freeze: 56% of the synthesized cell and macro area gives a core
-# of 1,781.76 x 1,780.38 um and a die of 2,482 um on a side.
+# Fixed at the release 2.0 RTL freeze: 56% of the synthesized cell and macro
+# area (1.635 mm2) gives a core of 1,708.32 x 1,704.78 um and a die of
+# 2,409 um on a side, inside the locked die area of release 1.1.
 [[goal]]
 figure = "die_width_um"
-max = 2482.0
+max = 2409.0
 
 [[goal]]
 figure = "die_height_um"
-max = 2482.0
+max = 2409.0
 
 [[goal]]
 figure = "core_area_um2"
-max = 3172200.0
+max = 2912310.0
 
 # FAULTS
 
