@@ -1,8 +1,7 @@
 // Words held in latches, each written through a clock gate on the inverted clock.
 module latch_array #(
   parameter int WORDS = 16,
-  parameter int BITS  = 16,
-  parameter bit RESET = 1'b0
+  parameter int BITS  = 16
 ) (
   input  logic                       clk,           // free-running core clock
   input  logic                       rst_n,
@@ -31,15 +30,13 @@ module latch_array #(
       .gclk        (gclk)
     );
 
-    // The resettable latch is the kit's smallest, so arrays without a reset
-    // use it too, with the reset held off.
-    for (genvar b = 0; b < BITS; b++) begin : g_bit
-      sg13g2_dlhrq_1 u_cell (
-        .D       (write_data[w][b]),
-        .GATE    (gclk),
-        .RESET_B (RESET ? rst_n : 1'b1),
-        .Q       (word_q[b])
-      );
+    // Every array takes the reset, because the kit's resettable latch is its
+    // smallest.
+    always_latch begin
+      if (!rst_n)
+        word_q = '0;
+      else if (gclk)
+        word_q = write_data[w];
     end
 
     assign words[w] = word_q;

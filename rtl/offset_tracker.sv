@@ -178,8 +178,7 @@ module offset_tracker (
 
   latch_array #(
     .WORDS (16),
-    .BITS  (7),
-    .RESET (1'b1)
+    .BITS  (7)
   ) u_next_peak (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -240,8 +239,7 @@ module offset_tracker (
 
   latch_array #(
     .WORDS (16),
-    .BITS  (6),
-    .RESET (1'b1)
+    .BITS  (6)
   ) u_k (
     .clk          (clk),
     .rst_n        (rst_n),
