@@ -1,7 +1,8 @@
 // Words held in latches, each written through a clock gate on the inverted clock.
 module latch_array #(
   parameter int WORDS = 16,
-  parameter int BITS  = 16
+  parameter int BITS  = 16,
+  parameter bit RESET = 1'b0
 ) (
   input  logic                       clk,           // free-running core clock
   input  logic                       rst_n,
@@ -30,13 +31,24 @@ module latch_array #(
       .gclk        (gclk)
     );
 
-    // Every array takes the reset, because the kit's resettable latch is its
-    // smallest.
-    always_latch begin
-      if (!rst_n)
-        word_q = '0;
-      else if (gclk)
-        word_q = write_data[w];
+    // A word with a reset is built from the kit's resettable latch, since
+    // synthesis folds the reset of an always_latch into its enable and data.
+    // The others are plain latches, which synthesis also maps to that cell
+    // with the reset held off, and which simulate far faster.
+    if (RESET) begin : g_reset
+      for (genvar b = 0; b < BITS; b++) begin : g_bit
+        sg13g2_dlhrq_1 u_cell (
+          .D       (write_data[w][b]),
+          .GATE    (gclk),
+          .RESET_B (rst_n),
+          .Q       (word_q[b])
+        );
+      end
+    end else begin : g_plain
+      always_latch begin
+        if (gclk)
+          word_q = write_data[w];
+      end
     end
 
     assign words[w] = word_q;

@@ -178,7 +178,8 @@ module offset_tracker (
 
   latch_array #(
     .WORDS (16),
-    .BITS  (7)
+    .BITS  (7),
+    .RESET (1'b1)
   ) u_next_peak (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -239,7 +240,8 @@ module offset_tracker (
 
   latch_array #(
     .WORDS (16),
-    .BITS  (6)
+    .BITS  (6),
+    .RESET (1'b1)
   ) u_k (
     .clk          (clk),
     .rst_n        (rst_n),

@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from scan_chain_table import check_chains, netlist_name, read_chains  # noqa: E402
 
-LATCH_CELL = re.compile(r"\.g_word\[\d+\]\.word_q\[\d+\]\$_DLATCH_\w+$")
+LATCH_CELL = re.compile(r"\.g_word\[\d+\]\.(g_bit\[\d+\]\.u_cell|word_q\[\d+\]\$_DLATCH_\w+)$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\(", re.MULTILINE)
 
 
@@ -137,7 +137,7 @@ def write_include(path, chains, faults, instances, latches, seed):
     lines.append("task automatic preload_latches();")
     words = {}
     for latch in latches:
-        words.setdefault(latch.split(".word_q[", 1)[0], []).append(latch)
+        words.setdefault(re.split(r"\.(?:g_bit|word_q)\[", latch, maxsplit=1)[0], []).append(latch)
     for word, bits in words.items():
         start = random.Random(f"{seed} {word}")
         for latch in bits:

@@ -220,7 +220,7 @@ reason = "the SPI hold latch of the RTL, open while spi_cs_n is high"
 
 [[allow]]
 what = "latch"
-names = ["*.g_word*.word_q*"]
+names = ["*.g_word*.g_bit*.u_cell", "*.g_word*.word_q*"]
 reason = "the latch arrays of the per-pen words and lane vectors, one clock gate a word, opaque in test_mode"
 
 # CROSSINGS
