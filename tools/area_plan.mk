@@ -51,3 +51,20 @@ area-units-bad: $(AREA_UNITS)/synth_units.v tests/cases/area_units_unknown_cell/
 		--csv $(AREA_UNITS)/unknown_cell.csv --rst $(AREA_UNITS)/unknown_cell.rst > $(AREA_UNITS)/unknown_cell.txt
 	cat $(AREA_UNITS)/unknown_cell.txt
 	grep -F -f tests/cases/area_units_unknown_cell/expected.txt $(AREA_UNITS)/unknown_cell.txt
+
+# CLOCK GATE GROUPS
+
+# Every clock gate that synthesis adds must sit on core_clk in a group of
+# eight bits or more. The list is committed as runs/clock_gate_groups.csv. The
+# bad input moves all but two registers of one group to the ungated clock.
+.PHONY: clock-gate-groups clock-gate-groups-bad
+
+clock-gate-groups: $(NETLIST) scripts/clock_gate_groups.py
+	python3 scripts/clock_gate_groups.py $(NETLIST) --csv $(PECTOLITE_BUILD)/clock_gate_groups.csv
+	diff -I '^# Generated' runs/clock_gate_groups.csv $(PECTOLITE_BUILD)/clock_gate_groups.csv
+
+clock-gate-groups-bad: $(NETLIST) scripts/clock_gate_groups.py tests/cases/clock_gate_groups_small/edit.py
+	python3 tests/cases/clock_gate_groups_small/edit.py $(NETLIST) $(PECTOLITE_BUILD)/clock_gate_groups_small.v
+	! python3 scripts/clock_gate_groups.py $(PECTOLITE_BUILD)/clock_gate_groups_small.v \
+		--csv $(PECTOLITE_BUILD)/clock_gate_groups_small.csv > $(PECTOLITE_BUILD)/clock_gate_groups_small.txt
+	grep -F -f tests/cases/clock_gate_groups_small/expected.txt $(PECTOLITE_BUILD)/clock_gate_groups_small.txt
