@@ -35,7 +35,7 @@ cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --output build/cases
 	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' -x 'hold_share_*' -x 'utilization_*' \
-		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' -x 'area_units_*' -x 'mbist_clock_*' -x 'tracker*' -x 'capture_*' -x 'lockstep_*' \
+		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' -x 'area_units_*' -x 'mbist_clock_*' -x 'tracker*' -x 'capture_*' -x 'lockstep_*' -x 'clock_gate_groups_*' \
 		tests/cases build/cases
 	python3 model/make_tracker_cases.py --output build/cases/tracker
 	diff -r tests/cases/tracker build/cases/tracker
@@ -46,12 +46,13 @@ cases-check:
 # share, utilization, scan chains, clock insertion, scan shift and MBIST on the
 # final netlist. Each also runs on a bad input that it must fail.
 own-checks: reset-x reset-x-final mbist-clock metrics scan-shift mbist-netlist pad-list-check area-breakdown \
-	scan-quiet-rtl mbist-test-mode scan-quiet mbist-after-scan tracker-cases lockstep capture-faults
+	scan-quiet-rtl mbist-test-mode scan-quiet mbist-after-scan tracker-cases lockstep capture-faults \
+	clock-gate-groups
 
 own-checks-bad: reset-x-bad mbist-clock-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
 	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad \
 	scan-quiet-rtl-bad mbist-test-mode-bad scan-quiet-bad mbist-after-scan-bad tracker-cases-bad lockstep-bad \
-	capture-faults-bad
+	capture-faults-bad clock-gate-groups-bad
 
 # The final netlist against the RTL in capture and in normal operation, each
 # with its bad input. They take minutes each, so only make signoff runs them.
