@@ -320,7 +320,7 @@ the requirements, the specification and the released RTL, for faults in
 ordinary operation, at limits and mode changes, and against the budgets.
 Rows D1 to D5 are the findings on the first plan, and D6 to D15 those of a
 second reading of the area plan against the released RTL. Rows marked
-"open" name a test or run that is not yet in place.
+"open" name a test or run that is not in place.
 
 .. list-table::
    :header-rows: 1
@@ -365,9 +365,11 @@ second reading of the area plan against the released RTL. Rows marked
      - serious
      - The tracker keeps its 16 comparators, and its saving comes from its
        per-pen storage.
-     - bench cases against the model for the first two frames after reset
-       and after soft reset, two pens on one peak, and pens on adjacent
-       electrodes (open)
+     - the tracker bench (``make tracker-cases``): runs rst_n and
+       soft_reset compare the two frames before and three after a reset in
+       traffic, and run peaks pens at the axis ends; two pens on one peak and
+       pens on adjacent electrodes are in the workload run (frames 2 to 4);
+       four tracker edits are its bad inputs
    * - D4
      - With a latch array transparent in test_mode, every word shows the
        write data, so a stuck word enable, write decode, read select or
@@ -378,8 +380,10 @@ second reading of the area plan against the released RTL. Rows marked
        addresses decoded from scan flops, so a capture writes a word and
        the read path takes one back (specification, Latch arrays in
        test_mode).
-     - gate-level capture run with a stuck fault forced on each array's
-       enable and select nets, each showing a scan-out mismatch (open)
+     - ``make capture-faults``: 446 stuck faults on every word enable,
+       write decode and read select, each detected at the scan outputs, with
+       2 to 4 captures an array (specification, Latch arrays in test_mode);
+       reads that reach only a macro pin are not covered
    * - D5
      - The bench marks the peak-power window from 10,424 cycles after the
        last sample. Cycles added before decorrelation move the burst later,
@@ -406,8 +410,9 @@ second reading of the area plan against the released RTL. Rows marked
      - ``k`` and ``next_peak`` take ``dlhrq_1``'s reset and a write of zeros
        on ``init`` (about 2,900 um2); ``peak`` stays in flip-flops. The
        specification no longer says that latches have no reset.
-     - D3's bench cases after reset and soft reset against the model;
-       assertions that ``k`` and ``peak`` are never X when read (open)
+     - the tracker bench's rst_n and soft_reset runs against the model; the
+       tracker's assertions ``k_known_sums``, ``k_known_loop`` and
+       ``g_peak_known``; the lockstep run of the tracker
    * - D7
      - The position unit writes ``prev_q[pen]`` and copies the old
        ``prev_q[pen]`` into ``left_q[pen]`` in the same cycle. With both as
@@ -418,8 +423,9 @@ second reading of the area plan against the released RTL. Rows marked
      - ``prev_q[pen]`` is read one stage earlier into a register, with a
        bypass from the stage's own result when the pen repeats (about 5,000
        um2, no cycles).
-     - equivalence of the changed RTL with the released RTL; the bench's
-       peak and interpolation runs (open)
+     - the lockstep run of the position unit against the released unit, with
+       these two cases directed, and its bad input (left from the previous
+       word in its write cycle, 1,152)
    * - D8
      - ``new_peak`` compares with ``best_q[pen]`` in the cycle that writes
        it, and also selects the data of ``right_q`` and ``want_q``. As a
@@ -430,7 +436,7 @@ second reading of the area plan against the released RTL. Rows marked
      - The comparison takes ``best_q[pen]`` from a register loaded one stage
        earlier, with the same bypass as D7, which also makes the word
        enables come from registers.
-     - as D7 (open)
+     - as D7
    * - D9
      - The enable of a word gate on the inverted clock has half a cycle, and
        a read out of a latch the half cycle after it opens. The position
@@ -440,8 +446,10 @@ second reading of the area plan against the released RTL. Rows marked
      - Enables come from registers (D8). Each array's gate and read paths
        are timed at the slow corner on a synthesized netlist before the
        array is adopted, and no exception hides a same-cycle read.
-     - static timing of the latch netlists of the position and matrix units
-       (open)
+     - slow-corner timing of the synthesized units before adoption, and
+       sign-off's slack on the routed layout, where the position unit's
+       reads missed by 0.66 ns until its word gate inverter took an earlier
+       tap (specification, Clock structure)
    * - D10
      - ``next_peak`` written and copied into ``peak`` in the same cycle when
        a frame starts off the grid (marker resynchronization, correlator
@@ -450,7 +458,8 @@ second reading of the area plan against the released RTL. Rows marked
      - minor
      - The ``next_peak`` write waits one cycle when it meets the frame
        start.
-     - equivalence; the markers run (open)
+     - the lockstep run of the tracker, with writes placed on and after
+       frame starts, and its bad input (the wait removed)
    * - D11
      - A stuck fault on a tracker array reaches a scan flop only through
        ``next_peak``, ``peak``, ``latch``, ``snap`` and the sum update,
@@ -461,7 +470,8 @@ second reading of the area plan against the released RTL. Rows marked
      - ``peak`` stays in flip-flops. The specification states that arrays
        read through other arrays need several captures, and each array's
        D4 test states how many it uses.
-     - the D4 capture run, with its capture count for each array (open)
+     - the D4 capture run: the tracker arrays need 2 or 3 captures, fewer
+       than the five estimated
    * - D12
      - A 1,719 um core leaves about 150 um beside the macro columns, about
        350 nets of upright tracks past a pair of back-to-back rows. The
@@ -473,8 +483,9 @@ second reading of the area plan against the released RTL. Rows marked
        count (beta fenced, band heights from cell area, T against the back
        edge of its row), tried before freeze. Until a trial routes, the
        best figure is 1,750 um (die 2,450 um).
-     - floorplan trial of the derivative's netlist at the planned core
-       with beta fenced (open)
+     - the floorplan trial (runs/floorplan_2_0.rst): 1,719 and 1,700 um
+       pass global routing with the banded floorplan, and the derivative
+       routes on its 1,709 um core (runs/closure_2_0.rst)
    * - D13
      - The enable-group table holds 59 groups of eight or more outside the
        plan's arrays, with 1,664 registers, where the plan said 45 and
@@ -485,14 +496,16 @@ second reading of the area plan against the released RTL. Rows marked
      - A5 counts only core_clk groups with array bits left out (about 1,270
        registers, 19,000 um2), and its list by name and domain is written
        with the change.
-     - ``make area-units`` after the change (open)
+     - runs/clock_gate_groups.csv, written by scripts/clock_gate_groups.py
+       from the netlist: 63 groups on core_clk of eight bits or more
    * - D14
      - ``rowmap_q`` is read for pens that were not swept during
        decorrelation; the coefficient is masked, but M's address then
        carries a stale or X row where the released RTL gives row 0.
      - minor
      - The read address is ANDed with the pen's swept bit.
-     - equivalence at M's pins; the singular runs (open)
+     - the lockstep run of the matrix unit, which compares M's address in
+       every cycle, and its bad input (the mask removed)
    * - D15
      - The matrix, decorrelator and position units run on gated clocks. A
        word gate on the inverted core clock writes while the unit clock is
@@ -502,4 +515,7 @@ second reading of the area plan against the released RTL. Rows marked
      - The word gates run on the inverted core clock, and each word's
        enable is ANDed with the unit's clock enable as the unit's gate holds
        it for that cycle, so no word opens while the unit clock is stopped.
-     - equivalence; the MBIST traffic run, which stops the units (open)
+     - the lockstep runs, which stop the unit clocks at random; the
+       decorrelator's run also checks that no vector changes while its
+       clock is stopped. The matrix unit's run does not see the term,
+       because every stop there is followed by ``init``

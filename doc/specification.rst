@@ -515,6 +515,29 @@ is tested through the scan flops around it, and it stays opaque in
 * MBIST does not reach the latch arrays. Their contents after scan test are
   unknown, and every array is written before it is read after any reset.
 
+The capture test (``make capture-faults``, tests/capture/) forces 446 stuck
+faults, one pattern each, on the final netlist. Its patterns use these
+captures:
+
+================================ ======== ==========================================
+array                            captures read into scan flops
+================================ ======== ==========================================
+MAC lane vectors                 2        ``in_x_q``
+position unit, previous words    3        ``s1_prev_q``, after ``init`` ends the bypass
+position unit, best/left/peak    3        the Y launch (``div_num``, ``div_den``)
+position unit, right words       3        the Y launch
+matrix unit, pivot row           3        ``mul_a_q``
+matrix unit, row map             4        ``coef_xsel1_q``, ``coef_xsel2_q``
+tracker ``next_peak``            2        ``peak`` at a frame start
+tracker ``k``                    3        ``cur_k``, ``rmw_k``
+tracker ``latch``                3        ``snap``, then ``rmw_x``
+tracker ``snap``                 2 to 3   ``rmw_x``
+================================ ======== ==========================================
+
+Reads that reach only a macro's address or data pins (the row map for M's
+coefficient address, the position words for T's write data) are not seen in
+test_mode, where the macros stay idle, and have no fault in the list.
+
 Memory BIST
 -----------
 
@@ -715,18 +738,13 @@ target of release 2.0 is therefore the die that the plan gives: standard
 cells of about 0.623 mm2 at synthesis (745,144 um2 of the flat netlist less
 122,000), 1.655 mm2 with the macros, a core of about 1,719 um at 56% and a
 die of about 2,420 um (5.86 mm2, 4.9% less than release 1.1). The floor of 2,400 um
-stays listed with the plan's best figure. The floorplan trial on the
-present netlist (runs/floorplan_2_0.rst) failed global routing on a core of
-1,700 and 1,740 um and passed on 1,750 um, because the nets that cross the
-back-to-back macro rows outgrow the 130 um beside the columns. The
-count of those nets at 1,782 um, where beta does not spill, is already 395,
-above the about 350 that a 1,719 um core carries (design review, D12). So
-the planned core also needs floorplan changes that lower the count (beta's
-logic fenced in beta, band heights from cell area, T against the back edge
-of its row), tried on the derivative's netlist before freeze. Until a trial
-routes there, the smallest core that routes, 1,750 um (die 2,450 um), is the
-best figure, and a core that does not route moves the target up to the
-smallest that does. Every chosen change keeps the
+stays listed with the plan's best figure. The first floorplan trial on the
+present netlist (runs/floorplan_2_0.rst) failed global routing on cores of
+1,700 and 1,740 um, because the nets that cross the back-to-back macro rows
+outgrew the 130 um beside the columns (design review, D12). With every cell
+given a band from the data flow, fenced bands sized by cell area and T
+against the back edge of its row, the same netlist passed global routing on
+1,719 and 1,700 um. Every chosen change keeps the
 cycle counts of the processing schedule, so the loop update still ends
 before the chip-1 snapshot (D1), decorrelation still starts 8,192 to 10,424
 cycles after the last sample (D5), and four lanes remain the smallest die
@@ -739,14 +757,39 @@ the second half of the cycle in which its write enable is high and closes on
 the rising edge, holding the data of that cycle as a flip-flop would. A read
 in a later cycle sees the new word, as before. A read of the same word in
 the cycle of its write sees the new data flowing through, where a flip-flop
-gives the old one, so each unit shows that no such read is used. An
-array whose words are read before any write after a reset takes the latch's
-reset and a write of zeros on the unit's ``init``. A word's enable comes
+gives the old one, so each unit shows that no such read is used. Every
+array takes the latch's reset, because ``dlhrq_1`` is the kit's smallest
+latch, and an array whose words are read before any write after a reset also
+takes a write of zeros on the unit's ``init``. A word's enable comes
 from registers, and must be valid by the falling edge, and a read out of a
 latch has the half of the cycle after it opens, so each array's gate and
 read paths are timed as such at the slow corner before the array is
 adopted. The arrays in test mode are described under Test
 modes.
+
+
+Results
+^^^^^^^
+
+The frozen RTL synthesizes to 603,234 um2 of standard cells, 141,910 um2
+(19.0%) less than release 1.1 and 20,000 um2 below the plan's 0.623 mm2
+(runs/area_plan_2_0.rst). Each change saved at least its estimate:
+
+========= ============ ===================
+change    plan (um2)   synthesis (um2)
+========= ============ ===================
+A1        38,900       44,049
+A2        30,500       33,966
+A3        18,100       18,461
+A4        15,900       20,608
+A5        19,000       22,150
+========= ============ ===================
+
+With the macros that is 1.635 mm2, a core of 1,709 um at 56% and a die of
+2,409 um, 9 um over the floor. At the floor's core of 1,700 um the same area
+gives 56.6%. Every chosen change kept the processing schedule, so four MAC
+lanes remain the smallest die within the latency limit, and the bench
+measures a report latency of 27,338 cycles against the limit of 28,672.
 
 RTL freeze
 ----------
@@ -757,6 +800,14 @@ bond pads aside. The outline follows from it (Floorplan, Sizes): a core of
 1,781.76 x 1,780.38 um and a die of 2,482 um on a side. A later change to the
 RTL needs a reason from a report, a review finding or a failing test, and is
 recorded in runs/ with that reason.
+
+The release 2.0 RTL is frozen at commit 5227254, with ``MAC_LANES`` at 4. It
+synthesizes to 38,239 cells and 1.635 mm2 of cells and macros, which gives a
+core of 1,708.32 x 1,704.78 um and a die of 2,409 um. One change followed
+the freeze for a report: the latch words became ``always_latch`` code in
+place of instantiated kit latches, because the bench runs took 509 s of
+simulation against the 40 s that sign-off asks for, and 34 s after it
+(runs/closure_2_0.rst). Synthesis maps both forms to the same latch.
 
 Floorplan
 ---------
@@ -825,16 +876,21 @@ Sizes
   (784.48 x 64.36 um), 1.032 mm2 together.
 * Macro rows: 5 x 118.78 + 118.78 = 712.7 um of height. Width: 2 x 784.48 +
   100 = 1,669 um.
-* Bands: beta carries about four fifths of the cells and gets about 480 um,
-  alpha and gamma about 270 um each, so the core is about 1,733 um high.
+* Bands: every cell takes a band from the data flow (the registers and SRAMs
+  of a unit are the seeds, and the rest follow their nets), each band is
+  fenced, and the height left by the macro rows is shared in proportion to
+  the bands' cell area, at least 110 um each. Beta carries about four fifths
+  of the cells.
 * The core side follows from 56% utilization of the core by macros and cells.
   It is fixed at RTL freeze from the synthesized cell area (runs/, Sizing).
-  The frozen RTL synthesizes to 1.778 mm2 of cells and macros, pads and bond
-  pads aside, so the core is 1,782 um on a side (1,781.76 x 1,780.38 um on the
-  site and row grid, 56.0%).
+  The frozen release 2.0 RTL synthesizes to 1.635 mm2 of cells and macros,
+  pads and bond pads aside, so the core is 1,709 um on a side (1,708.32 x
+  1,704.78 um on the site and row grid). Release 1.1 had 1.778 mm2 and a core
+  of 1,781.76 x 1,780.38 um.
 * Each side of the die adds the core ring (30 um), the I/O cell (180 um) and
   140 um outside it for a 70 x 70 um bond pad of our own and the seal ring,
-  so the die is the core plus 700 um, 2,482 um on a side.
+  so the die is the core plus 700 um, 2,409 um on a side (release 1.1: 2,482
+  um).
 * Sixteen pads of 80 um on a 1.73 mm side leave room for fillers, so the pad
   ring does not set the die.
 
@@ -849,3 +905,11 @@ get. Leaf clusters stay at 8 or fewer. adc_clk feeds the lane A receiver
 (West), the lane B receiver (North) and the AFE outputs (South), with
 insertion under 1.5 ns at the slow corner so that the 2 ns input hold needs
 no delay cells. spi_sclk and tck have small trees at the East side.
+
+The latch arrays' word gates run on one inverted copy of core_clk. Behind the
+inverter and the gating cell their latches came about 0.8 ns after the
+registers, and a read out of a latch has only the half cycle after the word
+opens, so the position unit's reads into its curvature and peak compare
+missed by 0.66 ns. The inverter is therefore moved up the tree to the tap
+where the latches meet the registers' mean arrival, which is the core_clk
+pad net. The data into the latches had 0.5 ns or more to spare before.
