@@ -123,7 +123,7 @@ set class_order {
     {synthesized logic}   {}
     {scan flops}          {}
     {tie cells}           {}
-    {scan enable tree}    {^scan_en_buf_[0-9]+_[0-9]+$}
+    {scan enable tree}    {^(scan_en_(n_)?buf_[0-9]+_[0-9]+|scan_en_inv)$}
     {scan output muxes}   {^scan_out_mux_[0-9]+$}
     {lockup latches}      {^scan_lockup_(tie_)?[0-9]+$}
     {rebuffer}            {^rebuffer[0-9]+$}
@@ -139,6 +139,7 @@ set class_order {
     {clock tree}          {^(clkbuf_|clkload[0-9]+$)}
     {SRAM clock branch}   {^sram_clk_}
     {hold buffers}        {^hold[0-9]+$}
+    {latch read skew}     {^latch_skew[0-9]+$}
     {antenna diodes}      {}
     {resizing}            {}
     {synthesis buffers removed} {}

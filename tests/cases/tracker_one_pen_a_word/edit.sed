@@ -1,2 +1,2 @@
 # A pen gets no sample where the pen numbered before it has the same peak, away from electrode 0
-s/^\( *\)if (smp_valid_q && smp_elec_q == peak\[pen\]) begin$/\1if (smp_valid_q \&\& smp_elec_q == peak[pen] \&\& (peak[pen] == '0 || pen == 0 || peak[pen - 1] != peak[pen])) begin/
+s/latch_we\[pen\] = smp_valid_q \&\& smp_elec_q == peak\[pen\];/latch_we[pen] = smp_valid_q \&\& smp_elec_q == peak[pen] \&\& (peak[pen] == '0 || pen == 0 || peak[pen - 1] != peak[pen]);/
