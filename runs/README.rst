@@ -45,6 +45,13 @@ L16  release 1.0.1, b80aa36: L16    GDS      0.513     0      0.093    2291 edge
      with 1 um Metal2 fill
 E1   release 1.1, ECO on L16: 96    GDS      0.513     0      0.093    n/a          0     1.99 mm2, 63 %
      cells at the macro pins
+R1   release 2.0, outline 2,409 um  route    -0.656    -13.55 n/a      n/a          0     1.80 mm2, 62 %
+R2   buffer tree, useful skew       route    -0.517    -11.20 n/a      n/a          0     n/a
+R3   word gate inverter moved up    route    -0.068    -0.28  0.101    n/a          0     n/a
+R4   setup after hold in the ECO    route    0.000     0      0.101    n/a          0     n/a
+R5   plain latch words, e8e8a0e     route    -0.058    -0.06  0.098    n/a          0     n/a
+R6   delay cells behind latch       GDS      0.000     0      0.098    1705 edges   0     1.80 mm2, 62 %
+     reads, a0a958b
 ==== ============================== ======== ========= ====== ======== ============ ===== ===================
 
 L4 and L5 were stopped at the flow's report (slow corner, extracted), so
@@ -67,6 +74,8 @@ release 1.1 ECO, routes only its own nets incrementally, so it has no
 overflow count; it was judged by its own whole sign-off and release run.
 L15a is
 the flow's own report, and L15b stopped at global routing with congestion.
+R1 and R2 are the flow's report, R3 to R6 sign-off's slack and electrical
+checks; R6 is the layout of release 2.0's clean-checkout ``make signoff``.
 
 Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
 ``scan_inputs.rst`` (the chain starts), ``signoff.rst`` (L7),
@@ -79,8 +88,10 @@ faults, the clean-checkout sign-off and the release),
 (the fill, the extra rules, the MBIST faults and the runs of release 1.0.1),
 ``eco_1_1.rst`` (the release 1.1 ECO), ``area_plan_2_0.rst`` (the
 standard-cell area by unit behind the release 2.0 area plan) and
-``floorplan_2_0.rst`` (the 1,700 um core trial for release 2.0, placed and
-globally routed only).
+``floorplan_2_0.rst`` (the core trials for release 2.0, placed and
+globally routed only), ``closure_2_0.rst`` (R1 to R6, the derivative's
+layout and closure) and ``clock_gate_groups.csv`` (the clock gates that
+synthesis adds, written by scripts/clock_gate_groups.py).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
 committed as written. Its figures are those of L16, written at commit 50df807

@@ -89,14 +89,76 @@ word width             flip-flops, hold logic  flip-flops, a clock gate  ``dlhrq
 These are synthesis areas only. Timing, layout, the latch write path, scan
 and hold at the latch gates were not measured in these variants.
 
-RTL changes so far
-------------------
+RTL changes of release 2.0
+--------------------------
 
-The only RTL change since the fold is an assertion in the frame sequencer,
-for review row D5: decorrelation starts 8,192 to 10,424 cycles after
-frame_end. It changes no logic. ``make test`` passed with it (bench 18 of 18
-items, coverage and mutants), and a copy that opens the window at 10,600
-cycles fails ``make sim TEST=workload`` on it (fault
-d5_decorrelation_late). The simulator reported that failed assertion with
-exit 0 and ``BENCH PASS``, so ``make sim`` now also fails on an ``ERROR``
-line. D1's deadline was already asserted in the tracker (``snap_consumed``).
+The changes A1 to A5 landed one unit at a time, each with a lockstep bench
+that runs the unit beside its released form (``make lockstep``) and the
+locked bench with mutants and coverage (``make test``). Figures are
+synthesis areas of standard cells in um2. A1, A3 and A4 are read off the
+flat netlist before and after the change, A2 off the kept build, and A5 off
+the two flat builds of the frozen RTL with and without clock gates
+(``make area-units`` prints both).
+
+====== ========== ========== ============================================================
+change plan       synthesis  notes
+====== ========== ========== ============================================================
+A1     38,900     44,049     one 256-bit word a lane behind one gate; load decoded into a
+                             register a lane
+A2     30,500     33,966     three arrays (previous, best/left/peak, right); best and
+                             previous read a stage early with a bypass (D7, D8)
+A3     18,100     18,461     ``k``, ``latch``, ``snap``, ``next_peak``; ``k`` written from the
+                             tracker's own registers, ``next_peak`` write deferred at a
+                             frame start (D10)
+A4     15,900     20,608     pivot products enter the row a cycle after M, row map reads
+                             masked (D14)
+A5     19,000     22,150     228 gates in 63 groups (runs/clock_gate_groups.csv)
+total  122,400    139,234
+====== ========== ========== ============================================================
+
+The frozen RTL (5227254) synthesizes flat to 38,239 cells and 603,234 um2 of
+standard cells, 141,910 um2 less than the folded release 1.1 (745,144 um2).
+The per-change figures add up to 139,234 um2, and the rest is synthesis
+moving logic between units. The post-freeze change to plain ``always_latch``
+words (runs/closure_2_0.rst) gives 38,210 cells and 603,000 um2 at synthesis.
+
+Units after the changes, from the kept build without clock gates (41,733
+cells, 628,266 um2). Registers count flip-flops and latches:
+
+===================== ======= ======== ====== ======== ========
+unit                  cells   area     regs   reg area hold
+===================== ======= ======== ====== ======== ========
+matrix unit           8,052   116,359  1,249  51,442   6,909
+position unit         4,754   79,982   1,515  49,486   4,108
+offset tracker        4,207   73,242   1,201  45,948   8,123
+MAC lane 0            2,106   30,211   397    13,882   956
+MAC lanes 1 to 3      6,306   90,673   1,188  41,517   2,854
+decorrelator          2,997   31,106   80     3,919    915
+core glue             2,094   19,137   2      98       18
+register file         883     15,858   198    9,703    2,348
+divider               1,122   15,155   123    6,026    1,363
+correlator            854     12,942   120    5,888    1,206
+correlator slices (5) 2,055   20,781   0      0        0
+TAP                   654     11,573   145    7,103    2,724
+ADC FIFOs (2)         909     18,638   268    13,129   3,832
+SRAM wrappers (12)    2,029   47,350   736    36,056   0
+rest                  2,711   45,259   402    19,674   2,411
+total                 41,733  628,266  7,624  303,871  37,767
+===================== ======= ======== ====== ======== ========
+
+"rest" now also holds the 240 word gates of the arrays. The matrix,
+position and tracker units together fell from 355,370 to 269,583 um2.
+
+What was run on each change and what was not:
+
+* Every lockstep bench passes on three or more seeds and fails on its bad
+  input (tests/cases/lockstep_*). The matrix unit's run does not see the
+  unit clock enable term of the word enables, because every clock stop there
+  is followed by ``init``, and removing the position unit's bypass alone
+  passes in zero-delay simulation, where an open latch gives the same value.
+* ``make test`` passed after the integration: bench 18 of 18 items, coverage
+  98.7% of lines and 95.0% of branches, mutants 26 of 30 and 18 of 20. The
+  survivors are listed in runs/closure_2_0.rst.
+* No formal equivalence of a changed unit with its released form was run.
+  The sign-off equivalence and RTL checks compare the netlist with the new
+  RTL only.

@@ -386,3 +386,12 @@ and the same with 1700, 1690 and 1782 in place of 1719. The floorplan check
 ran on ``8_hold.def`` with ``CORE_SIDE`` set to the run's side::
 
     CORE_SIDE=1719 python3 scripts/check_floorplan.py --def build/fence_1719/8_hold.def --settings flow/settings.tcl
+
+The derivative's netlist
+------------------------
+
+The frozen release 2.0 RTL gives 1.635 mm2 of cells and macros and, at 56%,
+a core of 1,709 um. With the banded floorplan of F4 its layout R6 reached
+global routing with 1,705 gcell edges over their adjusted capacity and none
+short, routed with no DRC or antenna violation, and placed at 61.8%
+(runs/closure_2_0.rst).

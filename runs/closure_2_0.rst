@@ -1,0 +1,73 @@
+Release 2.0 layout and closure, R1 to R6
+========================================
+
+R1 to R6 took the derivative's RTL to a routed layout on the outline of its
+freeze, a core of 1,709 um (1,708.32 x 1,704.78 um on the grid) and a die of
+2,409 um, with the banded floorplan of runs/floorplan_2_0.rst. Each run went
+through routing and the ECO stage with 8 threads. R1 to R4 ran the RTL of
+5227254 from the working trees ahead of 687fe36, 1ff7d9f and a0a958b, R5
+and R6 the RTL of e8e8a0e. Setup and hold are the flow's unless marked as
+sign-off's (``--only slack,electrical``).
+
+Causes and fixes
+----------------
+
+* Latch reads. A read out of a latch array has the half cycle after its word
+  opens. The word gates sit behind one inverted copy of core_clk and a gating
+  cell, and in R1 their latches came 0.77 ns after the registers (clock
+  network delay 2.852 ns against 2.080 ns), so the position unit's launch
+  read into ``div_start`` and its peak compare missed by up to 0.656 ns. The
+  tree builder's useful skew (R2) did not move them. From R3 on, the word
+  gate inverter is moved up the tree to the tap where its latches meet the
+  registers' mean arrival (0.014 ns behind, from 0.408 ns). That tap is the
+  core_clk pad net, because synthesis gives all arrays one inverter.
+* tdo. The tree builder chose inverters in R1, so the falling-edge TAP
+  registers' inverter could no longer be traced to the tck pad, and tdo
+  missed by 0.650 ns with 2.158 ns of clock latency. The tree is built of
+  buffers again from R2 on (tdo +0.309 ns, +0.430 ns in R6).
+* Hold buffers on setup paths. In R3 the hold repair of the ECO put 3.3 ns
+  of delay cells on paths from lane A's FIFO pointers into the correlator's
+  frame check, which sign-off then timed at -0.068 ns. The ECO now mends
+  setup once more after hold (R4).
+* Bench time. With 3,200 instantiated kit latches the twelve bench runs took
+  509 s of simulation, against the 40 s that sign-off's bench asks for, and
+  one ``make test`` took 62 minutes. Plain ``always_latch`` words take 34 s.
+  An ``always_latch`` with a reset comes out of synthesis as a latch with
+  its reset folded into an OR on the gate and an AND on the data (+4,176
+  um2), so the two arrays that need a reset (``k``, ``next_peak``, 208
+  bits) keep the instantiated cell and the rest are plain (e8e8a0e). Both
+  forms map to ``dlhrq_1``.
+* The last latch read. In R5 the launch read into ``div_start`` missed by
+  0.058 ns at sign-off. The ECO gives a flip-flop that a latch read misses
+  into a delay cell on its clock when its own paths keep 0.8 ns, which took
+  two registers (R6).
+
+Runs
+----
+
+=== ================================= ========== ========= ============ =========
+run change                            setup (ns) hold (ns) DRC, antenna judged by
+=== ================================= ========== ========= ============ =========
+R1  first derivative layout           -0.656     n/a       0, 0         flow
+R2  buffer tree, useful skew          -0.517     n/a       0, 0         flow
+R3  word gate inverter moved up       -0.068     +0.101    0, 0         sign-off
+R4  setup mended after hold           0.000      +0.101    0, 0         sign-off
+R5  plain latch words                 -0.058     +0.098    0, 0         sign-off
+R6  delay cells behind latch reads    0.000      +0.098    0, 0         sign-off
+=== ================================= ========== ========= ============ =========
+
+On R4 a sign-off run of size, equiv, rtl, structure, crossings, placement,
+macros, grid, routing, antenna, clocks, corners, parasitics, sdc,
+constrained, exceptions and gatesim passed all seventeen (229 of 19,913 RTL
+compare points rest on random cycles). Placed utilization is 61.8% (own
+check, window 52% to 66%), and hold buffers are 0.92% of the cell area.
+
+``make test`` on e8e8a0e passed: bench 18 of 18 items, coverage 98.7% of
+lines and 95.0% of branches, mutants 26 of 30 overall and 18 of 20 on
+control in 372 s. The survivors are the position unit's ``div_wait_q`` stuck
+at 1 and its ``y_complete`` and ``t_gnt`` conditions inverted, the MBIST
+clock enable stuck at 1, the divider owner bit and the tracker's
+``job_waits`` term.
+
+Not checked here: DRC, LVS, power and drop on R1 to R6, which the whole
+sign-off run judges.
