@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from scan_chain_table import check_chains, netlist_name, read_chains  # noqa: E402
 
-LATCH_CELL = re.compile(r"\.g_word\[\d+\]\.(g_bit\[\d+\]\.u_cell|word_q\[\d+\]\$_DLATCH_\w+)$")
+LATCH_CELL = re.compile(r"\.g_word\[\d+\]\.(g_reset\.g_bit\[\d+\]\.u_cell|word_q\[\d+\]\$_DLATCH_\w+)$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\(", re.MULTILINE)
 
 
@@ -99,7 +99,6 @@ def write_include(path, chains, faults, instances, latches, seed):
     stored = {place: instance for instance, place in
               ((registers[name], place) for name, place in places.items())}
 
-    generator = random.Random(seed)
     lines = [
         "// Written by scripts/capture_faults.py from the chain file, the netlist and the fault list.",
         f"localparam int CHAIN_COUNT = {len(chains)};",
@@ -117,12 +116,16 @@ def write_include(path, chains, faults, instances, latches, seed):
         "",
         "function automatic void make_loads();",
     ]
+    # Each pattern draws the bits that it leaves unset from its own line, so
+    # that it loads the same chains whatever the other lists hold.
     for number, fault in enumerate(faults):
         bits = {place: stored_bit(stored[place], value)
                 for place, value in chain_bits(fault["settings"], places).items()}
+        fill = random.Random(f"{seed} {fault['array']} {fault['site']} {fault['stuck']} {fault['captures']} "
+                             + " ".join(f"{name}={value}" for name, value in fault["settings"]))
         for chain in chains:
             index = chain["index"]
-            word = "".join(str(bits.get((index, position), generator.getrandbits(1)))
+            word = "".join(str(bits.get((index, position), fill.getrandbits(1)))
                            for position in reversed(range(chain["flops"])))
             lines.append(f"  for (int j = 0; j < {chain['flops']}; j++) "
                          f"load_bit[{number}][{index}][j] = {chain['flops']}'b{word} >> j;")
