@@ -67,14 +67,15 @@ transistor_marks = shapes(26)
 # (M5Fil.h). The tiles lie along each layer's direction
 # and are small, so that they fit between the routes and Metal1 fits between
 # the rails of a filler row. No tile is narrower than the filler width of
-# 1 um. Metal2, the emptiest layer, gets a second pass of square tiles in what
-# the first one left, and all its tiles stand at the least space of MFil.c
-# for the global density of M2.j.
+# 1 um. Metal2 to Metal4 get a second pass of square tiles in what the first
+# one left, and their tiles stand at the least space of MFil.c, for the
+# global density of M2.j and for the 800 um windows of the 2,409 um die,
+# where the SRAMs take a larger share and Metal3 came to 22.4% (M3Fil.h).
 METALS = [
     ("Metal1", 8, [(3.0, 1.0)], 0.5, 0.6, False, False),
-    ("Metal2", 10, [(1.0, 2.5), (1.0, 1.0)], 0.42, 0.42, True, False),
-    ("Metal3", 30, [(3.0, 1.0)], 0.5, 0.6, False, False),
-    ("Metal4", 50, [(1.0, 3.0)], 0.5, 0.6, False, False),
+    ("Metal2", 10, [(1.0, 4.0), (1.0, 1.0)], 0.42, 0.42, True, False),
+    ("Metal3", 30, [(3.0, 1.0), (1.0, 1.0)], 0.42, 0.42, False, False),
+    ("Metal4", 50, [(1.0, 3.0), (1.0, 1.0)], 0.42, 0.42, False, False),
     ("Metal5", 67, [(3.0, 1.0)], 0.5, 0.6, False, True),
 ]
 for name, layer, tiles, space, gap, into_pads, over_macros in METALS:
