@@ -358,6 +358,10 @@ equiv-test-mode: $(EQUIV_REF)/ref.v $(FINAL_NETLIST) tools/equiv.yaml
 	$(call equiv_job,$(EQUIV_TEST_MODE),equivalence in test_mode$(comma) final netlist); \
 		exit $$status
 
+# The ungated netlist is named here too, since gatesim.mk is read after this
+# file and a prerequisite takes the name as the file is read.
+RELEASE_NETLIST ?= $(PECTOLITE_BUILD)/ungated/6_place.v
+
 equiv-test-mode-bad: $(EQUIV_REF)/ref.v $(RELEASE_NETLIST) tools/equiv.yaml
 	$(call equiv_test_mode_run,$(RELEASE_NETLIST),$(EQUIV_TEST_MODE)_bad)
 	$(call equiv_job,$(EQUIV_TEST_MODE)_bad,equivalence in test_mode$(comma) ungated netlist (1 expected)); \
