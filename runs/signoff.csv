@@ -4,20 +4,20 @@ pectolite,bench_mbist_cycles,10248
 pectolite,bench_peak_end_ns,1.14501e+06
 pectolite,bench_peak_start_ns,1.08879e+06
 pectolite,bench_report_latency_cycles,27338
-pectolite,cell_area_um2,955730
-pectolite,core_area_um2,3.17136e+06
-pectolite,die_area_um2,6.16032e+06
-pectolite,excepted_endpoints,10018
+pectolite,cell_area_um2,769298
+pectolite,core_area_um2,2.91231e+06
+pectolite,die_area_um2,5.80328e+06
+pectolite,excepted_endpoints,9406
 pectolite,exceptions,20
-pectolite,hold_slack_ns,0.092648
+pectolite,hold_slack_ns,0.098455
 pectolite,max_delays_ns,245
 pectolite,multicycles,9
 pectolite,period_ns,7.5
-pectolite,power_mw,100.027
-pectolite,setup_slack_ns,0.512781
-pectolite,synth_cells,48121
-pectolite,timed_endpoints,73576
-pectolite,wire_length_um,3.93574e+06
+pectolite,power_mw,69.4645
+pectolite,setup_slack_ns,0
+pectolite,synth_cells,38070
+pectolite,timed_endpoints,55455
+pectolite,wire_length_um,3.08606e+06
 pectolite_eco,bench_frame_cycles,32768
 pectolite_eco,bench_mbist_cycles,10248
 pectolite_eco,bench_peak_end_ns,1.14501e+06
