@@ -71,3 +71,32 @@ clock enable stuck at 1, the divider owner bit and the tracker's
 
 Not checked here: DRC, LVS, power and drop on R1 to R6, which the whole
 sign-off run judges.
+
+Clean-checkout sign-off of R6
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of ecd26a2 with
+an empty build folder and the locked limits beside it. The layout is R6.
+The sign-off run ended SIGNOFF FAIL with 28 checks passed, among them slack
+(84 of 84, setup 0.000 ns, hold +0.098 ns), electrical, lvs, equiv, rtl,
+crossings, gatesim, mutants, power, ir and goals, and two failed:
+
+* drc, 3 of 6 items: the density windows of Metal2 (23.807% and 24.897%),
+  Metal3 (22.381% and 22.620%) and Metal4 (23.385%) against 25%, in the 800
+  um windows from (800, 800) and (1,200, 800) um. The SRAMs take more of
+  those windows on the smaller die, and fill stays off them below Metal5.
+  Metal3 and Metal4 now take a second pass of square tiles at the least fill
+  space (27d8fc4), and the kit's density deck on the new fill of R6 reports
+  only Metal2, at 23.787% in the first window. Longer Metal2 tiles gained
+  nothing there, so the free Metal2 in that window is already filled.
+* faults: the two new patches lacked the first lines that say they are
+  deliberate test bugs (fixed in 27d8fc4).
+
+Its own-check branch failed on the capture check, whose next_peak stuck-at-1
+patterns were not detected when the other lists ran ahead of them (each
+pattern's unset bits came from one stream shared by all lists; fixed in
+8ba02f3, after which all 446 are detected on R6's netlist), and on
+equiv-test-mode-bad, whose ungated netlist was not a prerequisite in a
+clean build (141f243). The figures of this run renewed runs/signoff.csv.
+A second clean-checkout ``make signoff`` of 5bc130f was started with these
+fixes; its result is not recorded here. The release run was not started.
