@@ -83,12 +83,14 @@ crossings, gatesim, mutants, power, ir and goals, and two failed:
 
 * drc, 3 of 6 items: the density windows of Metal2 (23.807% and 24.897%),
   Metal3 (22.381% and 22.620%) and Metal4 (23.385%) against 25%, in the 800
-  um windows from (800, 800) and (1,200, 800) um. The SRAMs take more of
-  those windows on the smaller die, and fill stays off them below Metal5.
-  Metal3 and Metal4 now take a second pass of square tiles at the least fill
-  space (27d8fc4), and the kit's density deck on the new fill of R6 reports
-  only Metal2, at 23.787% in the first window. Longer Metal2 tiles gained
-  nothing there, so the free Metal2 in that window is already filled.
+  um windows from (800, 800) and (1,200, 800) um, which lie over band beta
+  and the central channel. Metal3 and Metal4 now take a second pass of
+  square tiles at the least fill space (27d8fc4), and the kit's density deck
+  on the new fill of R6 reports only Metal2, at 23.787% in the first window.
+  The SRAMs hold 2.9% of that window, and Metal2 with its fill covers 23.5%
+  of the rest: beta's routes leave few gaps wide enough for a 1 um tile at
+  the 0.42 um fill space, and longer Metal2 tiles gained nothing. Not tried:
+  more Metal2 routing through the global route's layer adjustment.
 * faults: the two new patches lacked the first lines that say they are
   deliberate test bugs (fixed in 27d8fc4).
 
