@@ -176,6 +176,7 @@ $(MBIST_STUCK_CASES): %: tests/cases/%/plusargs.txt tests/cases/%/expected.txt $
 CAPTURE_FAULTS ?= $(wildcard tests/capture/*.txt)
 CAPTURE_BENCH = tb/gate/capture_fault_tb.sv tb/gate/sram_macro_stubs.sv $(GATE_MODELS)
 CAPTURE_LINES = '^(DETECTED|UNDETECTED|PASS|FAIL|capture_faults)'
+CAPTURE_TIMEOUT ?= 2400
 
 .PHONY: capture-faults capture-faults-bad
 
@@ -185,7 +186,8 @@ define capture_run
 		> $(LOGS)/$(2).log
 	cat $(LOGS)/$(2).log
 	start=$$(date +%s); \
-		$(GATE_RUN) --top capture_fault_tb +incdir+$(GATESIM)/$(2) $(CAPTURE_BENCH) $(FINAL_NETLIST) \
+		timeout $(CAPTURE_TIMEOUT) $(POPPY) $(GATE_LIBRARY) --top capture_fault_tb +incdir+$(GATESIM)/$(2) \
+		$(CAPTURE_BENCH) $(FINAL_NETLIST) \
 		>> $(LOGS)/$(2).log 2>&1; status=$$?; \
 		grep -E $(CAPTURE_LINES) $(LOGS)/$(2).log; \
 		echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s"; echo $$status > $(GATESIM)/$(2)/status
