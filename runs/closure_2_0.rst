@@ -100,5 +100,13 @@ pattern's unset bits came from one stream shared by all lists; fixed in
 8ba02f3, after which all 446 are detected on R6's netlist), and on
 equiv-test-mode-bad, whose ungated netlist was not a prerequisite in a
 clean build (141f243). The figures of this run renewed runs/signoff.csv.
-A second clean-checkout ``make signoff`` of 5bc130f was started with these
-fixes; its result is not recorded here. The release run was not started.
+The second clean-checkout ``make signoff`` ran on 5bc130f with these fixes
+and rebuilt R6. Its sign-off run ended SIGNOFF FAIL with 29 checks passed,
+faults among them, and drc failed on one item, M2Fil.h at (1,200, 1,200),
+the window that signoff/pending lists. In its own-check branch every own
+check and every bad input passed, and then ``equiv-test-mode`` was left
+undecided by the equivalence checker (88 compare points, its budget of
+1,800 s exhausted) while a CI run shared the machine; the same check on
+main's build of the same layout had proved equal in 372 s. The branch
+stopped there, so ``equiv-normal`` and the bad inputs of the equivalence
+checks did not run in it. The release run was not started.
