@@ -67,18 +67,69 @@ transistor_marks = shapes(26)
 # (M5Fil.h). The tiles lie along each layer's direction
 # and are small, so that they fit between the routes and Metal1 fits between
 # the rails of a filler row. No tile is narrower than the filler width of
-# 1 um. Metal2 to Metal4 get a second pass of square tiles in what the first
+# 1 um. Metal3 and Metal4 get a second pass of square tiles in what the first
 # one left, and their tiles stand at the least space of MFil.c, for the
 # global density of M2.j and for the 800 um windows of the 2,409 um die,
 # where the SRAMs take a larger share and Metal3 came to 22.4% (M3Fil.h).
+#
+# Metal2 then fills by shape what its tiles left (the last field): a grid
+# of tiles fits few of the gaps that the upright Metal2 routes leave between
+# them, and the window over band beta's logic stayed at 23.8% with two tile
+# passes (M2Fil.h, layout R6). What is left is cut into cells by lanes of the
+# least filler space, and in each cell what a 1 um square can cover becomes
+# one fill shape (see shape_fill below).
 METALS = [
-    ("Metal1", 8, [(3.0, 1.0)], 0.5, 0.6, False, False),
-    ("Metal2", 10, [(1.0, 4.0), (1.0, 1.0)], 0.42, 0.42, True, False),
-    ("Metal3", 30, [(3.0, 1.0), (1.0, 1.0)], 0.42, 0.42, False, False),
-    ("Metal4", 50, [(1.0, 3.0), (1.0, 1.0)], 0.42, 0.42, False, False),
-    ("Metal5", 67, [(3.0, 1.0)], 0.5, 0.6, False, True),
+    ("Metal1", 8, [(3.0, 1.0)], 0.5, 0.6, False, False, False),
+    ("Metal2", 10, [(1.0, 4.0)], 0.42, 0.42, True, False, True),
+    ("Metal3", 30, [(3.0, 1.0), (1.0, 1.0)], 0.42, 0.42, False, False, False),
+    ("Metal4", 50, [(1.0, 3.0), (1.0, 1.0)], 0.42, 0.42, False, False, False),
+    ("Metal5", 67, [(3.0, 1.0)], 0.5, 0.6, False, True, False),
 ]
-for name, layer, tiles, space, gap, into_pads, over_macros in METALS:
+
+# Filler limits of the kit's rules: least width (MFil.a1), largest extent
+# (MFil.a2) and least space between fill shapes (MFil.b).
+FILL_WIDTH = 1.0
+FILL_EXTENT = 5.0
+FILL_SPACE = 0.42
+
+
+def shape_fill(name, layer, allowed):
+    """Fill what a 1 um square can cover of `allowed`, in cells of at most
+    FILL_EXTENT a side, and drop every shape that would still break the
+    filler width or space (a narrow neck left between two cells, or two
+    shapes meeting at a corner)."""
+    pitch = um(FILL_EXTENT)
+    lane = um(FILL_SPACE)
+    box = allowed.bbox()
+    lanes = db.Region()
+    x = box.left - box.left % pitch
+    while x <= box.right + pitch:
+        lanes.insert(db.Box(x - lane, box.bottom - pitch, x, box.top + pitch))
+        x += pitch
+    y = box.bottom - box.bottom % pitch
+    while y <= box.top + pitch:
+        lanes.insert(db.Box(box.left - pitch, y - lane, box.right + pitch, y))
+        y += pitch
+    cells = allowed - lanes
+    cells.min_coherence = True
+    half = um(FILL_WIDTH / 2)
+    fill = cells.sized(-half).sized(half) & cells
+    fill.min_coherence = True
+    bad = fill.interacting(fill.width_check(um(FILL_WIDTH)).polygons(1))
+    bad += fill.interacting(fill.notch_check(lane).polygons(1))
+    # Shapes closer than the filler space to another shape (corner to corner
+    # too) grow into one cluster at just under half that space.
+    grown = fill.sized((lane - 2) // 2)
+    bad += fill.interacting(grown.interacting(fill, 2))
+    fill -= bad
+    fill = fill.with_bbox_max(None, um(FILL_EXTENT))
+    cell = layout.create_cell(f"fill_{name}_shapes")
+    cell.shapes(layout.layer(layer, 22)).insert(fill)
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    print(f"{name}: {fill.count()} fill shapes, {bad.count()} dropped")
+
+
+for name, layer, tiles, space, gap, into_pads, over_macros, by_shape in METALS:
     start = time.time()
     existing = shapes(layer) + shapes(layer, 2)
     allowed = area - existing.sized(um(space)) - shapes(layer, 23) - no_metal_fill - transistor_marks.sized(um(1.0))
@@ -86,11 +137,14 @@ for name, layer, tiles, space, gap, into_pads, over_macros in METALS:
         allowed -= pad_ring
     if not over_macros:
         allowed -= macros
+    open_area = allowed
     for number, (width, height) in enumerate(tiles):
         tile = tile_cell(f"fill_{name}_{number}", [((layer, 22), (gap / 2, gap / 2, gap / 2 + width, gap / 2 + height))])
         remaining = db.Region()
         top.fill_region(allowed, tile.cell_index(), db.Box(0, 0, um(width + gap), um(height + gap)), None, remaining)
         allowed = remaining
+    if by_shape:
+        shape_fill(name, layer, open_area - shapes(layer, 22).sized(um(gap)))
     print(f"{name}: filled in {time.time() - start:.0f} s")
 
 # ACTIV AND GATPOLY
