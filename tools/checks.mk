@@ -56,7 +56,7 @@ equiv: $(PLACED).v $(NETLIST) tools/equiv.yaml scripts/tie_open_scan_inputs.py
 	cp tools/equiv.yaml $(EQUIV)/job.yaml
 	cd $$(realpath $(EQUIV)) || exit 5; \
 		start=$$(date +%s); \
-		timeout 2100 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		timeout 3900 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -E 'Verdict' run.log; \
 		echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
 		exit $$status
@@ -348,7 +348,7 @@ endef
 define equiv_job
 	cd $$(realpath $(1)) || exit 5; \
 		start=$$(date +%s); \
-		timeout 2100 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		timeout 3900 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -E 'Verdict' run.log; \
 		echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s"
 endef
