@@ -13,7 +13,7 @@ STAGE = DESIGN_DIR=$(PECTOLITE_BUILD) NETLIST=$(NETLIST)
 EXTRACT = EXTRACT_ARGS=-allow_connection_faults
 LOGS = $(PECTOLITE_BUILD)/logs
 
-.PHONY: synth floorplan place cts route finish gds views check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route finish gds views tester-hold check-floorplan check-floorplan-bad FORCE
 
 # SYNTHESIS
 
@@ -175,6 +175,24 @@ $(VIEWS)/pectolite_chip_%.sdc: $(PECTOLITE_BUILD)/final.odb flow/handoff_mode.tc
 $(VIEWS)/pectolite_chip.gds: $(PECTOLITE_BUILD)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
+
+# Hold between the tester's clocks in scan shift and capture, for the
+# integration notes (Test, Tester timing): one run a mode and corner on the
+# hand-off parasitics, each pair of clocks with its worst path.
+TESTER_HOLD = $(PECTOLITE_BUILD)/tester_hold.txt
+
+tester-hold: $(TESTER_HOLD)
+	sort -k8 -g $< | head -3
+
+$(TESTER_HOLD): $(PECTOLITE_BUILD)/final.odb flow/tester_hold.tcl flow/views.tcl $(wildcard constraints/*.sdc) \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pectolite_chip_$(corner).spef)
+	rm -f $@.tmp
+	for mode in shift capture; do for corner in $(VIEW_CORNERS); do \
+		$(STAGE) TESTER_HOLD_MODE=$$mode TESTER_HOLD_CORNER=$$corner $(LAYPNR) \
+			-log $(LOGS)/tester_hold_$${mode}_$$corner.log flow/tester_hold.tcl > /dev/null || exit 1; \
+		grep '^tester_hold ' $(LOGS)/tester_hold_$${mode}_$$corner.log >> $@.tmp || exit 1; \
+	done; done
+	mv $@.tmp $@
 
 # FLOORPLAN CHECK
 
