@@ -33,9 +33,10 @@ Clocks and reset
 Board loads and timing
 ----------------------
 
-The released layout L16 (flow of commit 43793b7, final DEF) was signed off
-at the slow, typical and fast corners under the board conditions below
-(runs/, Closure, Release run), so the board must keep within them. Every
+Release 2.0's layout R6 (commit f6c440b, final DEF) was signed off at the
+slow, typical and fast corners under the board conditions below
+(runs/closure_2_0.rst), with the same constraints as release 1.x's layout
+L16, so the board must keep within them. Every
 budget counts against the clock edge at its own pad.
 
 ============================= ===================================================
@@ -86,7 +87,8 @@ rst_n, trst_n      none     asynchronous                   static, 20 ns from th
 
 The budgets of normal operation follow the interface description (Pads). The
 loads, the edge rate, the minimum budgets of the SPI, irq and JTAG pins and the
-scan test figures come from the constraints that L16 was signed off with.
+scan test figures come from the constraints that R6 and L16 were signed off
+with.
 
 tdo is driven only in Shift-IR and Shift-DR, and never in test_mode. The scan
 test constraints take the undriven pin as resting at 0, so the board or the
@@ -109,36 +111,39 @@ Test
 ----
 
 The die has six scan chains, and memory BIST for the twelve SRAM macros
-behind the TAP. The figures below are those of the released layout L16
-(flow of commit 43793b7, final DEF). Pad numbers count clockwise from the
-south-west corner, 1 to 64, as in doc/pad_list.csv, which
-``scripts/pad_list.py`` writes from L16's final DEF.
+behind the TAP. The figures below are those of release 2.0's layout R6
+(commit f6c440b, final DEF) unless they name L16, the layout of releases
+1.0.1 and 1.1. Pad numbers count clockwise from the south-west corner, 1 to
+64, as in doc/pad_list.csv, which ``scripts/pad_list.py`` writes from R6's
+final DEF; every pad keeps the number that it had in L16.
 
 Scan chains
 ~~~~~~~~~~~
 
 test_mode high selects scan. The chains run from six North pads to six South
-pads, and all six are 1,258 flops long. The chains below are L16's, traced
-through its final DEF by ``make scan-chains``:
+pads. Chain 0 is 738 flops long and the others 737, where L16's were all
+1,258: release 2.0 holds its per-pen words and lane vectors in latch arrays,
+which are not on the chains (specification, Test modes). The chains below
+are R6's, traced through its final DEF by ``make scan-chains``:
 
 ===== ==================== ================== ===== =======
 chain scan in              scan out           flops lockups
 ===== ==================== ================== ===== =======
-0     adc_b_data[0], N 17  afe_ctrl[0], S 49  1,258 3
-1     adc_b_data[1], N 31  afe_ctrl[1], S 64  1,258 1
-2     adc_b_data[2], N 18  afe_ctrl[2], S 51  1,258 1
-3     adc_b_data[3], N 29  afe_ctrl[3], S 62  1,258 1
-4     adc_b_data[4], N 20  afe_ctrl[4], S 53  1,258 1
-5     adc_b_data[5], N 28  afe_ctrl[5], S 60  1,258 1
+0     adc_b_data[0], N 17  afe_ctrl[0], S 49  738   3
+1     adc_b_data[1], N 31  afe_ctrl[1], S 64  737   1
+2     adc_b_data[2], N 18  afe_ctrl[2], S 51  737   1
+3     adc_b_data[3], N 29  afe_ctrl[3], S 62  737   1
+4     adc_b_data[4], N 20  afe_ctrl[4], S 53  737   1
+5     adc_b_data[5], N 28  afe_ctrl[5], S 60  737   1
 ===== ==================== ================== ===== =======
 
-In L16, chain 0 holds 147 tck flops, the first two on the falling edge,
-then 71 spi_sclk, 331 adc_clk and 709 core_clk flops. Chains 1 to 5 begin
-with one adc_clk flop of the lane B receiver, followed by 1,257 core_clk
-flops. That is 7,548 flops in all.
+In R6, chain 0 holds 147 tck flops, the first two on the falling edge,
+then 71 spi_sclk, 331 adc_clk and 189 core_clk flops. Chains 1 to 5 begin
+with one adc_clk flop of the lane B receiver, followed by 736 core_clk
+flops. That is 4,423 flops in all, against L16's 7,548.
 
 A lockup latch sits at every change of clock. Flops are counted from 0 at the
-scan input. The positions are those of L16 (flow of commit 43793b7), read
+scan input. The positions are those of R6 (commit f6c440b), read
 from its chain report (``scan_chains.txt`` in the build folder), which
 ``make scan-chains`` found equal, element by element, to the chains in the
 final DEF.
@@ -146,27 +151,26 @@ final DEF.
 ============= ===== =================== ============================================
 latch         chain clocks              between flops
 ============= ===== =================== ============================================
-scan_lockup_0 0     tck to spi_sclk     146 (``u_core.u_tap.dr_shift[41]``) and 147
-scan_lockup_1 0     spi_sclk to adc_clk 217 (``u_core.u_spi.req_addr[2]``) and 218
-scan_lockup_2 0     adc_clk to core_clk 548 (``u_core.u_rst_adc.u_sync.stage2_q``)
-                                        and 549
+scan_lockup_0 0     tck to spi_sclk     146 (``u_core.u_tap.dr_shift[91]``) and 147
+scan_lockup_1 0     spi_sclk to adc_clk 217 (``u_core.u_spi.miso_q``) and 218
+scan_lockup_2 0     adc_clk to core_clk 548 (``u_core.u_afe.afe_q[0]``) and 549
 scan_lockup_3 1     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[3]``) and 1
-scan_lockup_4 2     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[7]``) and 1
-scan_lockup_5 3     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[2]``) and 1
-scan_lockup_6 4     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[6]``) and 1
-scan_lockup_7 5     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[8]``) and 1
+scan_lockup_4 2     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[4]``) and 1
+scan_lockup_5 3     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[7]``) and 1
+scan_lockup_6 4     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[2]``) and 1
+scan_lockup_7 5     adc_clk to core_clk 0 (``u_core.u_rx_b.data_q[5]``) and 1
 ============= ===== =================== ============================================
 
 Each latch is open while the clock of the flop before it is low, so it holds
 that flop's bit across the change of clock and takes no shift cycle. A bit
-applied at a scan input therefore appears at its scan output 1,258 cycles
-later. Chain 0's first flop (``u_core.u_tap.tdo_en``) samples on the falling
+applied at a scan input therefore appears at its scan output 738 cycles
+later on chain 0 and 737 cycles later on the others. Chain 0's first flop (``u_core.u_tap.tdo_en``) samples on the falling
 edge of tck, 20 ns after the rise, which the 13.5 ns input budget covers.
 
 Scan pins
 ~~~~~~~~~
 
-The tester holds these pins during shift and capture (pads of L16, from
+The tester holds these pins during shift and capture (pads of R6, from
 doc/pad_list.csv):
 
 ================== ============ ================== ==================
@@ -206,7 +210,13 @@ tdo                E 35         not driven         not driven
   on every pulse.
 * The SRAM output registers load 0 in test_mode, so the macros read as 0 in
   capture.
-* In release 1.1 (the ECO) the macros are quiet in scan test. Each SRAM
+* In release 2.0 the per-pen words and lane vectors are latch arrays, which
+  are not on the chains. No word opens while scan_en is high, so shift
+  leaves them as they were, and in capture their write enables and
+  addresses and their read addresses come from flops on the chains
+  (specification, Latch arrays in test_mode). MBIST does not reach them,
+  and their contents after scan test are unknown.
+* In release 1.1 (the ECO) and release 2.0 the macros are quiet in scan test. Each SRAM
   wrapper holds the macro's MEN, WEN, REN, BIST_EN, BIST_MEN, BIST_WEN and
   BIST_REN low while test_mode is high, in shift and in capture, so the
   macros are neither written nor switched between ports and add no current
@@ -235,14 +245,19 @@ Tester timing
   changes are not timed. scan_en is changed with every clock at rest. Its
   settling time through the scan enable tree was not measured.
 * The constraints take the clock pads as in phase with 0.05 ns of hold
-  uncertainty. On L16 (flow of commit 43793b7) the worst hold slack between
-  two of the tester's clocks in shift and capture is +0.174 ns, at the fast
-  corner from adc_clk into core_clk (``u_core.u_rx_a.u_fifo.storage[0][14]``
-  to ``u_core.u_corr.overflow``). It was measured on the database and
-  parasitics of the release run, for every pair of clocks at the three
-  corners. Skew between the tester's clock edges at the pads uses up this
-  margin once it exceeds the 0.05 ns, so it must stay below 0.224 ns. The
-  binding case is core_clk arriving after adc_clk.
+  uncertainty. On R6 the worst hold slack between two of the tester's
+  pulsed clocks in shift and capture is +0.299 ns, at the fast corner from
+  adc_clk into core_clk (``u_core.u_rx_a.u_fifo.wgray[0]`` to the first
+  stage of its synchronizer). ``make tester-hold`` measured it on R6's
+  final database and hand-off parasitics, for every pair of clocks, one
+  mode and corner a run (``tester_hold.txt`` in the build folder). Skew
+  between the tester's clock edges at the pads uses up this margin once it
+  exceeds the 0.05 ns, so it must stay below 0.349 ns (0.224 ns on L16,
+  whose worst case was +0.174 ns). The binding case is core_clk arriving
+  after adc_clk. The smallest slack of all pairs, +0.166 ns from spi_cs
+  (the SPI hold latch's clock on spi_cs_n) into spi_sclk, is a removal
+  check on the SPI shift registers, which does not switch while the tester
+  holds spi_cs_n low.
 
 The scan shift testbench changes its scan inputs 10 ns before the rising edge
 and strobes 5 ns before it. It has no delays, so it checks the connections of
@@ -254,11 +269,12 @@ Scan procedure
 1. With the clocks at rest, set test_mode and scan_en high, rst_n and trst_n
    high, and spi_cs_n high.
 2. Lower spi_cs_n at least one test cycle later.
-3. Shift 1,258 cycles to load all six chains together while the previous
-   result is unloaded. At 25 MHz that is 50.32 us a load (computed).
+3. Shift 738 cycles to load all six chains together while the previous
+   result is unloaded (1,258 in L16). At 25 MHz that is 29.52 us a load
+   (computed).
 4. Lower scan_en, apply the capture pulses, and raise scan_en again before
    the next shift.
-5. To leave scan test in release 1.1, raise spi_cs_n, pull rst_n and trst_n
+5. To leave scan test in release 1.1 and 2.0, raise spi_cs_n, pull rst_n and trst_n
    low while test_mode is still high, lower test_mode and scan_en, and
    release the resets after at least 60 ns with core_clk and adc_clk
    running. The resets clear the port and MBIST registers while the macro
@@ -267,19 +283,22 @@ Scan procedure
    running. Every flop holds pattern data, and the reset synchronizers return
    to the reset path when test_mode falls.
 
-On the final netlist of L16 (flow of commit 43793b7) the scan shift
-testbench shifted 3,966 cycles (three phases of 1,258 + 64 cycles), and every
-chain returned its input after exactly 1,258 cycles with every flop holding
-the bit of its place in the chain report. tdo stayed undriven. The run was
-part of the clean-checkout ``make signoff`` of commit 8a4e3f0, which builds
-the same final netlist (runs/, Netlist simulations). We have no ATPG patterns
-yet, so capture was not simulated on the netlist, and fault coverage, pattern
-count and test time were not measured.
+On the final netlist of R6, in the clean-checkout ``make signoff`` of
+commit f6c440b, the scan shift testbench shifted 2,406 cycles (three phases
+of 738 + 64 cycles), and every chain returned its input after exactly its
+length (738 or 737 cycles) with every flop holding the bit of its place in
+the chain report. tdo stayed undriven. On L16 the same run shifted 3,966
+cycles (three phases of 1,258 + 64). Capture was simulated on R6's netlist
+only for the latch arrays: ``make capture-faults`` forced 446 stuck faults
+on their enables, selects and latches, and each changed what the chains
+unloaded. We have no ATPG patterns yet, so fault coverage, pattern count and
+test time were not measured.
 
 ::
 
-    PASS chain 0: 1258 flops and 3 lockups shift in 1258 cycles, 2708 bits unchanged
-    PASS scan_shift: 6 chains, 3966 cycles
+    PASS chain 0: 738 flops and 3 lockups shift in 738 cycles, 1668 bits unchanged
+    PASS scan_shift: 6 chains, 2406 cycles
+    PASS capture_faults: 446 faults detected
 
 Memory BIST
 ~~~~~~~~~~~
@@ -358,11 +377,12 @@ cycles of a run (76.86 us at 133.33 MHz) and poll from then on. The limit is
 that is not done by then fails. A run stops the correlator and processing, and
 the frames it meets are not reported.
 
-On the final netlist of L16 (flow of commit 43793b7), with core_clk at
-133.33 MHz and tck at 10 MHz, in the same clean-checkout ``make signoff``:
+On the final netlist of R6, with core_clk at 133.33 MHz and tck at 10 MHz,
+in the same clean-checkout ``make signoff`` of f6c440b (the figures equal
+those of L16's netlist):
 
 ======================================= ==================================
-figure                                  L16 final netlist
+figure                                  R6 final netlist
 ======================================= ==================================
 core cycles from start to done          10,333, seen at the pins
 run length in MBIST_STATUS              10,248 core cycles, 10,240 of them
@@ -374,7 +394,7 @@ macros                                  12 of 12 pass, each at address 0
 
 The start-to-done count is taken at the poll that sees done, so it can be up
 to one poll (80 core cycles) late. With one cell of B3 stuck at 1 at address
-77 in the SRAM model, the same run on L16 reads
+77 in the SRAM model, the same run on R6 reads
 ``0x0a020000001340000000000000000401``, that is done, fail bit 10 (B3) and 77
 in bits 85:78, and the other eleven macros pass.
 
@@ -382,7 +402,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/pectolite/views``. Those of release 1.1 are made at its commit
+``build/pectolite/views``; at main and from commit f6c440b on they are
+R6's, the layout of release 2.0. Those of release 1.1 are made at its commit
 (README, Releases), where ``make views`` writes the ECO's views into
 ``build/eco/views``, and its netlist views hold the ECO's 96 added cells.
 Each timing view is made in a run of its own with
