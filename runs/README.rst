@@ -51,7 +51,8 @@ R3   word gate inverter moved up    route    -0.068    -0.28  0.101    n/a      
 R4   setup after hold in the ECO    route    0.000     0      0.101    n/a          0     n/a
 R5   plain latch words, e8e8a0e     route    -0.058    -0.06  0.098    n/a          0     n/a
 R6   delay cells behind latch       GDS      0.000     0      0.098    1705 edges   0     1.80 mm2, 62 %
-     reads, a0a958b
+     reads, a0a958b; from e5d0650
+     with Metal2 fill by shape
 ==== ============================== ======== ========= ====== ======== ============ ===== ===================
 
 L4 and L5 were stopped at the flow's report (slow corner, extracted), so
@@ -75,7 +76,9 @@ overflow count; it was judged by its own whole sign-off and release run.
 L15a is
 the flow's own report, and L15b stopped at global routing with congestion.
 R1 and R2 are the flow's report, R3 to R6 sign-off's slack and electrical
-checks; R6 is the layout of release 2.0's clean-checkout ``make signoff``.
+checks; R6 is the layout of release 2.0's clean-checkout ``make signoff``
+runs, the fourth of which (f6c440b, with the Metal2 fill by shape of
+e5d0650) passed, as did the release run that followed it.
 
 Records: ``first_route.rst`` (L1, L2), ``scan_test_hold.rst`` (L3 to L6),
 ``scan_inputs.rst`` (the chain starts), ``signoff.rst`` (L7),
@@ -94,9 +97,9 @@ layout and closure) and ``clock_gate_groups.csv`` (the clock gates that
 synthesis adds, written by scripts/clock_gate_groups.py).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
-committed as written. Its figures are those of L16, written at commit 50df807
-by a run with ``--only`` and ``--record``, and equal to those that the
-clean-checkout ``make signoff`` runs of 8a4e3f0 and b80aa36 wrote. The
-pectolite_eco rows were written at commit 58d08cd by a run with ``--only``
-and ``--record``; the ECO's whole sign-off and release runs of release 1.1
-matched them (record, 21 of 21).
+committed as written. Its pectolite rows are those of release 2.0's layout
+R6, written by the clean-checkout ``make signoff`` of ecd26a2 and written
+again, unchanged, by those of 0063122 and f6c440b. The pectolite_eco rows
+were written at commit 58d08cd by a run with ``--only`` and ``--record``;
+the ECO's whole sign-off and release runs of release 1.1 matched them
+(record, 21 of 21).

@@ -110,3 +110,83 @@ undecided by the equivalence checker (88 compare points, its budget of
 main's build of the same layout had proved equal in 372 s. The branch
 stopped there, so ``equiv-normal`` and the bad inputs of the equivalence
 checks did not run in it. The release run was not started.
+
+Metal2 fill by shape
+--------------------
+
+The Metal2 window over band beta stayed under 25% because the upright Metal2
+routes leave gaps of every width, and a grid of 1 um tiles at the 0.42 um
+fill space lands in few of them. Measured on the final GDS of R6 in 100 um
+squares of that window, the routes cover 10.9% and the tiles 12.9%, while
+the area that is at least 0.42 um from any Metal2 and wide enough for a 1 um
+square covers about 25% of a square such as (1,100, 1,400). From e5d0650
+the fill script keeps one pass of 1 x 4 um tiles and then fills by shape
+what they leave: that area is cut into 5 um cells by lanes of 0.42 um, in
+each cell what a 1 um square can cover becomes one fill shape, and a shape
+that would still break the filler width or space (a neck between two cells,
+two shapes meeting at a corner) is dropped.
+
+On the merged GDS of R6 the script drew 60,094 shapes and dropped 1,919.
+Metal2 density, by the kit's density deck on that final GDS (388 s, no
+marker) and by 800 um windows at a 400 um step:
+
+=============================== ========= =========
+Metal2                          R6 tiles  R6 shapes
+=============================== ========= =========
+window (800, 800) to (1,600,    23.8%     34.4%
+1,600) um, least window
+most in any window              47.5%     50.0%
+whole die (M2.j 35%, M2.k 60%)  39.3%     43.4%
+=============================== ========= =========
+
+The other layers are filled as before. The whole sign-off below judged the
+filler width, space and extent rules and every density rule on this fill.
+
+Third clean-checkout sign-off of R6
+-----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of 0063122
+(the new fill and an equivalence budget of 3,600 s) with an empty build
+folder and the locked limits beside it, and rebuilt R6. The sign-off run
+passed every drc rule, and failed drc only on the pending row, under which
+nothing failed any more. Its own-check branch passed, both equivalence runs
+included. The row was removed (f6c440b).
+
+The fourth, on a clean clone of f6c440b, ran from 00:13 to 01:25 UTC
+(about 4,290 s) and ended ``make signoff: passed``::
+
+    PASS  slack        84 of 84 items passed, 155 s
+    PASS  lvs          26 of 26 items passed, 2040 s
+    PASS  drc          3 of 3 items passed, 3089 s
+    PASS  faults       16 of 16 items passed, 182 s
+    SIGNOFF PASS pectolite: 30 passed; not applicable: frozen, rebuilt, levels, record
+    sign-off branch: passed
+    own-check branch: passed
+    make signoff: passed
+
+drc ran the kit's 863 rules with density and the extra rules, with no
+marker. Setup slack was 0.000 ns and hold +0.098 ns, as in R6's earlier
+runs, and the 19 figures it recorded equal those in runs/signoff.csv, so
+the file did not change. The MBIST power run passed power and ir. In the
+own-check branch every own check and every bad input passed; the
+equivalence runs took 444 s (test_mode) and 294 s (normal operation) and
+their bad inputs were told apart in 6 s each. A CI run on a clean clone of
+f6c440b shared the machine at a lower priority and passed (3 passed, 0
+failed).
+
+Release run of R6
+-----------------
+
+``signoff run signoff/pectolite.toml --release --out build/signoff_release``
+ran next on the same clone and build of f6c440b, alone on the machine but
+for ``make views`` and ``make tester-hold`` on main's copy of R6, and took
+2,604 s::
+
+    PASS  drc          3 of 3 items passed
+    PASS  faults       18 of 18 items passed, 586 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pectolite: 31 passed; not applicable: frozen, rebuilt, levels
+
+The two faults that are planted only at a release were caught with the
+other sixteen, and the recorded figures matched runs/signoff.csv. With that
+run release 2.0 is signed off on f6c440b.
