@@ -37,21 +37,25 @@ global_route -start_incremental
 # later clock.
 set latch_skew_cell sg13g2_dlygate4sd1_1  ;# about 0.3 ns at the slow corner
 set latch_skew_room 0.8                    ;# ns, slack that the register's own paths keep
-set skewed 0
-foreach end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
-    set start [get_property $end startpoint]
-    set start_cell [get_property $start instance]
-    if {[get_property [get_property $start_cell liberty_cell] name] ne "sg13g2_dlhrq_1"} continue
-    set register [get_property [get_property $end endpoint] instance]
-    if {![string match *dfrbp* [get_property [get_property $register liberty_cell] name]]} continue
-    set clock_pin [get_pins -of_objects $register -filter "direction == input && is_clock"]
-    if {[llength $clock_pin] != 1} continue
-    set onward [find_timing_paths -from $register -path_delay max]
-    if {[llength $onward] && [get_property [lindex $onward 0] slack] < $latch_skew_room} continue
-    insert_buffer -buffer_cell $latch_skew_cell -load_pins $clock_pin -buffer_name latch_skew -net_name latch_skew
-    incr skewed
+# A register that still misses after one delay cell takes a second, as long as
+# its own paths keep the same room.
+foreach pass {1 2} {
+    set skewed 0
+    foreach end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+        set start [get_property $end startpoint]
+        set start_cell [get_property $start instance]
+        if {[get_property [get_property $start_cell liberty_cell] name] ne "sg13g2_dlhrq_1"} continue
+        set register [get_property [get_property $end endpoint] instance]
+        if {![string match *dfrbp* [get_property [get_property $register liberty_cell] name]]} continue
+        set clock_pin [get_pins -of_objects $register -filter "direction == input && is_clock"]
+        if {[llength $clock_pin] != 1} continue
+        set onward [find_timing_paths -from $register -path_delay max]
+        if {[llength $onward] && [get_property [lindex $onward 0] slack] < $latch_skew_room} continue
+        insert_buffer -buffer_cell $latch_skew_cell -load_pins $clock_pin -buffer_name latch_skew -net_name latch_skew
+        incr skewed
+    }
+    puts "registers behind latch reads with a later clock, pass $pass: $skewed"
 }
-puts "registers behind latch reads with a later clock: $skewed"
 
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
