@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/views.tcl
+source flow/spare_cells.tcl
 set design $::env(CHECK_DESIGN)
 set sdc $::env(CHECK_SDC)
 set report_file $::env(CHECK_REPORT)
@@ -120,6 +121,53 @@ foreach inst [$block getInsts] {
     }
 }
 record open_supply_pins [llength $open_supplies] $open_supplies
+
+# SPARES
+
+# Every band needs spare islands, each spare must stand where the list puts
+# it, fixed, with its inputs on tie cells (flop clocks on core_clk) and its
+# outputs open.
+set band_names [lsort -unique [concat [dict keys $band_units] $default_band]]
+set islands [dict create]
+foreach band $band_names { dict set islands $band {} }
+set misplaced {}
+set connected {}
+foreach row [read_spare_list $::env(CHECK_SPARES)] {
+    lassign $row band island name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getPlacementStatus] ne "FIRM"
+        || [$inst getLocation] ne [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]} {
+        lappend misplaced $name
+        continue
+    }
+    if {![dict exists $islands $band]} { dict set islands $band {} }
+    dict lappend islands $band $island
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {$master ne "sg13g2_tielo" && $net ne "NULL"} { lappend connected $name/$pin }
+            continue
+        }
+        if {$net eq "NULL"} {
+            lappend connected $name/$pin
+        } elseif {$pin eq "CLK"} {
+            if {$net ne [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]} { lappend connected $name/$pin }
+        } elseif {![string match spare_*_tie_* [$net getName]]} {
+            lappend connected $name/$pin
+        }
+    }
+}
+set empty_bands {}
+foreach band $band_names {
+    set count [llength [lsort -unique [dict get $islands $band]]]
+    lappend lines [format "%-24s %6d  %s" "spare islands $band" $count {}]
+    if {!$count} { lappend empty_bands $band }
+}
+record bands_without_spares [llength $empty_bands] $empty_bands
+record spares_misplaced [llength $misplaced] $misplaced
+record spares_connected [llength $connected] $connected
 
 # REPORT
 

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/views.tcl
+source flow/spare_cells.tcl
 set results $::env(DESIGN_DIR)
 
 read_corner_views
@@ -59,9 +60,13 @@ set_propagated_clock [all_clocks]
 # falling-edge tck registers behind it came a nanosecond late and tdo missed
 # its budget. Each such inverter is fed from the clock's pad net, moves to its
 # registers and is upsized.
+# Spare inverters have no output net and are left out by the spare list.
 set strong_inverter [$db findMaster sg13g2_inv_4]
+set spares [dict create]
+foreach row [read_spare_list $results/spares.csv] { dict set spares [lindex $row 2] 1 }
 set inverters [lmap inst [$block getInsts] {
-    expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+    expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] && ![dict exists $spares [$inst getName]] ?
+        [$inst getName] : [continue]}
 }]
 foreach name $inverters {
     set inst [$block findInst $name]

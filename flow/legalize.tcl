@@ -3,7 +3,7 @@ source flow/views.tcl
 source flow/bands.tcl
 set results $::env(DESIGN_DIR)
 
-read_db $results/6_stitch.odb
+read_db $results/6_spares.odb
 read_timing_views
 read_sdc constraints/func.sdc
 

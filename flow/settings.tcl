@@ -124,6 +124,27 @@ set scan_enable_pad u_pad_scan_en
 set place_density 0.65
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# SPARES
+
+# An island a cell of about spare_pitch square in each band, so that every
+# point of a band lies within 150 um of one. Its mix covers a fix of a few
+# gates and up to two flops (specification, Spare cells).
+set spare_pitch 212.0               ;# um
+set spare_flop sg13g2_dfrbp_1
+set spare_tie sg13g2_tielo
+set spare_island {
+    sg13g2_dfrbp_1 2
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_and2_1 1
+    sg13g2_or2_1 1
+    sg13g2_inv_1 2
+    sg13g2_mux2_1 1
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_buf_2 1
+}
+
 # CLOCK TREE
 
 set cts_cluster_size 8              ;# the Liberty fanout limit binds clocks too

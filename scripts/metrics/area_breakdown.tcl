@@ -123,6 +123,7 @@ set class_order {
     {synthesized logic}   {}
     {scan flops}          {}
     {tie cells}           {}
+    {spare cells}         {^spare_[a-z]+_[0-9]+_}
     {scan enable tree}    {^(scan_en_(n_)?buf_[0-9]+_[0-9]+|scan_en_inv)$}
     {scan output muxes}   {^scan_out_mux_[0-9]+$}
     {lockup latches}      {^scan_lockup_(tie_)?[0-9]+$}
