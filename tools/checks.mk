@@ -63,24 +63,29 @@ equiv: $(PLACED).v $(NETLIST) tools/equiv.yaml scripts/tie_open_scan_inputs.py
 
 # PLACED DESIGN CHECKS
 
-PLACED_CHECK = $(STAGE) CHECK_SDC=constraints/func.sdc $(CHECK_LAYPNR) flow/check_placed.tcl
+PLACED_CHECK = $(STAGE) CHECK_SDC=constraints/func.sdc CHECK_SPARES=flow/spares.csv $(CHECK_LAYPNR) flow/check_placed.tcl
 
-check-placed: $(PLACED).odb flow/check_placed.tcl
+check-placed: $(PLACED).odb flow/check_placed.tcl flow/spare_cells.tcl flow/spares.csv
 	rm -f $(PLACED)_checks.rpt
 	CHECK_DESIGN=$(PLACED).odb CHECK_REPORT=$(PLACED)_checks.rpt \
 		$(PLACED_CHECK) > $(LOGS)/$(PLACED_STAGE)_checks.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|PASS)' $(LOGS)/$(PLACED_STAGE)_checks.log; exit $$status
 
-check-placed-bad: $(PLACED).odb flow/check_placed.tcl
+check-placed-bad: $(PLACED).odb flow/check_placed.tcl flow/spare_cells.tcl flow/spares.csv
 	sed -f tests/cases/placed_missing_port/edit.sed constraints/func.sdc > $(PECTOLITE_BUILD)/missing_port.sdc
 	! CHECK_DESIGN=$(PLACED).odb CHECK_REPORT=$(PECTOLITE_BUILD)/missing_port.rpt \
-		$(STAGE) CHECK_SDC=$(PECTOLITE_BUILD)/missing_port.sdc $(CHECK_LAYPNR) flow/check_placed.tcl \
+		$(STAGE) CHECK_SDC=$(PECTOLITE_BUILD)/missing_port.sdc CHECK_SPARES=flow/spares.csv $(CHECK_LAYPNR) flow/check_placed.tcl \
 		> $(PECTOLITE_BUILD)/missing_port.txt 2>&1
 	grep -F -f tests/cases/placed_missing_port/expected.txt $(PECTOLITE_BUILD)/missing_port.txt
 	sed -f tests/cases/placed_off_grid_macro/edit.sed $(PLACED).def > $(PECTOLITE_BUILD)/off_grid_macro.def
 	! CHECK_DESIGN=$(PECTOLITE_BUILD)/off_grid_macro.def CHECK_REPORT=$(PECTOLITE_BUILD)/off_grid_macro.rpt \
 		$(PLACED_CHECK) > $(PECTOLITE_BUILD)/off_grid_macro.txt 2>&1
 	grep -F -f tests/cases/placed_off_grid_macro/expected.txt $(PECTOLITE_BUILD)/off_grid_macro.txt
+	sed -f tests/cases/placed_band_without_spares/edit.sed $(PLACED).def > $(PECTOLITE_BUILD)/band_without_spares.def
+	! cmp -s $(PLACED).def $(PECTOLITE_BUILD)/band_without_spares.def
+	! CHECK_DESIGN=$(PECTOLITE_BUILD)/band_without_spares.def CHECK_REPORT=$(PECTOLITE_BUILD)/band_without_spares.rpt \
+		$(PLACED_CHECK) > $(PECTOLITE_BUILD)/band_without_spares.txt 2>&1
+	grep -F -f tests/cases/placed_band_without_spares/expected.txt $(PECTOLITE_BUILD)/band_without_spares.txt
 
 # RESET SIMULATION
 

@@ -9,7 +9,7 @@ HOLD_SHARE_LIMIT ?= 8
 UTILIZATION_BAND ?= $(shell sed -n 's/^set utilization_window {\([0-9. ]*\)}.*/\1/p' flow/settings.tcl)
 ADC_INSERTION_LIMIT ?= 1.5
 CLOCK_FANOUT_LIMIT ?= 8
-AREA_STAGES ?= 4_scan 6_global 6_stitch 6_place 7_cts 8_hold 9_groute 11_eco
+AREA_STAGES ?= 4_scan 6_global 6_stitch 6_spares 6_place 7_cts 8_hold 9_groute 11_eco
 
 METRIC = timeout $(METRICS_TIMEOUT) $(CHECK_LAYPNR)
 METRIC_CASES = $(PECTOLITE_BUILD)/metric_cases

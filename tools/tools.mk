@@ -13,7 +13,7 @@ STAGE = DESIGN_DIR=$(PECTOLITE_BUILD) NETLIST=$(NETLIST)
 EXTRACT = EXTRACT_ARGS=-allow_connection_faults
 LOGS = $(PECTOLITE_BUILD)/logs
 
-.PHONY: synth floorplan place cts route finish gds views tester-hold check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route finish gds views tester-hold check-floorplan check-floorplan-bad spare-list FORCE
 
 # SYNTHESIS
 
@@ -66,7 +66,11 @@ $(PECTOLITE_BUILD)/6_stitch.odb: $(PECTOLITE_BUILD)/6_global.odb flow/scan_stitc
 	$(STAGE) $(LAYPNR) -log $(LOGS)/6_stitch.log flow/scan_stitch.tcl > /dev/null
 	grep -E '^(chain|lockup|scan_en)' $(LOGS)/6_stitch.log
 
-$(PECTOLITE_BUILD)/6_place.odb: $(PECTOLITE_BUILD)/6_stitch.odb flow/legalize.tcl flow/bands.tcl
+$(PECTOLITE_BUILD)/6_spares.odb: $(PECTOLITE_BUILD)/6_stitch.odb flow/spares.tcl
+	$(STAGE) $(LAYPNR) -log $(LOGS)/6_spares.log flow/spares.tcl > /dev/null
+	grep -E '^spares' $(LOGS)/6_spares.log
+
+$(PECTOLITE_BUILD)/6_place.odb: $(PECTOLITE_BUILD)/6_spares.odb flow/legalize.tcl flow/bands.tcl
 	$(STAGE) $(LAYPNR) -log $(LOGS)/6_place.log flow/legalize.tcl > /dev/null
 
 $(PECTOLITE_BUILD)/6_place_timing.rpt: $(PECTOLITE_BUILD)/6_place.odb flow/report.tcl
@@ -76,11 +80,24 @@ $(PECTOLITE_BUILD)/6_place_timing.rpt: $(PECTOLITE_BUILD)/6_place.odb flow/repor
 $(PECTOLITE_BUILD)/6_place.png: $(PECTOLITE_BUILD)/6_place.odb flow/picture.tcl
 	$(STAGE) PICTURE_STAGE=6_place $(PICTURE) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
 
+# SPARE LIST
+
+# The list written from the placed database is committed as flow/spares.csv
+# (make spare-list), and sign-off compares the two.
+SPARE_LIST = $(PECTOLITE_BUILD)/spares.csv
+
+$(SPARE_LIST): $(PECTOLITE_BUILD)/6_place.odb scripts/spare_list.tcl
+	SPARE_DESIGN=$< SPARE_LIST=$@ $(LAYPNR) -log $(LOGS)/spare_list.log scripts/spare_list.tcl > /dev/null
+	tail -1 $(LOGS)/spare_list.log
+
+spare-list: $(SPARE_LIST)
+	cp $< flow/spares.csv
+
 # CLOCK TREES AND REPAIR
 
 cts: $(PECTOLITE_BUILD)/8_hold_timing.rpt
 
-$(PECTOLITE_BUILD)/7_cts.odb: $(PECTOLITE_BUILD)/6_place.odb flow/cts.tcl
+$(PECTOLITE_BUILD)/7_cts.odb: $(PECTOLITE_BUILD)/6_place.odb flow/cts.tcl flow/spare_cells.tcl $(SPARE_LIST)
 	$(STAGE) $(LAYPNR) -log $(LOGS)/7_cts.log flow/cts.tcl > /dev/null
 	grep -E 'root|SRAM branch taps' $(LOGS)/7_cts.log
 	cat $(PECTOLITE_BUILD)/7_cts_latency.rpt
