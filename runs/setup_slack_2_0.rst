@@ -192,7 +192,7 @@ Not looked at
   taken to have the same cause from the closure record alone.
 * The bounds were not run through a full sign-off or a new layout. The router
   and its repair will see them from the next run on.
-* The routed database in the shared build folder holds 111 more cells (spare
+* The routed database in the main build folder holds 111 more cells (spare
   cells) than the R6 export that sign-off timed, so our sessions read
   sign-off's export. Sign-off's timing checks (``--only timing``) on that
   other database with the bounds passed sdc, exceptions, constrained and
