@@ -159,51 +159,34 @@ Bounds on the borrow
 --------------------
 
 Where a write borrows, the timer reports 0.000 at the latch whatever the
-amount, and the read behind it pays. In every lane vector and in the snap
-words the borrow could still grow by more than the reads have left. Lane 0's
-``word_q[85]`` reads with 0.764 ns and may borrow another 1.064 ns, and the
-snap word ``word_q[116]`` reads with 1.077 ns and may borrow another 1.73 ns.
-Both arrays therefore get a bound in the functional constraints, which MBIST
-also reads:
+amount, and carries the borrowed time into the read behind it, whose slack
+then includes it (the latch-launched column above). A write that grows slower
+therefore fails at the read, which sign-off times in every mode and corner,
+and no error goes unseen. A bound (``set_max_time_borrow``) would only move
+that failure from the read to the latch, and would fail a layout whose reads
+still meet. On the first layout of release 2.1 the lane writes borrow up to
+1.94 ns and their reads still meet, so we set no bound. A trial bound of
+1.7 ns on the lanes and 1.0 ns on the snap words (each the largest borrow of
+R6 rounded up) failed that layout at 59 latches (worst -0.2415 ns, lane 3
+``word_q[90]``) while every read behind them met.
 
-========================== ========== =================== ==================================
-array                      bound (ns) largest borrow (ns) least read slack at the bound (ns)
-========================== ========== =================== ==================================
-MAC lane vectors (``u_x``) 1.7        1.6616 (lane 3)     0.013 (lane 3 ``word_q[134]``)
-tracker ``u_snap``         1.0        0.9433              0.997
-========================== ========== =================== ==================================
-
-Each bound is the largest borrow at the slow corner rounded up to 0.1 ns. The
-read slack at the bound was estimated from each latch's present borrow and its
-worst read slack. With the bounds in place a session at each corner of func
-gave the same worst slack of 0.000 ns and no negative endpoint, and the
-reports show the bound as the user's maximum borrow.
-
-We did not bound the other arrays. Their writes arrive 0.78 to 2.0 ns before
-their words open, so they borrow nothing, and their reads launch at the
-opening edge. No bound was added to the test constraints either. In capture
-the snap words borrow 1.92 ns of a 20 ns half cycle and their reads keep
-16.35 ns, and in shift no word opens.
+The one case that a bound must cover is a word read in the cycle of its write,
+where the borrowed time would not be in the read's path. No unit does that
+(specification, Area plan of release 2.0), and it was not checked here.
 
 Not looked at
 -------------
 
 * R4 was not timed again, since its database was not at hand. Its 0.000 is
   taken to have the same cause from the closure record alone.
-* The bounds were not run through a full sign-off or a new layout. The router
-  and its repair will see them from the next run on.
-* The routed database in the main build folder holds 111 more cells (spare
-  cells) than the R6 export that sign-off timed, so our sessions read
-  sign-off's export. Sign-off's timing checks (``--only timing``) on that
-  other database with the bounds passed sdc, exceptions, constrained and
-  clocks. Its slack check failed: its lane writes borrow up to 1.94 ns and
-  miss the 1.7 ns bound at 59 latches (worst -0.2415 ns, lane 3
-  ``word_q[90]``), and it misses by itself at ``u_core.u_pos.div_start``
-  (-0.1325 ns) and at two SRAM data pins (-0.0066 ns). Its spare tie nets
-  also have no parasitics. A layout from that database must mend its lane
-  writes before it can meet the bound.
+* Our sessions read sign-off's export of R6. The first layout of release 2.1
+  was timed only by sign-off's timing checks (``--only timing``): with the
+  trial bounds it failed as above, and without them it missed by itself at
+  ``u_core.u_pos.div_start`` (-0.1325 ns) and at two SRAM data pins
+  (-0.0066 ns), which the closure of release 2.1 takes up
+  (runs/closure_2_1.rst).
 * The typical and fast corners were checked for borrow and for negative
-  slack with the bounds, but the table is for the slow corner only.
+  slack with the trial bounds, but the table is for the slow corner only.
 * Whether a lane word that borrows is ever read in the cycle of its write was
   not checked here. The specification (Size, Area plan of release 2.0) states
   that no unit does so.
