@@ -11,6 +11,7 @@ include tools/tools.mk
 -include tools/metrics.mk
 -include tools/gatesim.mk
 -include tools/area_plan.mk
+-include eco/eco.mk
 
 .PHONY: all layout picture test model cases cases-check ci ci-flow ci-layout early own-checks own-checks-bad equiv-checks \
 	signoff signoff-quick clean
