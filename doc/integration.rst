@@ -99,13 +99,26 @@ Bring-up
 
 1. Release rst_n with both clocks running.
 2. Read ID (0x5D16) over SPI.
-3. To change codes or offsets, write CTRL with enable 0, write the CODE and
-   OFFSET registers, then write CTRL with enable 1.
+3. To change codes or offsets, write CTRL with enable 0, wait until
+   STATUS.busy reads 0, write the CODE and OFFSET registers, then write CTRL
+   with enable 1. Writes made while busy is 1 are ignored.
 4. On each rise of irq, read the reports in one transfer, then write IRQ with
    the frame number from IRQ bits 15:8.
 
-The first two frames after reset track on electrode 0 because no peak is known
-yet, and their reports carry that.
+Out of reset enable and track are 1, so a frame can start at the first lane A
+marker before step 3 disables the correlator. That frame is processed and
+published with every offset at 0.
+
+In releases 2.0 and 2.1 the first two frames after reset track on electrode 0
+because no peak is known yet, and their reports carry that. Offsets written in
+step 3 are moved from the first frame after it, on electrode 0 or on the peaks
+of the frame published before the presets.
+
+In release 2.1.1 the offsets written in step 3 stay as written through the
+first two frames after the enable, and so do the reports' offset fields. The
+third frame tracks on the peaks of the first. The same holds after a soft
+reset or an MBIST run once the presets are written again, since MBIST clears
+T and with it every offset. No change to the procedure is needed.
 
 Test
 ----

@@ -176,14 +176,59 @@ After the last sample of a valid frame, for each pen in turn:
 
 The loop is biased where a code's one-chip autocorrelation is not zero. With
 the default codes (up to 16 of 64) it settles up to about 85/256 of a chip
-from the true offset, which the matrix then carries as cross-talk. Early
-frames after reset also track on electrode 0, before a peak is known.
+from the true offset, which the matrix then carries as cross-talk. In
+releases 2.0 and 2.1 the first two frames after reset also track on electrode
+0, before a peak is known. Release 2.1.1 skips their loop updates (Loop update
+gate, below).
 
 An invalid frame leaves the offsets unchanged, and so does a frame processed
 with ``CTRL.track`` at 0. The offsets can also be written over SPI (OFFSET
 registers) while the correlator is disabled. The loop update of frame ``f``
 ends before the tracker adds frame ``f+1``'s chip 0 into T, which happens
 after chip 1 at the latest.
+
+Loop update gate
+~~~~~~~~~~~~~~~~
+
+Releases 2.0 and 2.1 run the loop update of every valid frame processed with
+``CTRL.track`` at 1. Release 2.1.1, a metal-only ECO on release 2.1, runs it
+only when the peaks that the frame tracked on were loaded from a report
+published since the last datapath init or accepted OFFSET register write.
+Reset, soft reset and an MBIST run all go through the init phase of the frame
+sequencer. The offset tracker itself is unchanged, and the rule acts on its
+``track`` input in the core through two flags:
+
+================== ========================= =================================
+flag               set                       cleared
+================== ========================= =================================
+report_published   in the cycle after a      by init and by an accepted OFFSET
+                   frame's publish cycle     write
+peaks_published    loaded from               by init and by an accepted OFFSET
+                   report_published at each  write
+                   frame start
+================== ========================= =================================
+
+The tracker sees ``track`` AND ``peaks_published``. With it at 0 the loop
+leaves every offset as it is and signals its end in the next cycle, as with
+``CTRL.track`` at 0. A frame's peak writes all come before its publish cycle,
+so from then on every ``next_peak`` word holds that report. A frame that
+starts in the publish cycle itself still counts the report as unpublished.
+The datapath reset clears both flags. They are spare flip-flops of the ECO and
+are not on the scan chains.
+
+With a continuous stream the rule gives:
+
+* Frames 0 and 1 after an init leave the offsets as they are. Frame 2 tracks
+  on the peaks of frame 0.
+* Out of reset ``enable`` and ``track`` are 1, so frame 0 can start and be
+  published before the host has disabled the correlator and written its
+  presets. The OFFSET write clears both flags, and the two frames that follow
+  the presets leave them too.
+* Invalid and dropped frames run no loop update and publish nothing, so they
+  count for nothing, as before.
+
+The chip-1 snapshot deadline and the peak-power window are unchanged, because
+the gate only skips work.
 
 Matrix unit
 -----------
