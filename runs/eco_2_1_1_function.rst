@@ -125,7 +125,9 @@ set to ``build/eco/src/build/pectolite/synth.v``. That synthesis gave 38,265
 cells and 7,626 registers (area 2,902,503 um2) against main's 38,210 and
 7,624 (2,901,182 um2). The routed ECO netlist still has to be run.
 
-The base netlist fails every run at frame 0, for example:
+With the patched netlist given as ``BASE_NETLIST``, ``eco-preset-base-rst_n``
+fails (the run ends in BENCH PASS), so that target does tell a good netlist
+from the base. The base netlist fails every run at frame 0, for example:
 
 .. code-block:: text
 
@@ -165,9 +167,12 @@ Existing benches on the copy
 
 ``signoff run signoff/pectolite.toml --only design,bench`` from the copy, with
 its own ``--out``, passed design 14 of 14 and bench 18 of 18: all twelve runs
-of the chip bench with the patched RTL and the new vectors. The runs took
-47 s in all, over the 40 s that sign-off asks for, with the note that this
-makes gatesim and mutants slow. Main's runs were not timed in this session.
+of the chip bench with the patched RTL and the new vectors. Sign-off timed
+the runs at 47 and 48 s in two passes, over its 40 s, and main's at 38.7 s
+with the same command. Run again one at a time on one core, the twelve took
+37.3 s in the copy and 37.8 s in main, so the difference comes from the load
+on the machine and not from the ECO. The preset case's four runs add about
+7 s in Verilator where they are listed as an extra bench.
 The extra benches ran through the copy's own targets:
 
 ============================ ======================================== ======
