@@ -6,7 +6,9 @@ the afe_ctrl[5:0] output pads carry the scan chain ends in the laid-out
 netlist and the RTL's tied-low scan outputs in the reference, so a
 comparison in test_mode takes them off both copies this way. With --pin B
 on an ECO gate it makes a damaged netlist for a comparison's bad input.
-Every named instance must be found exactly once, with the pin connected.
+Several --pin options tie each of those pins, as on the SRAM macros' enable
+pins for the reference of the shift proof. Every named instance must be
+found exactly once, with each pin connected.
 """
 
 import argparse
@@ -18,7 +20,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--pin", default="c2p")
+    parser.add_argument("--pin", action="append", default=[])
     parser.add_argument("--instance", action="append", default=[])
     parser.add_argument("--driver-of", metavar="INSTANCE:PIN")
     args = parser.parse_args()
@@ -29,6 +31,7 @@ def main():
     if not args.instance:
         print("no instance named", file=sys.stderr)
         return 1
+    pins = args.pin or ["c2p"]
     for name in args.instance:
         start = re.compile(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\(", re.MULTILINE)
         matches = list(start.finditer(text))
@@ -37,14 +40,15 @@ def main():
             return 1
         end = text.index(";", matches[0].end())
         body = text[matches[0].end():end]
-        pin = re.compile(r"\." + re.escape(args.pin) + r"\s*\(([^()]*)\)")
-        connections = pin.findall(body)
-        if len(connections) != 1 or not connections[0].strip():
-            print(f"instance {name}: pin {args.pin} not connected once", file=sys.stderr)
-            return 1
-        body = pin.sub(f".{args.pin}(1'b0)", body)
+        for pin_name in pins:
+            pin = re.compile(r"\." + re.escape(pin_name) + r"\s*\(([^()]*)\)")
+            connections = pin.findall(body)
+            if len(connections) != 1 or not connections[0].strip():
+                print(f"instance {name}: pin {pin_name} not connected once", file=sys.stderr)
+                return 1
+            body = pin.sub(f".{pin_name}(1'b0)", body)
+            print(f"{name}.{pin_name}: {connections[0].strip()} tied low")
         text = text[:matches[0].end()] + body + text[end:]
-        print(f"{name}.{args.pin}: {connections[0].strip()} tied low")
 
     with open(args.output, "w") as output:
         output.write(text)
