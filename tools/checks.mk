@@ -6,7 +6,7 @@ TEST ?= workload
 SEED ?= 1
 
 CHECK_LAYPNR = laypnr -exit -no_splash -threads $(CHECK_THREADS)
-POPPY = poppy sim --seed $(SEED) -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+POPPY = poppy sim --seed $(SEED) -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(SIM_PROBE)
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT)/sg13g2_io/verilog/sg13g2_io.v
@@ -17,7 +17,8 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08
 SRAM_MODELS = $(wildcard tb/sram_models/*.sv)
 EQUIV = $(PECTOLITE_BUILD)/equiv
 
-.PHONY: mbist-clock mbist-clock-bad equiv check-placed check-placed-bad reset-x reset-x-final reset-x-bad sim \
+.PHONY: mbist-clock mbist-clock-bad equiv check-placed check-placed-bad reset-x reset-x-rtl reset-x-netlist \
+	reset-x-final reset-x-bad sim \
 	scan-quiet-rtl scan-quiet-rtl-bad mbist-test-mode mbist-test-mode-bad
 
 # PLACED NETLIST
@@ -82,55 +83,106 @@ check-placed-bad: $(PLACED).odb flow/check_placed.tcl
 		$(PLACED_CHECK) > $(PECTOLITE_BUILD)/off_grid_macro.txt 2>&1
 	grep -F -f tests/cases/placed_off_grid_macro/expected.txt $(PECTOLITE_BUILD)/off_grid_macro.txt
 
+# FAILED ASSERTIONS
+
+# The simulator reports a failed concurrent assertion on an ERROR: line, and
+# has exited 0 with the bench's pass line after one, so every run here also
+# fails on that line. Each -bad target runs its good targets once more on a
+# bad input whose assertion fails while the bench passes, with --error-exit 0
+# so that only the error line can fail the run, and that run must fail.
+SIM_PROBE ?=
+PROBE = $(PECTOLITE_BUILD)/assertion_probe
+
+# $(1) the target, $(2) its log, $(3) the bench's pass line, $(4) the case
+# folder, $(5) the bad input's sources, $(6) more settings
+define assertion_probe
+	rm -rf $(PROBE)/$(1) && mkdir -p $(PROBE)/$(1)
+	! $(MAKE) --no-print-directory $(1) LOGS=$(PROBE)/$(1) GATESIM=$(PROBE)/$(1)/gatesim \
+		SIM_PROBE='--error-exit 0 $(5)' $(6) > $(PROBE)/$(1)/make.log 2>&1
+	grep -q ': exit 0 after ' $(PROBE)/$(1)/make.log
+	grep -q '$(3)' $(PROBE)/$(1)/$(2).log
+	grep -A1 '^ERROR:' $(PROBE)/$(1)/$(2).log | grep -q -F -f $(4)/expected.txt
+	echo "$(1) on $(notdir $(4)): failed, simulator exit 0, $$(grep -c '^ERROR:' $(PROBE)/$(1)/$(2).log) error lines"
+endef
+
 # RESET SIMULATION
 
 # Poppy exits 1 on $error, and the bench ends on a PASS or FAIL line.
 RESET_BENCH = tb/reset_x_tb.sv $(SRAM_MODELS) flow/bond_pad.v $(KIT_MODELS)
+RESET_ASSERTION = tests/cases/reset_x_assertion
 
-reset-x: $(RTL_LIST) $(NETLIST) tb/reset_x_tb.sv
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl: $(RTL_LIST) tb/reset_x_tb.sv
 	mkdir -p $(LOGS)
-	$(POPPY) --top reset_x_tb $(RESET_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/reset_x_rtl.log 2>&1; \
-		status=$$?; echo "RTL: $$(tail -1 $(LOGS)/reset_x_rtl.log)"; [ $$status -eq 0 ]
+	start=$$(date +%s); \
+		$(POPPY) --top reset_x_tb $(RESET_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/reset_x_rtl.log 2>&1; \
+		status=$$?; echo "RTL: $$(tail -1 $(LOGS)/reset_x_rtl.log)"; \
+		echo "reset-x-rtl: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^PASS reset_x' $(LOGS)/reset_x_rtl.log
-	$(POPPY) --top reset_x_tb $(RESET_BENCH) $(NETLIST) > $(LOGS)/reset_x_netlist.log 2>&1; \
-		status=$$?; echo "netlist: $$(tail -1 $(LOGS)/reset_x_netlist.log)"; [ $$status -eq 0 ]
+	! grep -q '^ERROR:' $(LOGS)/reset_x_rtl.log
+
+reset-x-netlist: $(NETLIST) tb/reset_x_tb.sv
+	mkdir -p $(LOGS)
+	start=$$(date +%s); \
+		$(POPPY) --top reset_x_tb $(RESET_BENCH) $(NETLIST) > $(LOGS)/reset_x_netlist.log 2>&1; \
+		status=$$?; echo "netlist: $$(tail -1 $(LOGS)/reset_x_netlist.log)"; \
+		echo "reset-x-netlist: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^PASS reset_x' $(LOGS)/reset_x_netlist.log
+	! grep -q '^ERROR:' $(LOGS)/reset_x_netlist.log
 
 # The same four-state run on the routed netlist, with its scan, tie and
 # lockup cells.
 reset-x-final: $(PECTOLITE_BUILD)/final.v tb/reset_x_tb.sv
 	mkdir -p $(LOGS)
-	$(POPPY) --top reset_x_tb $(RESET_BENCH) $(PECTOLITE_BUILD)/final.v > $(LOGS)/reset_x_final.log 2>&1; \
-		status=$$?; echo "final netlist: $$(tail -1 $(LOGS)/reset_x_final.log)"; [ $$status -eq 0 ]
+	start=$$(date +%s); \
+		$(POPPY) --top reset_x_tb $(RESET_BENCH) $(PECTOLITE_BUILD)/final.v > $(LOGS)/reset_x_final.log 2>&1; \
+		status=$$?; echo "final netlist: $$(tail -1 $(LOGS)/reset_x_final.log)"; \
+		echo "reset-x-final: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^PASS reset_x' $(LOGS)/reset_x_final.log
+	! grep -q '^ERROR:' $(LOGS)/reset_x_final.log
 
-reset-x-bad: $(NETLIST) tb/reset_x_tb.sv
+reset-x-bad: $(RTL_LIST) $(NETLIST) $(PECTOLITE_BUILD)/final.v tb/reset_x_tb.sv $(RESET_ASSERTION)/checker.sv
 	mkdir -p $(LOGS)
 	sed -f tests/cases/reset_x_untied_flop/edit.sed $(NETLIST) > $(PECTOLITE_BUILD)/untied_flop.v
 	! cmp -s $(NETLIST) $(PECTOLITE_BUILD)/untied_flop.v
 	! $(POPPY) --top reset_x_tb $(RESET_BENCH) $(PECTOLITE_BUILD)/untied_flop.v > $(LOGS)/reset_x_untied.log 2>&1
 	grep -F -f tests/cases/reset_x_untied_flop/expected.txt $(LOGS)/reset_x_untied.log
+	$(call assertion_probe,reset-x-rtl,reset_x_rtl,^PASS reset_x,$(RESET_ASSERTION),$(RESET_ASSERTION)/checker.sv)
+	$(call assertion_probe,reset-x-netlist,reset_x_netlist,^PASS reset_x,$(RESET_ASSERTION),$(RESET_ASSERTION)/checker.sv)
+	$(call assertion_probe,reset-x-final,reset_x_final,^PASS reset_x,$(RESET_ASSERTION),$(RESET_ASSERTION)/checker.sv)
 
 # MBIST CLOCK
 
 # The gated MBIST clock must stay still while MBIST is idle; the bad input
-# ties its enable high in a copy of the RTL.
+# ties its enable high in a copy of the RTL. The assertion's bad input is a
+# copy of the 256x32 wrapper whose settled check fails at every BIST write.
 MBIST_CLOCK_BENCH = tb/mbist_clock_tb.sv tb/jtag_host.sv $(SRAM_MODELS) flow/bond_pad.v $(KIT_MODELS)
 MBIST_CLOCK_COPY = $(PECTOLITE_BUILD)/mbist_clock_always
+MBIST_CLOCK_ASSERTION = tests/cases/mbist_clock_assertion
+MBIST_CLOCK_ASSERTION_COPY = $(PECTOLITE_BUILD)/mbist_clock_assertion
 
 mbist-clock: $(RTL_LIST) $(MBIST_CLOCK_BENCH)
 	mkdir -p $(LOGS)
-	$(POPPY) --top mbist_clock_tb $(MBIST_CLOCK_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/mbist_clock.log 2>&1; \
-		status=$$?; tail -1 $(LOGS)/mbist_clock.log; [ $$status -eq 0 ]
+	start=$$(date +%s); \
+		$(POPPY) --top mbist_clock_tb $(MBIST_CLOCK_BENCH) $$(cat $(RTL_LIST)) > $(LOGS)/mbist_clock.log 2>&1; \
+		status=$$?; tail -1 $(LOGS)/mbist_clock.log; \
+		echo "mbist-clock: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^BENCH PASS' $(LOGS)/mbist_clock.log
+	! grep -q '^ERROR:' $(LOGS)/mbist_clock.log
 
-mbist-clock-bad: $(RTL_LIST) $(MBIST_CLOCK_BENCH) tests/cases/mbist_clock_always/edit.sed
-	mkdir -p $(MBIST_CLOCK_COPY) $(LOGS)
+mbist-clock-bad: $(RTL_LIST) $(MBIST_CLOCK_BENCH) tests/cases/mbist_clock_always/edit.sed $(MBIST_CLOCK_ASSERTION)/edit.sed
+	mkdir -p $(MBIST_CLOCK_COPY) $(MBIST_CLOCK_ASSERTION_COPY) $(LOGS)
 	sed -f tests/cases/mbist_clock_always/edit.sed rtl/mbist.sv > $(MBIST_CLOCK_COPY)/mbist.sv
 	! cmp -s rtl/mbist.sv $(MBIST_CLOCK_COPY)/mbist.sv
 	! $(POPPY) --top mbist_clock_tb $(MBIST_CLOCK_BENCH) \
 		$$(sed 's#^rtl/mbist.sv$$#$(MBIST_CLOCK_COPY)/mbist.sv#' $(RTL_LIST)) > $(LOGS)/mbist_clock_always.log 2>&1
 	grep -F -f tests/cases/mbist_clock_always/expected.txt $(LOGS)/mbist_clock_always.log
+	sed -f $(MBIST_CLOCK_ASSERTION)/edit.sed rtl/sram_256x32.sv > $(MBIST_CLOCK_ASSERTION_COPY)/sram_256x32.sv
+	! cmp -s rtl/sram_256x32.sv $(MBIST_CLOCK_ASSERTION_COPY)/sram_256x32.sv
+	sed 's#^rtl/sram_256x32.sv$$#$(MBIST_CLOCK_ASSERTION_COPY)/sram_256x32.sv#' $(RTL_LIST) \
+		> $(MBIST_CLOCK_ASSERTION_COPY)/rtl.f
+	$(call assertion_probe,mbist-clock,mbist_clock,^BENCH PASS,$(MBIST_CLOCK_ASSERTION),,RTL_LIST=$(MBIST_CLOCK_ASSERTION_COPY)/rtl.f)
 
 # SCAN QUIET ON THE RTL
 

@@ -14,8 +14,8 @@ SCAN_BENCH = tb/gate/scan_shift_tb.sv tb/gate/sram_macro_stubs.sv $(GATE_MODELS)
 MBIST_BENCH = tb/gate/mbist_tap_tb.sv tb/jtag_host.sv $(SRAM_MODELS) $(GATE_MODELS)
 
 # Poppy exits 1 on $error. A good run must also print the bench's final PASS
-# line and a bad run its expected message, so that a crash or a timeout
-# (exit 124) never passes.
+# line and no ERROR: line, and a bad run its expected message, so that a
+# crash, a timeout (exit 124) or a failed assertion never passes.
 GATE_RUN = timeout $(GATESIM_TIMEOUT) $(POPPY) $(GATE_LIBRARY)
 
 .PHONY: scan-shift scan-shift-bad mbist-netlist mbist-netlist-bad scan-quiet scan-quiet-bad mbist-after-scan \
@@ -25,6 +25,8 @@ GATE_RUN = timeout $(GATESIM_TIMEOUT) $(POPPY) $(GATE_LIBRARY)
 
 # The chain table is made again on every run, so that it always belongs to
 # the netlist that the run reads.
+SCAN_ASSERTION = tests/cases/scan_assertion
+MBIST_ASSERTION = tests/cases/mbist_netlist_assertion
 CHAIN_TABLE = python3 scripts/scan_chain_table.py $(SCAN_CHAINS) $(GATESIM)/scan_chain_table.svh \
 	--netlist $(FINAL_NETLIST)
 
@@ -38,8 +40,10 @@ scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_table.py $(SCAN_B
 		echo "scan-shift: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^PASS scan_shift' $(LOGS)/scan_shift.log
 	! grep -q 'FAIL' $(LOGS)/scan_shift.log
+	! grep -q '^ERROR:' $(LOGS)/scan_shift.log
 
-scan-shift-bad: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_table.py $(SCAN_BENCH) tests/cases/scan_broken_chain/edit.py
+scan-shift-bad: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_table.py $(SCAN_BENCH) tests/cases/scan_broken_chain/edit.py \
+		$(SCAN_ASSERTION)/checker.sv
 	mkdir -p $(GATESIM) $(LOGS)
 	$(CHAIN_TABLE) > /dev/null
 	python3 tests/cases/scan_broken_chain/edit.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(GATESIM)/broken_chain.v
@@ -49,6 +53,7 @@ scan-shift-bad: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_table.py $(SC
 		grep -E '(PASS|FAIL)' $(LOGS)/scan_shift_broken.log; \
 		echo "scan-shift-bad: exit $$status"; [ $$status -eq 1 ]
 	grep -F -f tests/cases/scan_broken_chain/expected.txt $(LOGS)/scan_shift_broken.log
+	$(call assertion_probe,scan-shift,scan_shift,^PASS scan_shift,$(SCAN_ASSERTION),$(SCAN_ASSERTION)/checker.sv)
 
 # SCAN QUIET
 
@@ -93,9 +98,10 @@ scan-quiet: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_table.py $(SCAN_Q
 		echo "scan-quiet: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^PASS scan_quiet' $(LOGS)/scan_quiet.log
 	! grep -q 'FAIL' $(LOGS)/scan_quiet.log
+	! grep -q '^ERROR:' $(LOGS)/scan_quiet.log
 
 scan-quiet-bad: $(RELEASE_NETLIST) $(RELEASE_SCAN_CHAINS) scripts/scan_chain_table.py $(SCAN_QUIET_BENCH) \
-		tests/cases/scan_quiet_release/expected.txt
+		tests/cases/scan_quiet_release/expected.txt $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_ASSERTION)/checker.sv
 	mkdir -p $(GATESIM)/scan_quiet_release $(LOGS)
 	python3 scripts/scan_chain_table.py $(RELEASE_SCAN_CHAINS) $(GATESIM)/scan_quiet_release/scan_chain_table.svh \
 		--netlist $(RELEASE_NETLIST) > /dev/null
@@ -104,6 +110,7 @@ scan-quiet-bad: $(RELEASE_NETLIST) $(RELEASE_SCAN_CHAINS) scripts/scan_chain_tab
 		grep -E $(SCAN_QUIET_LINES) $(LOGS)/scan_quiet_release.log; \
 		echo "scan-quiet-bad: exit $$status"; [ $$status -eq 1 ]
 	grep -F -f tests/cases/scan_quiet_release/expected.txt $(LOGS)/scan_quiet_release.log
+	$(call assertion_probe,scan-quiet,scan_quiet,^PASS scan_quiet,$(SCAN_ASSERTION),$(SCAN_ASSERTION)/checker.sv)
 
 # MBIST THROUGH THE TAP
 
@@ -115,6 +122,7 @@ mbist-netlist: $(FINAL_NETLIST) $(MBIST_BENCH)
 		echo "mbist-netlist: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^PASS mbist_tap' $(LOGS)/mbist_netlist.log
 	! grep -q 'FAIL' $(LOGS)/mbist_netlist.log
+	! grep -q '^ERROR:' $(LOGS)/mbist_netlist.log
 
 # MBIST AFTER SCAN
 
@@ -135,9 +143,10 @@ mbist-after-scan: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_table.py $(
 		echo "mbist-after-scan: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	grep -q '^PASS mbist_after_scan' $(LOGS)/mbist_after_scan.log
 	! grep -q 'FAIL' $(LOGS)/mbist_after_scan.log
+	! grep -q '^ERROR:' $(LOGS)/mbist_after_scan.log
 
 mbist-after-scan-bad: $(RELEASE_NETLIST) $(RELEASE_SCAN_CHAINS) scripts/scan_chain_table.py $(MBIST_SCAN_BENCH) \
-		tests/cases/scan_quiet_release/expected_mbist.txt
+		tests/cases/scan_quiet_release/expected_mbist.txt $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_ASSERTION)/checker.sv
 	mkdir -p $(GATESIM)/mbist_after_scan_release $(LOGS)
 	python3 scripts/scan_chain_table.py $(RELEASE_SCAN_CHAINS) $(GATESIM)/mbist_after_scan_release/scan_chain_table.svh \
 		--netlist $(RELEASE_NETLIST) > /dev/null
@@ -147,25 +156,32 @@ mbist-after-scan-bad: $(RELEASE_NETLIST) $(RELEASE_SCAN_CHAINS) scripts/scan_cha
 		echo "SRAM model reports: $$(grep -c '^BENCH FAIL' $(LOGS)/mbist_after_scan_release.log)"; \
 		echo "mbist-after-scan-bad: exit $$status"; [ $$status -eq 0 ]
 	grep -m 3 -F -f tests/cases/scan_quiet_release/expected_mbist.txt $(LOGS)/mbist_after_scan_release.log
+	$(call assertion_probe,mbist-after-scan,mbist_after_scan,^PASS mbist_after_scan,$(SCAN_ASSERTION),$(SCAN_ASSERTION)/checker.sv)
 
 # One stuck cell per macro type. The bench must see exactly that macro fail
 # at the stuck address, so a good bad-input run ends in the bench's PASS line.
+# The failed assertion's bad input runs on the netlist run and on one stuck
+# case.
 MBIST_STUCK_CASES = $(notdir $(patsubst %/plusargs.txt,%,$(wildcard tests/cases/mbist_netlist_stuck*/plusargs.txt)))
 
 .PHONY: $(MBIST_STUCK_CASES)
 
-mbist-netlist-bad: $(MBIST_STUCK_CASES)
+mbist-netlist-bad: $(MBIST_STUCK_CASES) $(MBIST_ASSERTION)/checker.sv
+	$(call assertion_probe,mbist-netlist,mbist_netlist,^PASS mbist_tap,$(MBIST_ASSERTION),$(MBIST_ASSERTION)/checker.sv)
+	$(call assertion_probe,mbist_netlist_stuck,mbist_netlist_stuck,^PASS mbist_tap,$(MBIST_ASSERTION),$(MBIST_ASSERTION)/checker.sv)
 
 $(MBIST_STUCK_CASES): %: tests/cases/%/plusargs.txt tests/cases/%/expected.txt $(FINAL_NETLIST) $(MBIST_BENCH)
 	mkdir -p $(LOGS)
-	$(GATE_RUN) --top mbist_tap_tb $(MBIST_BENCH) $(FINAL_NETLIST) $$(cat tests/cases/$@/plusargs.txt) \
+	start=$$(date +%s); \
+		$(GATE_RUN) --top mbist_tap_tb $(MBIST_BENCH) $(FINAL_NETLIST) $$(cat tests/cases/$@/plusargs.txt) \
 		> $(LOGS)/$@.log 2>&1; status=$$?; \
 		grep -E '(NOTE|FAIL|FIGURE|fails MBIST|^PASS mbist_tap)' $(LOGS)/$@.log; \
-		echo "$@: exit $$status"; [ $$status -eq 0 ]
+		echo "$@: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	while read -r line; do grep -qF "$$line" $(LOGS)/$@.log || { echo "$@: missing '$$line'"; exit 1; }; \
 		done < tests/cases/$@/expected.txt
 	grep -q '^PASS mbist_tap' $(LOGS)/$@.log
 	! grep -q 'FAIL' $(LOGS)/$@.log
+	! grep -q '^ERROR:' $(LOGS)/$@.log
 
 # LATCH ARRAY CAPTURE
 
@@ -197,10 +213,16 @@ capture-faults: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/capture_faults.py $(CAPT
 	$(call capture_run,$(CAPTURE_FAULTS),capture_faults)
 	[ "$$(cat $(GATESIM)/capture_faults/status)" -eq 0 ]
 	grep -q '^PASS capture_faults' $(LOGS)/capture_faults.log
-	! grep -qE '^(UNDETECTED|FAIL)' $(LOGS)/capture_faults.log
+	! grep -qE '^(UNDETECTED|FAIL|ERROR:)' $(LOGS)/capture_faults.log
+
+# The failed assertion's bad input runs with the 22 lane faults alone, which
+# take well under a minute.
+CAPTURE_PROBE_FAULTS = tests/capture/mac_lanes.txt
 
 capture-faults-bad: $(FINAL_NETLIST) $(SCAN_CHAINS) scripts/capture_faults.py $(CAPTURE_BENCH) \
-		tests/cases/capture_one_cycle/faults.txt tests/cases/capture_one_cycle/expected.txt
+		tests/cases/capture_one_cycle/faults.txt tests/cases/capture_one_cycle/expected.txt \
+		$(CAPTURE_PROBE_FAULTS) $(SCAN_ASSERTION)/checker.sv
 	$(call capture_run,tests/cases/capture_one_cycle/faults.txt,capture_one_cycle)
 	[ "$$(cat $(GATESIM)/capture_one_cycle/status)" -eq 1 ]
 	grep -F -f tests/cases/capture_one_cycle/expected.txt $(LOGS)/capture_one_cycle.log
+	$(call assertion_probe,capture-faults,capture_faults,^PASS capture_faults,$(SCAN_ASSERTION),$(SCAN_ASSERTION)/checker.sv,CAPTURE_FAULTS=$(CAPTURE_PROBE_FAULTS))
