@@ -454,3 +454,45 @@ equiv-normal-bad: $(EQUIV_REF)/ref.v $(FINAL_NETLIST) tools/equiv.yaml scripts/t
 	$(call equiv_normal_run,$(EQUIV_NORMAL)_broken/final.v,$(EQUIV_NORMAL)_bad)
 	$(call equiv_job,$(EQUIV_NORMAL)_bad,equivalence in normal operation$(comma) damaged netlist (1 expected)); \
 		[ $$status -eq 1 ] && grep -E 'Found difference for PO: u_core\.u_sram_t\.u_macro\.A_WEN ' run.log
+
+# MACRO PINS IN SHIFT
+
+# In shift (test_mode = 1, scan_en = 1) the chains move, so the netlist
+# cannot equal the RTL there. The reference of this run is a copy of the same
+# netlist with the seven enable and BIST pins of every macro tied low, and
+# both are compared register by register at those constants, so that every
+# register starts free and only the pins' cones can differ. A pass proves
+# each pin 0 from any register state. The bad input is the ungated netlist,
+# which must be found not equal (exit 1) at such a pin. No answer (exit 2) or
+# a time-out is no pass either way.
+SHIFT_QUIET = $(PECTOLITE_BUILD)/shift_quiet
+SRAM_WRAPPERS = a0 a1 a2 a3 a4 b0 b1 b2 b3 b4 m t
+QUIET_PINS = A_MEN A_WEN A_REN A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN
+QUIET_PIN_COUNT = $(words $(foreach wrapper,$(SRAM_WRAPPERS),$(QUIET_PINS)))
+
+.PHONY: shift-quiet-proof shift-quiet-proof-bad
+
+# $(1) the netlist, $(2) the run's folder
+define shift_quiet_run
+	rm -rf $(2) && mkdir -p $(2)/in
+	test $$(grep -cE '^\s*RM_IHPSG13_\w+\s' $(1)) -eq $(words $(SRAM_WRAPPERS))
+	$(NO_BOND_PADS) $(1) > $(2)/in/net.v
+	python3 scripts/tie_pad_inputs.py $(2)/in/net.v $(2)/in/quiet.v $(addprefix --pin ,$(QUIET_PINS)) \
+		$(foreach wrapper,$(SRAM_WRAPPERS),--instance u_core.u_sram_$(wrapper).u_macro) > $(2)/tied_pins.txt
+	test $$(grep -c ' tied low$$' $(2)/tied_pins.txt) -eq $(QUIET_PIN_COUNT)
+	cp $(CELL_LIB) $(MACRO_LIBS) $(2)/in/
+	sed -e '/pad_cell *:/d' -e '/is_pad *:/d' $(PAD_LIB) > $(2)/in/pads.lib
+	cp tools/shift_quiet.yaml $(2)/job.yaml
+	grep -qx 'constants: {scan_en: 1, test_mode: 1}' $(2)/job.yaml
+endef
+
+shift-quiet-proof: $(FINAL_NETLIST) tools/shift_quiet.yaml scripts/tie_pad_inputs.py
+	$(call shift_quiet_run,$(FINAL_NETLIST),$(SHIFT_QUIET))
+	$(call equiv_job,$(SHIFT_QUIET),macro pins in shift$(comma) final netlist$(comma) $(QUIET_PIN_COUNT) pins); \
+		[ $$status -eq 0 ] && grep -q 'constants: scan_en=1, test_mode=1' run.log
+
+shift-quiet-proof-bad: $(RELEASE_NETLIST) tools/shift_quiet.yaml scripts/tie_pad_inputs.py
+	$(call shift_quiet_run,$(RELEASE_NETLIST),$(SHIFT_QUIET)_bad)
+	$(call equiv_job,$(SHIFT_QUIET)_bad,macro pins in shift$(comma) ungated netlist (1 expected)); \
+		pins=$$(grep -cE 'Found difference for PO: u_core\.u_sram_\w+\.u_macro\.A_(BIST_)?(EN|MEN|WEN|REN) ' run.log); \
+		echo "macro pins found not equal: $$pins"; [ $$status -eq 1 ] && [ $$pins -gt 0 ]
