@@ -220,11 +220,13 @@ tdo                E 35         not driven         not driven
   wrapper holds the macro's MEN, WEN, REN, BIST_EN, BIST_MEN, BIST_WEN and
   BIST_REN low while test_mode is high, in shift and in capture, so the
   macros are neither written nor switched between ports and add no current
-  to the shift. Scan test is left with spi_cs_n high by pulling rst_n and
-  trst_n low while test_mode is still high, then lowering test_mode and
-  scan_en, then releasing the resets (specification, Macro pins in
-  test_mode). The macro contents are undefined after scan test, and MBIST
-  writes every word before it reads it.
+  to the shift. On R6's final netlist these pins are proved low at
+  test_mode = 1 in shift and in capture, whatever the registers hold (run
+  record Macro pins in shift, by proof). Scan test is left with spi_cs_n
+  high by pulling rst_n and trst_n low while test_mode is still high, then
+  lowering test_mode and scan_en, then releasing the resets (specification,
+  Macro pins in test_mode). The macro contents are undefined after scan
+  test, and MBIST writes every word before it reads it.
 * In release 1.0.1 the MBIST control registers on the chains drive the SRAM
   enables and BIST_EN with the shifted data. The macro contents are lost in
   scan test, and the enable order around BIST_EN that the macros ask for in
