@@ -4,6 +4,8 @@ FINAL_NETLIST ?= $(PECTOLITE_BUILD)/final.v
 SCAN_CHAINS ?= $(PECTOLITE_BUILD)/scan_chains.txt
 GATESIM = $(PECTOLITE_BUILD)/gatesim
 GATESIM_TIMEOUT ?= 900
+SCAN_ASSERTION = tests/cases/scan_assertion
+MBIST_ASSERTION = tests/cases/mbist_netlist_assertion
 
 # The pad ring's corner and filler cells have no project model, so the kit's
 # pad models are read as a library, which only fills in what the project's
@@ -25,8 +27,6 @@ GATE_RUN = timeout $(GATESIM_TIMEOUT) $(POPPY) $(GATE_LIBRARY)
 
 # The chain table is made again on every run, so that it always belongs to
 # the netlist that the run reads.
-SCAN_ASSERTION = tests/cases/scan_assertion
-MBIST_ASSERTION = tests/cases/mbist_netlist_assertion
 CHAIN_TABLE = python3 scripts/scan_chain_table.py $(SCAN_CHAINS) $(GATESIM)/scan_chain_table.svh \
 	--netlist $(FINAL_NETLIST)
 
