@@ -129,6 +129,37 @@ def shape_fill(name, layer, allowed):
     print(f"{name}: {fill.count()} fill shapes, {bad.count()} dropped")
 
 
+# METAL-ONLY CHANGE
+
+# With a base layout given, as for a metal-only ECO, its fill is kept where it
+# still clears the new metal, and fill is drawn again only within
+# REFILL_REACH of metal that differs from the base's. Device fill is the
+# base's, since no cell moves.
+REFILL_REACH = 10.0
+try:
+    base
+except NameError:
+    base = ""
+if base:
+    base_layout = db.Layout()
+    base_layout.read(base)
+    drawn_layout = db.Layout()
+    drawn_layout.read(base_drawn)
+
+
+def base_fill(layer):
+    iterator = base_layout.top_cell().begin_shapes_rec(base_layout.layer(layer, 22))
+    iterator.unselect_all_cells()
+    iterator.select_cells("fill_*")
+    return db.Region(iterator)
+
+
+def base_metal(layer):
+    top_cell = drawn_layout.top_cell()
+    return db.Region(top_cell.begin_shapes_rec(drawn_layout.layer(layer, 0))) + \
+        db.Region(top_cell.begin_shapes_rec(drawn_layout.layer(layer, 2)))
+
+
 for name, layer, tiles, space, gap, into_pads, over_macros, by_shape in METALS:
     start = time.time()
     existing = shapes(layer) + shapes(layer, 2)
@@ -137,6 +168,18 @@ for name, layer, tiles, space, gap, into_pads, over_macros, by_shape in METALS:
         allowed -= pad_ring
     if not over_macros:
         allowed -= macros
+    if base:
+        changed = existing ^ base_metal(layer)
+        kept = base_fill(layer)
+        cleared = kept.interacting(existing.sized(um(space) - 1))
+        kept -= cleared
+        cell = layout.create_cell(f"fill_{name}_kept")
+        cell.shapes(layout.layer(layer, 22)).insert(kept)
+        top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+        allowed &= changed.sized(um(REFILL_REACH))
+        allowed -= kept.sized(um(gap))
+        print(f"{name}: {kept.count()} base fill shapes kept, {cleared.count()} cleared for new metal, "
+              f"{changed.count()} changed shapes")
     open_area = allowed
     for number, (width, height) in enumerate(tiles):
         tile = tile_cell(f"fill_{name}_{number}", [((layer, 22), (gap / 2, gap / 2, gap / 2 + width, gap / 2 + height))])
@@ -155,16 +198,23 @@ for name, layer, tiles, space, gap, into_pads, over_macros, by_shape in METALS:
 # and smaller GatPoly tiles then fill what the first pass left: at 4 um the
 # global GatPoly density was 14.7% (L14), under GFil.g's 15%.
 start = time.time()
-allowed = area - macros - pad_ring - cells.sized(um(1.5))
-tile = tile_cell("fill_ActivGatPoly", [
-    ((1, 22), (0.55, 0.55, 6.55, 2.15)),
-    ((5, 22), (0.55, 3.25, 6.55, 5.45)),
-])
-remaining = db.Region()
-top.fill_region(allowed, tile.cell_index(), db.Box(0, 0, um(7.1), um(6.0)), None, remaining)
-tile = tile_cell("fill_GatPoly", [((5, 22), (0.55, 0.55, 2.55, 1.55))])
-top.fill_region(remaining, tile.cell_index(), db.Box(0, 0, um(3.1), um(2.1)), None)
-print(f"Activ and GatPoly: filled in {time.time() - start:.0f} s")
+if base:
+    cell = layout.create_cell("fill_ActivGatPoly_kept")
+    for layer in (1, 5):
+        cell.shapes(layout.layer(layer, 22)).insert(base_fill(layer))
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    print(f"Activ and GatPoly: base fill kept in {time.time() - start:.0f} s")
+else:
+    allowed = area - macros - pad_ring - cells.sized(um(1.5))
+    tile = tile_cell("fill_ActivGatPoly", [
+        ((1, 22), (0.55, 0.55, 6.55, 2.15)),
+        ((5, 22), (0.55, 3.25, 6.55, 5.45)),
+    ])
+    remaining = db.Region()
+    top.fill_region(allowed, tile.cell_index(), db.Box(0, 0, um(7.1), um(6.0)), None, remaining)
+    tile = tile_cell("fill_GatPoly", [((5, 22), (0.55, 0.55, 2.55, 1.55))])
+    top.fill_region(remaining, tile.cell_index(), db.Box(0, 0, um(3.1), um(2.1)), None)
+    print(f"Activ and GatPoly: filled in {time.time() - start:.0f} s")
 
 # DENSITY
 
