@@ -320,6 +320,14 @@ from = ["trst_n"]
 modes = ["func", "mbist"]
 reason = "trst_n clears the TAP asynchronously, and the host releases it with tck idle"
 
+# SPARES
+
+# The spare list that the ECO reads is committed, and must be the one that
+# the layout gives.
+[[rebuilt]]
+committed = "flow/spares.csv"
+built = "build/pectolite/spares.csv"
+
 # OUTLINE
 
 # Fixed at the release 2.0 RTL freeze: 56% of the synthesized cell and macro
