@@ -65,3 +65,43 @@ $(addprefix eco-preset-eco-,$(ECO_PRESET_RUNS)): eco-preset-eco-%: $(ECO_STAMP) 
 		$(ECO_GATE_RUN) +test=$* $(ECO_NETLIST) > $(ECO_LOGS)/preset_eco_$*.log 2>&1; status=$$?; \
 		echo "$@: exit $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 	$(call eco_good_run,$(ECO_LOGS)/preset_eco_$*.log)
+
+# ECO LAYOUT
+
+# The patched copy is synthesized on its own for the equivalence runs and for
+# sign-off's files.synth, and the ECO stage rewires spares on the routed base.
+ECO_BUILD = build/eco/pectolite
+ECO_SYNTH = $(ECO_SRC)/build/pectolite/synth.v
+ECO_DESIGN = build/eco/design.json
+
+.PHONY: eco-synth eco-layout eco-gds eco-design
+
+eco-synth: $(ECO_SYNTH)
+eco-layout: $(ECO_BUILD)/final.def
+eco-gds: $(ECO_BUILD)/final.gds
+eco-design: $(ECO_DESIGN)
+
+$(ECO_SYNTH): $(ECO_STAMP)
+	$(MAKE) -C $(ECO_SRC) synth > $(ECO_LOGS)/synth.log 2>&1 || { tail -5 $(ECO_LOGS)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(ECO_LOGS)/synth.log
+
+$(ECO_DESIGN): $(ECO_STAMP) scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $@ $(ECO_SRC)
+
+$(ECO_BUILD)/final.def: $(PECTOLITE_BUILD)/final.odb flow/eco.tcl flow/spare_cells.tcl flow/spares.csv
+	mkdir -p $(ECO_BUILD)/logs
+	DESIGN_DIR=$(ECO_BUILD) ECO_BASE=$(PECTOLITE_BUILD) $(LAYPNR) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null
+	grep -E '^(track load|island|spare used|ECO nets|routed antenna)|Number of violations|ANT-000[12]' $(ECO_BUILD)/logs/eco.log | tail -24
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.def ;
+
+$(ECO_BUILD)/merged.gds: $(ECO_BUILD)/final.def $(PECTOLITE_BUILD)/bond_pad.gds $(PECTOLITE_BUILD)/seal_ring.gds flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def=$< -rd lefs=$(GDS_LEFS) -rd cells=$(GDS_CELLS) \
+		-rd layer_map=$(PLATFORM)/sg13g2.map -rd seal=$(PECTOLITE_BUILD)/seal_ring.gds -rd output=$@ > $(ECO_BUILD)/logs/gds_merge.log 2>&1
+	tail -1 $(ECO_BUILD)/logs/gds_merge.log
+
+# The base's fill is kept where it clears the new routes; see flow/metal_fill.py.
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/merged.gds $(PECTOLITE_BUILD)/final.gds $(PECTOLITE_BUILD)/merged.gds flow/metal_fill.py
+	klayout -zz -r flow/metal_fill.py -rd input=$< -rd output=$@ -rd threads=$(LAYOUT_THREADS) \
+		-rd base=$(PECTOLITE_BUILD)/final.gds -rd base_drawn=$(PECTOLITE_BUILD)/merged.gds > $(ECO_BUILD)/logs/metal_fill.log 2>&1
+	grep -E 'kept|density' $(ECO_BUILD)/logs/metal_fill.log
