@@ -958,3 +958,50 @@ opens, so the position unit's reads into its curvature and peak compare
 missed by 0.66 ns. The inverter is therefore moved up the tree to the tap
 where the latches meet the registers' mean arrival, which is the core_clk
 pad net. The data into the latches had 0.5 ns or more to spare before.
+
+From release 2.1 the routed repair also moves the clock of a bank SRAM whose
+writes are short. The SRAM branch taps the trunk where it first branches,
+which already leads the registers by about 1.2 ns, twice the plan. The reads
+keep 1.7 ns or more of that, while the correlator's writes into A1 and B1
+met by 0.14 ns in the flow and missed by 0.01 ns at sign-off. A macro whose
+writes have less than 0.3 ns in the routed repair, and whose reads keep
+1.0 ns, takes a delay cell in front of its own branch buffer, and the hold
+repair that follows sees the later clock (runs/closure_2_1.rst).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the base layout carries spare cells, so that a later fix can
+be made in metal only. They stand in islands that are placed after global
+placement and before legalization, and stay fixed from then on.
+
+* What a fix needs. The fixes met so far (a gate on an enable, a flag that
+  holds a condition for a frame) take a few two-input gates, an inverter or
+  two, a select or an AND-OR term, and up to two flip-flops. Release 2.1.1's
+  rule takes two flip-flops and ten gates.
+* Reach. A spare within about 150 um of the logic that it changes keeps each
+  new net under about 300 um of wire. An island stands at the middle of each
+  cell of a grid of about 212 um over a band's main box, so no point of a band
+  is further from one than half a cell's diagonal: 143 um in beta (cells of
+  213.5 x 190.9 um) and 120 um in alpha and gamma (one row of cells, 110 um
+  high).
+* Mix. Each island holds two sg13g2_dfrbp_1, two nand2, two nor2, an and2,
+  an or2, two inverters, a mux2, an a21oi, an o21ai and a buf_2, with four
+  tie-low cells, 18 cells and 237.7 um2 in two rows.
+* Count. Alpha and gamma get 8 islands each and beta 32: 48 islands, 864
+  cells and 11,409 um2, which is 1.5% of the 0.77 mm2 of placed standard
+  cells and raises the placed utilization by about 0.4 points.
+* Connections. Gate inputs are tied through the island's tie cells, at most
+  eight pins a tie cell (the Liberty fanout limit), and the outputs are left
+  open. Gates and tie cells are dont_touch. The flip-flops have their data
+  and reset on a tie cell and their clock on core_clk before the tree is
+  built, so they are sinks of the tree and an ECO needs no new clock net.
+  They are not scan flops and join no chain, and they are not dont_touch,
+  since the tree builder must drive them.
+* List. scripts/spare_list.tcl writes every spare's band, island, name, type
+  and place from the placed database to flow/spares.csv, which is committed.
+  Sign-off compares it with the one that the layout gives, and the
+  placed-design check counts the islands in each band and fails on a band
+  without one. Passes that walk cells by master leave the spares out by this
+  list (the clock-tree stage's pass over inverters reads each inverter's
+  output net, and a spare has none).

@@ -57,6 +57,32 @@ foreach pass {1 2} {
     puts "registers behind latch reads with a later clock, pass $pass: $skewed"
 }
 
+# SRAM WRITE SKEW
+
+# The SRAM branch leads the registers by more than the 0.6 ns planned (the
+# first tap of the trunk already gives 1.2 ns), which the reads and the SRAM
+# input hold do not need and the correlator's writes into the bank SRAMs pay
+# for: a1 and b1 met by 0.14 ns here and missed by 0.01 ns at sign-off, whose
+# extraction reads these long writes 0.16 ns slower. A macro whose writes
+# have less than sram_skew_below, while its reads keep sram_skew_room, takes a
+# delay cell in front of its own branch buffer. The hold repair below sees
+# the later clock.
+set sram_skew_below 0.3                    ;# ns, write slack here
+set sram_skew_room 1.0                     ;# ns, slack that the macro's reads keep
+set skewed 0
+foreach macro [get_cells u_core.u_sram_*.u_macro] {
+    set name [get_full_name $macro]
+    set writes [find_timing_paths -to [get_pins -of_objects $macro -filter "direction == input"] -path_delay max]
+    set reads [find_timing_paths -from $macro -path_delay max]
+    if {![llength $writes] || ![llength $reads]} continue
+    if {[get_property $writes slack] >= $sram_skew_below || [get_property $reads slack] < $sram_skew_room} continue
+    set branch [get_pins sram_clk_[lindex [split $name .] end-1]/A]
+    insert_buffer -buffer_cell $latch_skew_cell -load_pins $branch -buffer_name sram_skew -net_name sram_skew
+    puts [format "SRAM clock of %s later: writes %.3f ns, reads %.3f ns" $name [get_property $writes slack] [get_property $reads slack]]
+    incr skewed
+}
+puts "SRAMs with a later clock: $skewed"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -141,6 +141,7 @@ set class_order {
     {SRAM clock branch}   {^sram_clk_}
     {hold buffers}        {^hold[0-9]+$}
     {latch read skew}     {^latch_skew[0-9]+$}
+    {SRAM clock skew}     {^sram_skew[0-9]+$}
     {antenna diodes}      {}
     {resizing}            {}
     {synthesis buffers removed} {}
