@@ -18,7 +18,9 @@ METRIC_CASES = $(PECTOLITE_BUILD)/metric_cases
 	clock-insertion clock-insertion-bad area-cell-lists area-breakdown area-breakdown-bad
 
 # Each metric runs even where one before it failed, and any failure fails the whole.
-metrics:
+# The metrics' inputs are made here first, so that no sub-make builds them
+# beside a parallel one.
+metrics: $(METRICS_DESIGN) $(METRICS_SPEF) $(SCAN_CHAINS)
 	status=0; \
 	for metric in hold-share utilization scan-chains clock-insertion; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$metric || status=1; \
@@ -51,7 +53,7 @@ utilization: $(METRICS_DESIGN) scripts/metrics/utilization.tcl
 		status=$$?; grep -E '^(core area|standard cell|utilization|PASS|FAIL)' $(LOGS)/utilization.log; exit $$status
 	grep -q '^PASS utilization' $(LOGS)/utilization.log
 
-utilization-bad: scripts/metrics/utilization.tcl tests/cases/utilization_small_core/edit.sed
+utilization-bad: $(METRICS_DEF) scripts/metrics/utilization.tcl tests/cases/utilization_small_core/edit.sed
 	mkdir -p $(METRIC_CASES)
 	sed -f tests/cases/utilization_small_core/edit.sed $(METRICS_DEF) > $(METRIC_CASES)/small_core.def
 	! cmp -s $(METRICS_DEF) $(METRIC_CASES)/small_core.def

@@ -69,6 +69,11 @@ $(PECTOLITE_BUILD)/6_stitch.odb: $(PECTOLITE_BUILD)/6_global.odb flow/scan_stitc
 $(PECTOLITE_BUILD)/6_place.odb: $(PECTOLITE_BUILD)/6_stitch.odb flow/legalize.tcl flow/bands.tcl
 	$(STAGE) $(LAYPNR) -log $(LOGS)/6_place.log flow/legalize.tcl > /dev/null
 
+# Files that a stage writes beside its database, so that a parallel make
+# waits for the stage instead of missing them.
+$(PECTOLITE_BUILD)/scan_chains.txt: $(PECTOLITE_BUILD)/6_stitch.odb ;
+$(PECTOLITE_BUILD)/6_place.def: $(PECTOLITE_BUILD)/6_place.odb ;
+
 $(PECTOLITE_BUILD)/6_place_timing.rpt: $(PECTOLITE_BUILD)/6_place.odb flow/report.tcl
 	$(STAGE) REPORT_STAGE=6_place $(LAYPNR) -log $(LOGS)/6_report.log flow/report.tcl > /dev/null
 	cat $@
@@ -112,6 +117,9 @@ $(PECTOLITE_BUILD)/11_eco.odb: $(PECTOLITE_BUILD)/10_route.odb flow/eco_hold.tcl
 $(PECTOLITE_BUILD)/11_eco_timing.rpt: $(PECTOLITE_BUILD)/11_eco.odb flow/report.tcl
 	$(STAGE) REPORT_STAGE=11_eco CLOCK_TREE_BUILT=1 $(EXTRACT) $(LAYPNR) -log $(LOGS)/11_report.log flow/report.tcl > /dev/null
 	cat $@
+
+# The report run extracts the routed wires and totals the area.
+$(PECTOLITE_BUILD)/11_eco.spef $(PECTOLITE_BUILD)/11_eco_area.rpt: $(PECTOLITE_BUILD)/11_eco_timing.rpt ;
 
 # FINISHING
 
@@ -160,8 +168,8 @@ views: $(DESIGN_VIEWS) $(VIEWS)/pectolite_chip.gds \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pectolite_chip_$(corner).lib $(VIEWS)/pectolite_chip_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/pectolite_chip_$(mode).sdc)
 
-# The finishing run writes the database together with the DEF.
-$(PECTOLITE_BUILD)/final.odb: $(PECTOLITE_BUILD)/final.def ;
+# The finishing run writes the database and the netlist together with the DEF.
+$(PECTOLITE_BUILD)/final.odb $(PECTOLITE_BUILD)/final.v: $(PECTOLITE_BUILD)/final.def ;
 
 $(DESIGN_VIEWS) &: $(PECTOLITE_BUILD)/final.odb flow/handoff.tcl flow/views.tcl
 	$(STAGE) HANDOFF_CORNER=design $(LAYPNR) -log $(LOGS)/views_design.log flow/handoff.tcl > /dev/null
