@@ -12,8 +12,8 @@ include tools/tools.mk
 -include tools/gatesim.mk
 -include tools/area_plan.mk
 
-.PHONY: all layout picture test model cases cases-check ci ci-flow ci-layout early own-checks own-checks-bad equiv-checks \
-	signoff signoff-quick clean
+.PHONY: all layout picture test model cases cases-check ci ci-flow ci-layout ci-checks early own-checks own-checks-bad \
+	equiv-checks signoff signoff-quick clean
 
 all: place
 
@@ -22,7 +22,8 @@ layout: gds
 # VERIFICATION
 
 test: model cases-check
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_test
+	$(SIGNOFF) run $(CONFIG) $(if $(TEST_CORES),-j $(TEST_CORES)) --only lock,design,bench,coverage,mutants \
+		--out build/signoff_test
 
 model:
 	python3 model/pectolite_model.py --self-check
@@ -60,14 +61,26 @@ equiv-checks: equiv-test-mode equiv-test-mode-bad equiv-normal equiv-normal-bad
 
 # CONTINUOUS INTEGRATION
 
+# .ci/run runs make test beside the flow, and the checks of ci-flow and
+# ci-layout two at a time once the layout is built. TEST_CORES and EARLY_CORES
+# cap the sign-off runs' cores, and sign-off chooses for itself when unset.
 ci: test ci-flow ci-layout
 
 ci-flow: place check-placed equiv early check-floorplan check-floorplan-bad check-placed-bad
 
 ci-layout: route finish own-checks own-checks-bad
 
+# The checks of both, once the layout is built, with the two longest queued
+# first. Without the wait, make queues the short checks while it looks at the
+# trial core side and then starts them ahead of the long ones.
+ci-checks: $(PLACED).v .WAIT equiv capture-faults ci-flow ci-layout
+
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+	$(SIGNOFF) run $(CONFIG) $(if $(EARLY_CORES),-j $(EARLY_CORES)) --early $(PLACED_DEF) --out build/signoff_early
+
+# Each pair writes the same file, so the second waits for the first.
+scan-shift-bad: | scan-shift
+mbist-test-mode-bad: | scan-quiet-rtl-bad
 
 # SIGN-OFF
 
