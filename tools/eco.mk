@@ -82,6 +82,7 @@ eco-gds: $(ECO_BUILD)/final.gds
 eco-design: $(ECO_DESIGN)
 
 $(ECO_SYNTH): $(ECO_STAMP)
+	mkdir -p $(ECO_LOGS)
 	$(MAKE) -C $(ECO_SRC) synth > $(ECO_LOGS)/synth.log 2>&1 || { tail -5 $(ECO_LOGS)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(ECO_LOGS)/synth.log
 
@@ -105,3 +106,49 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/merged.gds $(PECTOLITE_BUILD)/final.gds $(P
 	klayout -zz -r flow/metal_fill.py -rd input=$< -rd output=$@ -rd threads=$(LAYOUT_THREADS) \
 		-rd base=$(PECTOLITE_BUILD)/final.gds -rd base_drawn=$(PECTOLITE_BUILD)/merged.gds > $(ECO_BUILD)/logs/metal_fill.log 2>&1
 	grep -E 'kept|density' $(ECO_BUILD)/logs/metal_fill.log
+
+# ECO EQUIVALENCE
+
+# The ECO netlist against the patched RTL with the equivalence checker, at
+# test_mode = 0 (nothing tied) and at test_mode = 1 in capture, by the
+# copy's own targets on the copy's synthesis. The bad input of both is the
+# ECO netlist with both inputs of the NOR that clears the flags tied low, so
+# that init and OFFSET writes no longer clear them, which must be found not
+# equal (exit 1). The base netlist is no bad input here: it lacks the two
+# flags, and the checker ends undecided (exit 2) on registers that it cannot
+# relate, as it also does when a flag is stuck at 0.
+ECO_EQUIV = $(MAKE) --no-print-directory -C $(ECO_SRC)
+ECO_BROKEN = build/eco/broken/final.v
+
+.PHONY: eco-equiv eco-equiv-normal eco-equiv-normal-bad eco-equiv-test-mode eco-equiv-test-mode-bad
+
+eco-equiv: eco-equiv-normal eco-equiv-normal-bad eco-equiv-test-mode eco-equiv-test-mode-bad
+
+eco-equiv-normal: $(ECO_SYNTH) $(ECO_BUILD)/final.v
+	mkdir -p $(ECO_LOGS)
+	$(ECO_EQUIV) equiv-normal FINAL_NETLIST=$(abspath $(ECO_BUILD)/final.v) > $(ECO_LOGS)/equiv_normal.log 2>&1; \
+		status=$$?; grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_normal.log; exit $$status
+
+eco-equiv-test-mode: $(ECO_SYNTH) $(ECO_BUILD)/final.v
+	mkdir -p $(ECO_LOGS)
+	$(ECO_EQUIV) equiv-test-mode FINAL_NETLIST=$(abspath $(ECO_BUILD)/final.v) > $(ECO_LOGS)/equiv_test_mode.log 2>&1; \
+		status=$$?; grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_test_mode.log; exit $$status
+
+$(ECO_BROKEN): $(ECO_BUILD)/final.v scripts/tie_pad_inputs.py
+	mkdir -p $(@D)
+	gate=$$(grep -m1 -oE 'spare_[a-z]+_[0-9]+_and2_1_0' $(ECO_BUILD)/logs/eco.log) && [ -n "$$gate" ] && \
+		python3 scripts/tie_pad_inputs.py $< $@ --driver-of $$gate:B
+
+eco-equiv-normal-bad: $(ECO_SYNTH) $(ECO_BROKEN)
+	mkdir -p $(ECO_LOGS)
+	! $(ECO_EQUIV) equiv-normal FINAL_NETLIST=$(abspath $(ECO_BROKEN)) EQUIV_NORMAL=build/pectolite/equiv_normal_broken_eco \
+		> $(ECO_LOGS)/equiv_normal_broken.log 2>&1
+	grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_normal_broken.log
+	grep -q 'exit 1 after' $(ECO_LOGS)/equiv_normal_broken.log
+
+eco-equiv-test-mode-bad: $(ECO_SYNTH) $(ECO_BROKEN)
+	mkdir -p $(ECO_LOGS)
+	! $(ECO_EQUIV) equiv-test-mode FINAL_NETLIST=$(abspath $(ECO_BROKEN)) EQUIV_TEST_MODE=build/pectolite/equiv_test_mode_broken_eco \
+		> $(ECO_LOGS)/equiv_test_mode_broken.log 2>&1
+	grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_test_mode_broken.log
+	grep -q 'exit 1 after' $(ECO_LOGS)/equiv_test_mode_broken.log
