@@ -15,7 +15,7 @@ METRIC = timeout $(METRICS_TIMEOUT) $(CHECK_LAYPNR)
 METRIC_CASES = $(PECTOLITE_BUILD)/metric_cases
 
 .PHONY: metrics hold-share hold-share-bad utilization utilization-bad scan-chains scan-chains-bad \
-	clock-insertion clock-insertion-bad area-cell-lists area-breakdown area-breakdown-bad
+	clock-insertion clock-insertion-bad area-cell-lists area-breakdown area-breakdown-bad extraction-compare
 
 # Each metric runs even where one before it failed, and any failure fails the whole.
 # The metrics' inputs are made here first, so that no sub-make builds them
@@ -145,3 +145,35 @@ area-breakdown-bad: area-cell-lists tests/cases/area_breakdown_renamed_cell/rena
 	! METRIC_DESIGN=$(AREA_DESIGN) AREA_TOTAL_REPORT=$(METRIC_CASES)/tampered_area.rpt \
 		AREA_REPORT=$(METRIC_CASES)/tampered_total.rpt $(AREA_METRIC) > $(METRIC_CASES)/tampered_total.txt 2>&1
 	grep -F -f tests/cases/area_breakdown_total/expected.txt $(METRIC_CASES)/tampered_total.txt
+
+# EXTRACTION RULES
+
+EXTRACTION = $(PECTOLITE_BUILD)/extraction
+KIT_RCX = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RULES_platform = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RULES_kit_min = $(KIT_RCX)/ihp-sg13g2.min.magic.rules
+RULES_kit_nom = $(KIT_RCX)/ihp-sg13g2.nom.magic.rules
+RULES_kit_max = $(KIT_RCX)/ihp-sg13g2.max.magic.rules
+EXTRACTION_RULES = platform kit_min kit_nom kit_max
+EXTRACTION_SPEF = $(EXTRACTION_RULES:%=$(EXTRACTION)/laypnr_%.spef) $(EXTRACTION_RULES:%=$(EXTRACTION)/openroad_%.spef)
+SIGNOFF_SPEF ?= $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/signoff_quick/$(corner).spef)
+EXTRACTION_RUN = EXTRACT_RULES=$(RULES_$*) EXTRACT_SPEF=$@ timeout $(METRICS_TIMEOUT)
+
+# Every rule file is extracted by laypnr on the final database, as the flow
+# extracts, and by OpenROAD on the final DEF, as sign-off extracts. One
+# session a file, on one thread each, so that make -j4 runs four at a time.
+# The layout is read as it is and never made here, and every SPEF is made
+# again on each call.
+$(EXTRACTION)/laypnr_%.spef: scripts/extraction_compare.tcl FORCE
+	mkdir -p $(@D)
+	EXTRACT_DESIGN=$(METRICS_DESIGN) $(EXTRACT) $(EXTRACTION_RUN) \
+		laypnr -exit -no_splash -threads 1 scripts/extraction_compare.tcl > $(@:.spef=.log) 2>&1
+
+# OpenROAD's extractor takes no -allow_connection_faults.
+$(EXTRACTION)/openroad_%.spef: scripts/extraction_compare.tcl FORCE
+	mkdir -p $(@D)
+	EXTRACT_DESIGN=$(METRICS_DEF) EXTRACT_ARGS= $(EXTRACTION_RUN) \
+		openroad -exit -no_splash -threads 1 scripts/extraction_compare.tcl > $(@:.spef=.log) 2>&1
+
+extraction-compare: $(EXTRACTION_SPEF) scripts/spef_totals.py
+	python3 scripts/spef_totals.py $(EXTRACTION_SPEF) $(SIGNOFF_SPEF) | tee $(EXTRACTION)/totals.txt
