@@ -474,11 +474,44 @@ pad's own capacitance is left out of the port figures.
 The parasitics are extracted once with the flow platform's rules, as
 sign-off extracts them, and each corner's SPEF carries sign-off's scale for
 that corner in its capacitance unit (1.12 at maximum RC for the slow corner,
-1 at nominal, 0.88 at minimum RC for the fast corner). So the views and
-sign-off time every corner on the same wires. The kit also has one rule file
-for each RC corner. We did not use them, because at every corner they give
-about 2.7 times the wire capacitance of the platform's rules (612 pF against
-1,677 pF in all at typical on L16, flow of commit 43793b7), mostly as
-coupling, while the platform's rules agree with sign-off's extraction within
-3% (630 pF in the typical view of L16). The spread about nominal is the same
-in both (1.11 and 0.88 in the kit's files on L16).
+1 at nominal, 0.88 at minimum RC for the fast corner). The views are
+extracted in the router from the final database, while sign-off extracts in
+OpenROAD from the final DEF. On release 2.1 (flow of commit ecc7fe5) the two
+agree within 3% on the total capacitance of the signal nets, but the router
+puts twice the share into coupling and finds a quarter of the resistance.
+The kit also has one rule file for each RC corner
+(``ihp-sg13g2.min.magic.rules``, ``nom`` and ``max`` in its OpenRCX folder,
+made with open tools). We do not use them, because in both extractors they
+give 2.5 times the capacitance of the platform's rules, three quarters of it
+as coupling. Their spread about nominal is that of sign-off's scale (1.12
+and 0.88). The kit's ``IHP_rcx_patterns.rules`` in the same folder is the
+platform's rule file, byte for byte. ``make extraction-compare`` gave these
+totals on release 2.1:
+
+=================== ============== =========== =========== ==========
+extraction          rules          capacitance coupling    resistance
+=================== ============== =========== =========== ==========
+router              platform       466 pF      234 pF      2.12 MOhm
+router              kit, min       1,034 pF    760 pF      1.90 MOhm
+router              kit, nom       1,174 pF    860 pF      2.14 MOhm
+router              kit, max       1,310 pF    954 pF      2.38 MOhm
+OpenROAD            kit, min       1,006 pF    751 pF      8.65 MOhm
+OpenROAD            kit, nom       1,142 pF    847 pF      8.90 MOhm
+OpenROAD            kit, max       1,274 pF    937 pF      9.15 MOhm
+sign-off, slow      platform       508 pF      123 pF      8.87 MOhm
+sign-off, typical   platform       454 pF      110 pF      8.87 MOhm
+sign-off, fast      platform       399 pF      97 pF       8.87 MOhm
+=================== ============== =========== =========== ==========
+
+The totals cover the 50,077 signal nets of sign-off's SPEF, with each
+coupling capacitor counted in both nets it joins. Sign-off's slow and fast
+figures are its typical ones under the scale of its capacitance unit.
+OpenROAD with the platform's rules on the final DEF writes sign-off's
+typical SPEF again, identical apart from its date line. The router's SPEF
+also holds the 48 signal port nets (1.0 pF in all), which sign-off's leaves
+out. The router's figures come from the same command and rules as the
+views' extraction, but the views themselves were not made again for this
+comparison. The comparison is of totals only. It does not compare nets or
+paths, nor time the layout with the kit's rules, and it cannot say which
+rules come closer to silicon, since no reference extraction was run. We have
+not traced why the router's coupling and resistance differ from sign-off's.
