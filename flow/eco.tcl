@@ -149,23 +149,46 @@ set prefix spare_$best
 
 # TAPS
 
-# A signal is taken from the net of its buffer tree, the register's own net
-# included, that has the fewest loads, so that no net goes over the fanout
-# limit.
-proc tap {net} {
-    set best $net
+# A signal is taken from the net of its buffer tree, from the root down, that
+# has room for the loads added and lies nearest the island, so that no net
+# goes over the fanout limit and the new wires stay short.
+lassign {0 0 0} island_x island_y island_cells
+foreach inst [dict get $islands $best] {
+    lassign [centre $inst] x y
+    incr island_x $x
+    incr island_y $y
+    incr island_cells
+}
+set island_x [expr {$island_x / $island_cells}]
+set island_y [expr {$island_y / $island_cells}]
+
+proc tap {net added} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set best ""
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending current]
-        if {[llength [loads_of $current]] < [llength [loads_of $best]]} { set best $current }
-        foreach iterm [loads_of $current] {
+        set loads [loads_of $current]
+        if {[llength $loads] + $added <= $::tie_fanout} {
+            lassign [centre [[driver_of $current] getInst]] x y
+            set distance [expr {hypot($x - $::island_x, $y - $::island_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $current
+                set best_distance $distance
+            }
+        }
+        foreach iterm $loads {
             set inst [$iterm getInst]
             if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} { lappend pending $output }
         }
     }
-    if {[llength [loads_of $best]] >= $::tie_fanout} { error "no tap of [$net getName] has room for a load" }
+    if {$best eq ""} { error "no net of [$net getName]'s tree has room for $added loads" }
     return $best
 }
 
@@ -204,9 +227,9 @@ proc output {spare pin name} {
 }
 
 foreach name {frame_start track init offset_write phase_0 phase_1 phase_2} {
-    dict set signals $name [tap [dict get $signals $name]]
+    dict set signals $name [tap [dict get $signals $name] 1]
 }
-set reset [dict get $signals tracker_reset]
+set reset [tap [dict get $signals tracker_reset] 2]
 
 set report_q [output _dfrbp_1_0 Q eco_report_published]
 set peaks_q [output _dfrbp_1_1 Q eco_peaks_published]
