@@ -112,11 +112,11 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/merged.gds $(PECTOLITE_BUILD)/final.gds $(P
 # The ECO netlist against the patched RTL with the equivalence checker, at
 # test_mode = 0 (nothing tied) and at test_mode = 1 in capture, by the
 # copy's own targets on the copy's synthesis. The bad input of both is the
-# ECO netlist with both inputs of the NOR that clears the flags tied low, so
-# that init and OFFSET writes no longer clear them, which must be found not
-# equal (exit 1). The base netlist is no bad input here: it lacks the two
+# ECO netlist in which one tracker load of the gated track takes the track
+# register's output again, which must be found not equal (exit 1) at a
+# tracker register. The base netlist is no bad input here: it lacks the two
 # flags, and the checker ends undecided (exit 2) on registers that it cannot
-# relate, as it also does when a flag is stuck at 0.
+# relate, as it also does wherever a flag is left without a load or stuck.
 ECO_EQUIV = $(MAKE) --no-print-directory -C $(ECO_SRC)
 ECO_BROKEN = build/eco/broken/final.v
 
@@ -134,10 +134,9 @@ eco-equiv-test-mode: $(ECO_SYNTH) $(ECO_BUILD)/final.v
 	$(ECO_EQUIV) equiv-test-mode FINAL_NETLIST=$(abspath $(ECO_BUILD)/final.v) > $(ECO_LOGS)/equiv_test_mode.log 2>&1; \
 		status=$$?; grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_test_mode.log; exit $$status
 
-$(ECO_BROKEN): $(ECO_BUILD)/final.v scripts/tie_pad_inputs.py
+$(ECO_BROKEN): $(ECO_BUILD)/final.v scripts/eco_ungated_load.py
 	mkdir -p $(@D)
-	gate=$$(grep -m1 -oE 'spare_[a-z]+_[0-9]+_and2_1_0' $(ECO_BUILD)/logs/eco.log) && [ -n "$$gate" ] && \
-		python3 scripts/tie_pad_inputs.py $< $@ --driver-of $$gate:B
+	python3 scripts/eco_ungated_load.py $< $@
 
 eco-equiv-normal-bad: $(ECO_SYNTH) $(ECO_BROKEN)
 	mkdir -p $(ECO_LOGS)
@@ -145,6 +144,7 @@ eco-equiv-normal-bad: $(ECO_SYNTH) $(ECO_BROKEN)
 		> $(ECO_LOGS)/equiv_normal_broken.log 2>&1
 	grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_normal_broken.log
 	grep -q 'exit 1 after' $(ECO_LOGS)/equiv_normal_broken.log
+	grep -E 'Found difference for .*u_core\.u_trk\.' $(ECO_SRC)/build/pectolite/equiv_normal_broken_eco/run.log | head -1
 
 eco-equiv-test-mode-bad: $(ECO_SYNTH) $(ECO_BROKEN)
 	mkdir -p $(ECO_LOGS)
@@ -152,3 +152,4 @@ eco-equiv-test-mode-bad: $(ECO_SYNTH) $(ECO_BROKEN)
 		> $(ECO_LOGS)/equiv_test_mode_broken.log 2>&1
 	grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_test_mode_broken.log
 	grep -q 'exit 1 after' $(ECO_LOGS)/equiv_test_mode_broken.log
+	grep -E 'Found difference for .*u_core\.u_trk\.' $(ECO_SRC)/build/pectolite/equiv_test_mode_broken_eco/run.log | head -1
