@@ -154,7 +154,7 @@ foreach row [read_spare_list $::env(CHECK_SPARES)] {
             lappend connected $name/$pin
         } elseif {$pin eq "CLK"} {
             if {$net ne [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]} { lappend connected $name/$pin }
-        } elseif {![string match spare_*_tie_* [$net getName]]} {
+        } elseif {![string match spare_*_low_* [$net getName]]} {
             lappend connected $name/$pin
         }
     }

@@ -95,7 +95,7 @@ while {[llength $pending]} {
             lappend tracker_loads [list $iterm $inverted]
             puts "track load $name: tracker, [expr {$inverted ? "inverted" : "upright"}] ([llength $reached] registers)"
         } elseif {$tracker == 0} {
-            puts "track load $name: read-back ([llength $reached] registers)"
+            puts "track load $name: not the tracker's ([llength $reached] registers)"
         } else {
             error "track load $name reaches tracker and other registers: $reached"
         }
@@ -206,7 +206,7 @@ proc wire {spare pin net} {
     if {$old ne "NULL"} {
         $old setDoNotTouch 0
         $iterm disconnect
-        $old setDoNotTouch [string match spare_*_tie_* [$old getName]]
+        $old setDoNotTouch [string match spare_*_low_* [$old getName]]
         dict set ::touched [$old getName] $old
     }
     $iterm connect $net

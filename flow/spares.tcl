@@ -122,7 +122,7 @@ foreach region [$block getRegions] {
                 foreach master $masters {
                     if {$master eq $spare_tie} {
                         set inst [add_spare ${prefix}_tie_$ties $master $cursor $y $row]
-                        set net [odb::dbNet_create $block ${prefix}_tie_$ties]
+                        set net [odb::dbNet_create $block ${prefix}_low_$ties]
                         [$inst findITerm L_LO] connect $net
                         lappend tie_nets $net
                         lappend untouched $inst $net
