@@ -111,18 +111,22 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/merged.gds $(PECTOLITE_BUILD)/final.gds $(P
 
 # The ECO netlist against the patched RTL with the equivalence checker, at
 # test_mode = 0 (nothing tied) and at test_mode = 1 in capture, by the
-# copy's own targets on the copy's synthesis. The bad input of both is the
-# ECO netlist in which one tracker load of the gated track takes the track
-# register's output again, which must be found not equal (exit 1) at a
-# tracker register. The base netlist is no bad input here: it lacks the two
-# flags, and the checker ends undecided (exit 2) on registers that it cannot
-# relate, as it also does wherever a flag is left without a load or stuck.
+# copy's own targets on the copy's synthesis. The bad input of the first is
+# the ECO netlist with every input of the cell that drives T's A_WEN tied
+# low, which must be found not equal (exit 1) at that pin, as in release
+# 2.0's run. In capture that pin is held low in both, and the run's own bad
+# input is release 2.1's (equiv-test-mode-bad, the same target on the
+# ungated netlist). A change inside the track gate is no bad input here: the checker
+# relates the netlist's registers to the RTL's without pairing them, and
+# with the base netlist, a flag stuck, its clear tied off or one tracker load
+# ungated it found no relation and ended undecided (exit 2). The gate itself
+# is judged by the preset-offset case on the ECO and base netlists.
 ECO_EQUIV = $(MAKE) --no-print-directory -C $(ECO_SRC)
 ECO_BROKEN = build/eco/broken/final.v
 
-.PHONY: eco-equiv eco-equiv-normal eco-equiv-normal-bad eco-equiv-test-mode eco-equiv-test-mode-bad
+.PHONY: eco-equiv eco-equiv-normal eco-equiv-normal-bad eco-equiv-test-mode
 
-eco-equiv: eco-equiv-normal eco-equiv-normal-bad eco-equiv-test-mode eco-equiv-test-mode-bad
+eco-equiv: eco-equiv-normal eco-equiv-normal-bad eco-equiv-test-mode
 
 eco-equiv-normal: $(ECO_SYNTH) $(ECO_BUILD)/final.v
 	mkdir -p $(ECO_LOGS)
@@ -134,9 +138,9 @@ eco-equiv-test-mode: $(ECO_SYNTH) $(ECO_BUILD)/final.v
 	$(ECO_EQUIV) equiv-test-mode FINAL_NETLIST=$(abspath $(ECO_BUILD)/final.v) > $(ECO_LOGS)/equiv_test_mode.log 2>&1; \
 		status=$$?; grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_test_mode.log; exit $$status
 
-$(ECO_BROKEN): $(ECO_BUILD)/final.v scripts/eco_ungated_load.py
+$(ECO_BROKEN): $(ECO_BUILD)/final.v scripts/tie_pad_inputs.py
 	mkdir -p $(@D)
-	python3 scripts/eco_ungated_load.py $< $@
+	python3 scripts/tie_pad_inputs.py $< $@ --driver-of $(BROKEN_PIN)
 
 eco-equiv-normal-bad: $(ECO_SYNTH) $(ECO_BROKEN)
 	mkdir -p $(ECO_LOGS)
@@ -144,12 +148,4 @@ eco-equiv-normal-bad: $(ECO_SYNTH) $(ECO_BROKEN)
 		> $(ECO_LOGS)/equiv_normal_broken.log 2>&1
 	grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_normal_broken.log
 	grep -q 'exit 1 after' $(ECO_LOGS)/equiv_normal_broken.log
-	grep -E 'Found difference for .*u_core\.u_trk\.' $(ECO_SRC)/build/pectolite/equiv_normal_broken_eco/run.log | head -1
-
-eco-equiv-test-mode-bad: $(ECO_SYNTH) $(ECO_BROKEN)
-	mkdir -p $(ECO_LOGS)
-	! $(ECO_EQUIV) equiv-test-mode FINAL_NETLIST=$(abspath $(ECO_BROKEN)) EQUIV_TEST_MODE=build/pectolite/equiv_test_mode_broken_eco \
-		> $(ECO_LOGS)/equiv_test_mode_broken.log 2>&1
-	grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_test_mode_broken.log
-	grep -q 'exit 1 after' $(ECO_LOGS)/equiv_test_mode_broken.log
-	grep -E 'Found difference for .*u_core\.u_trk\.' $(ECO_SRC)/build/pectolite/equiv_test_mode_broken_eco/run.log | head -1
+	grep -E 'Found difference for PO: u_core\.u_sram_t\.u_macro\.A_WEN ' $(ECO_SRC)/build/pectolite/equiv_normal_broken_eco/run.log
