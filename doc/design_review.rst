@@ -519,3 +519,68 @@ second reading of the area plan against the released RTL. Rows marked
        decorrelator's run also checks that no vector changes while its
        clock is stopped. The matrix unit's run does not see the term,
        because every stop there is followed by ``init``
+
+Review of the release 2.1 and 2.1.1 plan
+----------------------------------------
+
+Release 2.1 lays out release 2.0's frozen RTL again with spare islands, and
+release 2.1.1 is a metal-only ECO on it that holds preset offsets through the
+first frames after each init or OFFSET write. The plan was read against the
+requirements and the design as built. The flag's timing against loop_start
+and frame_start, the use of two flip-flops, the third frame tracking on a
+published report, invalid and dropped frames, reset, soft reset and MBIST
+through the one init, spare flops off the chains, and Metal2 density after
+the refill were checked and held. Hold on the ECO's short paths was left to
+the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Out of reset enable and track are 1, so frame 0 starts at the first
+       lane A marker, and OFFSET writes wait for its processing to end. Frame
+       0 has therefore published before the presets go in, and with "a
+       report published since the last reset" as the rule the first frame
+       after the enable moves the presets with peaks found at offset 0. The
+       same happens whenever offsets are written again in a run.
+     - serious
+     - An accepted OFFSET write clears both flags, as init does.
+     - the preset-offset case, run ``test=late_disable`` (the disable written
+       after frame 0 has started), which fails on the base netlist and passes
+       on the ECO netlist (runs/eco_2_1_1.rst); with the OFFSET write taken
+       out of the clear only that run fails (runs/eco_2_1_1_function.rst)
+   * - S2
+     - The workload presets offsets with pen 0 next to electrode 0, and the
+       tracker's reset runs and the MBIST replay track in their first
+       frames, so the committed vectors follow the old loop. A gate inside
+       the offset tracker would also break its lockstep bench against the
+       released unit.
+     - serious
+     - In the ECO's copy the vectors are made again from the patched model
+       and the regenerate-and-compare check runs there. The gate sits on the
+       tracker's track input in the core, and the tracker's RTL stays as
+       frozen.
+     - the ECO's whole sign-off, whose bench runs on the copy against the
+       regenerated vectors; the copy's vector check, run when the copy is
+       made; the tracker's lockstep run, unchanged
+   * - S3
+     - The clock-tree stage walks every inverter and reads its output net's
+       loads. A spare inverter's output has no net, and the stage stops.
+     - minor
+     - Passes that walk cells by master leave out the spares on the spare
+       list.
+     - the first layout of release 2.1 through the clock tree (S1,
+       runs/closure_2_1.rst)
+   * - S4
+     - 1 to 2% of about 0.77 mm2 of placed cells adds 0.26 to 0.53 points of
+       utilization, so the placed utilization is about 62.1 to 62.3%, not
+       63%.
+     - minor
+     - The plan states 62.1 to 62.3%.
+     - the own utilization check on the layout of release 2.1
