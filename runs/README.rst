@@ -53,6 +53,16 @@ R5   plain latch words, e8e8a0e     route    -0.058    -0.06  0.098    n/a      
 R6   delay cells behind latch       GDS      0.000     0      0.098    1705 edges   0     1.80 mm2, 62 %
      reads, a0a958b; from e5d0650
      with Metal2 fill by shape
+S1   release 2.1, spare islands     route    -0.155    -0.16  n/a      n/a          0     n/a
+S2   second latch-read delay cell   route    -0.029    -0.06  0.098    n/a          0     n/a
+S3   routed setup margin 0.2 ns     route    -0.008    -0.01  0.098    n/a          0     n/a
+S4   S3 with setup priced higher    route    -0.014    n/a    0.098    n/a          0     n/a
+S5   SRAM write skew, bound 0.1 ns  route    0.000     0      n/a      n/a          0     n/a
+S6   SRAM write skew, bound 0.3 ns  GDS      0.000     0      0.098    1161 edges   0     1.81 mm2, 62 %
+S7   S6 with tie nets renamed,      GDS      0.000     0      0.098    1161 edges   0     1.81 mm2, 62 %
+     ecc7fe5 and 090f8c1
+E2   release 2.1.1, ECO on S7: 12   GDS      0.000     0      0.098    n/a          0     1.81 mm2, 62 %
+     spares rewired, 25 nets
 ==== ============================== ======== ========= ====== ======== ============ ===== ===================
 
 L4 and L5 were stopped at the flow's report (slow corner, extracted), so
