@@ -149,3 +149,13 @@ eco-equiv-normal-bad: $(ECO_SYNTH) $(ECO_BROKEN)
 	grep -E 'Verdict|exit' $(ECO_LOGS)/equiv_normal_broken.log
 	grep -q 'exit 1 after' $(ECO_LOGS)/equiv_normal_broken.log
 	grep -E 'Found difference for PO: u_core\.u_sram_t\.u_macro\.A_WEN ' $(ECO_SRC)/build/pectolite/equiv_normal_broken_eco/run.log
+
+# ECO VIEWS
+
+# The hand-off views of release 2.1.1, from the ECO's database, by the same
+# rules as release 2.1's in build/eco/pectolite/views. The ECO's DEF and GDS
+# are made by the targets above, so the views' make takes them as they are.
+.PHONY: eco-views
+
+eco-views: $(ECO_BUILD)/final.gds
+	$(MAKE) views PECTOLITE_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds
