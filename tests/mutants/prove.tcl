@@ -4,10 +4,11 @@
 lassign $argv unit patch work
 
 set sources {
-  mbist         {rtl/sync_bit.sv rtl/clock_gate.sv rtl/mbist_collar.sv rtl/mbist.sv}
-  position_unit {rtl/clock_gate.sv rtl/latch_array.sv rtl/position_unit.sv}
+  mbist          {rtl/sync_bit.sv rtl/clock_gate.sv rtl/mbist_collar.sv rtl/mbist.sv}
+  position_unit  {rtl/clock_gate.sv rtl/latch_array.sv rtl/position_unit.sv}
+  offset_tracker {rtl/clock_gate.sv rtl/latch_array.sv rtl/offset_tracker.sv}
 }
-set miter [dict get {mbist mbist_miter position_unit position_miter} $unit]
+set miter [dict get {mbist mbist_miter position_unit position_miter offset_tracker tracker_miter} $unit]
 
 # MUTANT COPY
 # patch refuses to write through the build link, so the copy goes by stdout.
