@@ -1,6 +1,3 @@
-# Usage: yosys -c tests/mutants/prove.tcl -- UNIT PATCH WORK
-# Passes only when the mutant of UNIT in PATCH is proved equal to the RTL at
-# the outputs that the miter compares.
 lassign $argv unit patch work
 
 set sources {
