@@ -93,7 +93,8 @@ faults, the clean-checkout sign-off and the release),
 standard-cell area by unit behind the release 2.0 area plan) and
 ``floorplan_2_0.rst`` (the core trials for release 2.0, placed and
 globally routed only), ``closure_2_0.rst`` (R1 to R6, the derivative's
-layout and closure) and ``clock_gate_groups.csv`` (the clock gates that
+layout and closure), ``mutants_2_1.rst`` (the six surviving mutants and the
+proofs of two of them) and ``clock_gate_groups.csv`` (the clock gates that
 synthesis adds, written by scripts/clock_gate_groups.py).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
