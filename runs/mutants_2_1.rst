@@ -136,7 +136,9 @@ them has a test, and none has a proof at the chip level:
 Before and after
 ----------------
 
-No bench file or bench run was added, so the mutant figures stand:
+No bench file or bench run was added. The check ran again on the tree with
+the proofs and this record (``--only mutants``, 330 s) and named the same six
+survivors, so the figures stand:
 
 ============================== ==================== ====================
 figure                         before               after
