@@ -103,8 +103,14 @@ faults, the clean-checkout sign-off and the release),
 standard-cell area by unit behind the release 2.0 area plan) and
 ``floorplan_2_0.rst`` (the core trials for release 2.0, placed and
 globally routed only), ``closure_2_0.rst`` (R1 to R6, the derivative's
-layout and closure), ``eco_2_1_1_function.rst`` (the function
-patches of the release 2.1.1 ECO and their runs) and ``clock_gate_groups.csv`` (the clock gates that
+layout and closure), ``closure_2_1.rst`` (S1 to S7, the spare islands and
+the closure of release 2.1), ``eco_2_1_1.rst`` (the ECO stage of release
+2.1.1 on S7), ``eco_2_1_1_function.rst`` (the function patches of the
+release 2.1.1 ECO and their runs), ``setup_slack_2_0.rst`` (what the setup
+slack of 0.000 ns is), ``mutants_2_1.rst`` (the six surviving mutants and
+the proofs of two of them), ``ci_time.rst`` (where CI's time goes),
+``shift_quiet_proof.rst`` (the macro pins in shift, by proof) and
+``clock_gate_groups.csv`` (the clock gates that
 synthesis adds, written by scripts/clock_gate_groups.py).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
