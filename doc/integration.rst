@@ -33,10 +33,11 @@ Clocks and reset
 Board loads and timing
 ----------------------
 
-Release 2.0's layout R6 (commit f6c440b, final DEF) was signed off at the
-slow, typical and fast corners under the board conditions below
-(runs/closure_2_0.rst), with the same constraints as release 1.x's layout
-L16, so the board must keep within them. Every
+Release 2.1's layout S7 and release 2.1.1's ECO on it were signed off at
+the slow, typical and fast corners under the board conditions below
+(runs/closure_2_1.rst, runs/eco_2_1_1.rst), with the same constraints as
+release 2.0's layout R6 and release 1.x's layout L16, so the board must keep
+within them. Every
 budget counts against the clock edge at its own pad.
 
 ============================= ===================================================
@@ -126,7 +127,12 @@ Test
 The die has six scan chains, and memory BIST for the twelve SRAM macros
 behind the TAP. The figures below are those of release 2.0's layout R6
 (commit f6c440b, final DEF) unless they name L16, the layout of releases
-1.0.1 and 1.1. Pad numbers count clockwise from the south-west corner, 1 to
+1.0.1 and 1.1, or release 2.1. Release 2.1 stitches its chains before the
+spare islands are placed, with RTL, synthesis and every stage up to the
+stitch as they were for R6, and ``make scan-chains`` finds on S7 the same
+chains of 738 and 737 flops with 8 lockups. The chain table and lockup
+positions below were read from R6 and not compared flop by flop with S7. The spare flops are on no chain, and the two that release
+2.1.1 uses are not scanned. Pad numbers count clockwise from the south-west corner, 1 to
 64, as in doc/pad_list.csv, which ``scripts/pad_list.py`` writes from R6's
 final DEF; every pad keeps the number that it had in L16.
 
@@ -260,19 +266,19 @@ Tester timing
   changes are not timed. scan_en is changed with every clock at rest. Its
   settling time through the scan enable tree was not measured.
 * The constraints take the clock pads as in phase with 0.05 ns of hold
-  uncertainty. On R6 the worst hold slack between two of the tester's
-  pulsed clocks in shift and capture is +0.299 ns, at the fast corner from
-  adc_clk into core_clk (``u_core.u_rx_a.u_fifo.wgray[0]`` to the first
-  stage of its synchronizer). ``make tester-hold`` measured it on R6's
-  final database and hand-off parasitics, for every pair of clocks, one
-  mode and corner a run (``tester_hold.txt`` in the build folder). Skew
-  between the tester's clock edges at the pads uses up this margin once it
-  exceeds the 0.05 ns, so it must stay below 0.349 ns (0.224 ns on L16,
-  whose worst case was +0.174 ns). The binding case is core_clk arriving
-  after adc_clk. The smallest slack of all pairs, +0.166 ns from spi_cs
-  (the SPI hold latch's clock on spi_cs_n) into spi_sclk, is a removal
-  check on the SPI shift registers, which does not switch while the tester
-  holds spi_cs_n low.
+  uncertainty. On release 2.1.1 the worst hold slack between two of the
+  tester's pulsed clocks in shift and capture is +0.283 ns, at the fast
+  corner from adc_clk into core_clk (``u_core.u_rx_b.u_fifo.storage[4][3]``
+  to ``u_core.u_corr.sample_b[3]``). ``make tester-hold`` measured it on the
+  ECO's final database and hand-off parasitics (``make eco-views``), for
+  every pair of clocks, one mode and corner a run (``tester_hold.txt`` in
+  the build folder). Skew between the tester's clock edges at the pads uses
+  up this margin once it exceeds the 0.05 ns, so it must stay below
+  0.333 ns (0.349 ns on R6, whose worst case was +0.299 ns, and 0.224 ns on
+  L16). The binding case is core_clk arriving after adc_clk. The smallest
+  slack of all pairs, +0.145 ns from spi_cs (the SPI hold latch's clock on
+  spi_cs_n) into spi_sclk, is a removal check on the SPI shift registers,
+  which does not switch while the tester holds spi_cs_n low.
 
 The scan shift testbench changes its scan inputs 10 ns before the rising edge
 and strobes 5 ns before it. It has no delays, so it checks the connections of
@@ -417,8 +423,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/pectolite/views``; at main and from commit f6c440b on they are
-R6's, the layout of release 2.0. Those of release 1.1 are made at its commit
+``build/pectolite/views``; at main they are release 2.1's (S7). The hand-off
+of release 2.1.1 is ``make eco-views``, which writes the ECO's views by the
+same rules into ``build/eco/pectolite/views``; its netlist views hold the
+twelve spares that the ECO uses, wired, and every other spare tied. Release
+2.0's views (R6) are made at commit f6c440b. Those of release 1.1 are made at its commit
 (README, Releases), where ``make views`` writes the ECO's views into
 ``build/eco/views``, and its netlist views hold the ECO's 96 added cells.
 Each timing view is made in a run of its own with
