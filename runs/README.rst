@@ -120,3 +120,33 @@ again, unchanged, by those of 0063122 and f6c440b. The pectolite_eco rows
 were written at commit 58d08cd by a run with ``--only`` and ``--record``;
 the ECO's whole sign-off and release runs of release 1.1 matched them
 (record, 21 of 21).
+
+Items of the reading of release 2.0
+-----------------------------------
+
+==== ============================================ ==================================== ========================
+item finding                                      result                               record
+==== ============================================ ==================================== ========================
+A1   setup slack of 0.000 ns with no path shown   borrow at the lane vectors and snap  setup_slack_2_0.rst
+                                                  words only; flip-flop to flip-flop
+                                                  +0.2888 ns, latch reads +0.1096 ns
+                                                  on R6; no bound on the borrow is
+                                                  needed
+A2   six mutants surviving since release 1.0      mutants 1 and 100 proved equal at    mutants_2_1.rst
+                                                  their units' outputs; 0, 7, 31 and
+                                                  90 have no test or proof (open)
+A3   CI at 1,679 s against about 20 minutes       740 s on a clean clone of fc6fee1,   ci_time.rst
+                                                  no check dropped
+A4   own simulation targets judged by exit        reset-x, mbist-clock and the         tools/README.rst, Notes
+     status and PASS lines only                   netlist runs also fail on the
+                                                  simulator's error line, each seen
+                                                  once on a bad input
+A5   macro pins quiet in shift on random runs     proved 0 at test_mode = 1 and        shift_quiet_proof.rst
+     only                                         scan_en = 1 from any register
+                                                  state; the ungated netlist is
+                                                  found not equal at all 84 pins
+A6   README targets of release 1.0.1 on top;      the first table holds releases 2.1   README, Targets;
+     extraction comparison of L16                 and 2.1.1 measured on S7 and its     integration notes,
+                                                  ECO; the comparison is measured on   Views
+                                                  release 2.1
+==== ============================================ ==================================== ========================

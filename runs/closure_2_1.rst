@@ -4,8 +4,8 @@ Closure of release 2.1
 Release 2.1 lays out release 2.0's frozen RTL again on its outline (die
 2,409 um, core 1,708.32 x 1,704.78 um) with spare islands for metal-only
 fixes. RTL, constraints, macro rows, bands and pads are release 2.0's. The
-runs below are S1 to S6, each from synthesis to the routed database on 8
-threads.
+runs below are S1 to S7, each on 8 threads from the stage that changed to
+the routed database.
 
 The spare stage
 ---------------
@@ -47,6 +47,7 @@ S3        routed setup margin 0.2 ns                      -0.008 (sign-off)
 S4        S3 and setup repair priced at 20% of area       -0.014 (sign-off)
 S5        SRAM clock skew below the setup margin          not judged
 S6        SRAM clock skew below 0.3 ns                    0.000 (sign-off)
+S7        S6 with the spare tie nets renamed              0.000 (sign-off)
 ========= =============================================== ==================
 
 S1. The islands moved the cells of legalization, and the repair there no
@@ -104,6 +105,19 @@ The 0.000 is the borrow at the lane vectors and snap words
 (runs/setup_slack_2_0.rst). The margin and price of S3 and S4 were taken
 back.
 
+S7. Sign-off's structure check on S6 stopped in its netlist reader, since
+each spare tie cell and its net had one name, and its parasitics check
+found 192 loaded nets without parasitics, the 192 tie nets::
+
+    error run: yosys exited with 1: ... ERROR: Cannot add cell
+      `\spare_alpha_00_tie_0' because a signal with the same name was
+      already created
+    fail slow_1p08V_125C: 192 of 50077 loaded nets have no or partial
+      parasitics (unrouted or open?): spare_alpha_00_tie_0, ...
+
+The tie nets are now named ``spare_*_low_*``, and on S7 structure passed 7
+of 7 items and parasitics 3 of 3. S7 is the layout of release 2.1.
+
 ========================== =========== ===========
 figure                     R6          S6
 ========================== =========== ===========
@@ -115,5 +129,42 @@ setup, sign-off (ns)       0.000       0.000
 hold, sign-off (ns)        0.098       0.0985
 ========================== =========== ===========
 
-What was not run on S1 to S5: the whole sign-off. The whole sign-off of
-release 2.1 is the clean-checkout run below.
+What was not run on S1 to S6: the whole sign-off.
+
+Clean-checkout sign-off
+-----------------------
+
+The first clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of release
+2.1 and its ECO ran on commit 6f20bad, with an empty build folder and the
+lock beside it, in 6,098 s. It rebuilt S7 from synthesis, ran the ECO stage
+on it, and judged both:
+
+=================================== ============================================
+step                                result
+=================================== ============================================
+release 2.1, whole sign-off         ``SIGNOFF PASS pectolite: 31 passed; not
+                                    applicable: frozen, levels, record``
+release 2.1, MBIST power run        power and drop passed: 101.2 mW, 0.771%
+release 2.1.1, whole sign-off       ``SIGNOFF PASS pectolite_eco: 31 passed;
+                                    not applicable: rebuilt, levels, record``
+release 2.1.1, MBIST power run      ``SIGNOFF FAIL``: power and ir could not run
+own checks of both, equivalence     passed
+=================================== ============================================
+
+The ECO's MBIST power run named its workload by its plusargs, which hold the
+copy's path, while sign-off names a run with each path cut to its last part
+(``test=mbist,cases=cases``), so it found no such run::
+
+    error run: power.workload is plusargs, or one of the bench's runs:
+      test=workload,cases=cases, test=mbist,cases=cases, ...
+
+The configuration takes the run's name since 87d2d44, and ``make signoff``
+was run again from a clean checkout of that commit (below).
+
+The whole sign-off figures of release 2.1 in that run: setup 0.000 ns (the
+borrow), hold +0.0985 ns, 71.3 mW at the peak window with 0.553% of static
+drop, drc 3 of 3 items with the extra rules and density, lvs 26 of 26,
+mutants 26 of 30 and 18 of 20, lines 98.7% and branches 95.0%, faults 16 of
+16. Those of release 2.1.1: the same slack, 71.2 mW and 0.553%, frozen 11 of
+11 with 0 cells added, moved, resized or removed and 26 nets rerouted,
+lines 99.0% and branches 95.2%, the planted fault caught.

@@ -67,3 +67,67 @@ Metal fill is drawn by flow/metal_fill.py with release 2.1's GDS as the base:
 each base fill shape that still clears the new metal is kept, and fill is
 drawn again only within 10 um of metal that differs from the base. The
 device fill (Activ and GatPoly) is the base's.
+
+From the fill's log, with release 2.1's GDS as the base:
+
+========= ================ ===================== ==============
+layer     base fill kept   cleared for new metal changed shapes
+========= ================ ===================== ==============
+Metal1    150,880          2                     47
+Metal2    406,912          36                    98
+Metal3    276,681          80                    75
+Metal4    352,667          81                    24
+Metal5    359,006          20                    5
+========= ================ ===================== ==============
+
+Metal2 took 34 new fill shapes in the refilled area. The density of every
+layer is release 2.1's to the tenth of a percent (Metal2 43.3%, Activ
+35.4%, GatPoly 15.4%), and the kit's density deck passed in the ECO's
+sign-off.
+
+The ECO's own checks
+--------------------
+
+From the own-check branch of the clean-checkout ``make signoff`` of 6f20bad:
+
+================================ =============================================
+run                              result
+================================ =============================================
+preset case, patched RTL         4 of 4 runs pass (rst_n, soft_reset, mbist,
+                                 late_disable)
+preset case, release 2.1 netlist 4 of 4 runs fail as they must, for example
+                                 ``after the late disable: the loop update of
+                                 frame 0 moved 16 preset offsets``
+preset case, ECO netlist         4 of 4 runs pass
+ECO netlist against the patched  equal (exit 0) in 241 s
+RTL, test_mode = 0
+the same, T's A_WEN driver tied  not equal (exit 1) at that pin, 7 s
+ECO netlist against the patched  equal (exit 0) in 495 s
+RTL, test_mode = 1, capture
+================================ =============================================
+
+The scan shift, MBIST and four-state reset runs of the own checks take the
+final netlist of release 2.1. On the ECO's netlist they were run on the
+identical build of the same commit, outside that target: the scan shift
+passed all six chains in 2,406 cycles, MBIST through the TAP passed all 12
+macros with done after 10,333 core cycles, and no control output was
+unknown after reset.
+
+Slack at the gate
+-----------------
+
+In a timer session of the flow on the ECO's database with sign-off's slow
+parasitics and the 5% derates, the new paths keep plenty of room:
+
+=========================================== ========== =========
+end                                         setup (ns) hold (ns)
+=========================================== ========== =========
+report flag (spare_beta_12_dfrbp_1_0/D)     3.570      0.545
+peaks flag (spare_beta_12_dfrbp_1_1/D)      3.579      0.581
+u_core.u_trk.loop_busy                      4.273      0.730
+u_core.u_trk.loop_done                      4.166      0.712
+=========================================== ========== =========
+
+The hold figures are at the slow corner. Sign-off's slack and hold over all
+modes and corners are unchanged by the ECO (0.000 ns, which is the borrow at
+the latch arrays, and +0.0985 ns).
