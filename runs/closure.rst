@@ -175,11 +175,11 @@ A clone of commit 8a4e3f0 with an empty build folder ran ``make signoff
 SIGNOFF_ARGS=--record`` in a clean environment (only PATH, PDK_ROOT and
 FLOW_HOME set, an empty HOME). It rebuilt the chip from synthesis to the
 filled and sealed GDS, whose final DEF equals L16's (same SHA-256), and ran
-the whole sign-off::
+the whole sign-off. Its lock item had no locked copy beside the checkout to
+compare with, so it was not applicable there (its line is left out below)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 4 s
     PASS  size         2 of 2 items passed, 20 s
     PASS  placement    3 of 3 items passed, 51 s
