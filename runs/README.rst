@@ -114,12 +114,11 @@ the proofs of two of them), ``ci_time.rst`` (where CI's time goes),
 synthesis adds, written by scripts/clock_gate_groups.py).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
-committed as written. Its pectolite rows are those of release 2.0's layout
-R6, written by the clean-checkout ``make signoff`` of ecd26a2 and written
-again, unchanged, by those of 0063122 and f6c440b. The pectolite_eco rows
-were written at commit 58d08cd by a run with ``--only`` and ``--record``;
-the ECO's whole sign-off and release runs of release 1.1 matched them
-(record, 21 of 21).
+committed as written. Its pectolite rows are those of release 2.1's layout
+S7 and its pectolite_eco rows those of release 2.1.1, written by the
+clean-checkout ``make signoff`` of 6f20bad and written again, unchanged, by
+that of 87d2d44. The release runs of both matched them (record, 21 of 21
+each).
 
 Items of the reading of release 2.0
 -----------------------------------

@@ -159,7 +159,39 @@ copy's path, while sign-off names a run with each path cut to its last part
       test=workload,cases=cases, test=mbist,cases=cases, ...
 
 The configuration takes the run's name since 87d2d44, and ``make signoff``
-was run again from a clean checkout of that commit (below).
+was run again from a clean checkout of that commit, with an empty build
+folder and the lock beside it. It passed in 7,286 s:
+
+=================================== ============================================
+step                                result
+=================================== ============================================
+release 2.1, whole sign-off         ``SIGNOFF PASS pectolite: 31 passed; not
+                                    applicable: frozen, levels, record``
+release 2.1, MBIST power run        passed: 101.2 mW, 0.771%
+release 2.1.1, whole sign-off       ``SIGNOFF PASS pectolite_eco: 31 passed;
+                                    not applicable: rebuilt, levels, record``
+release 2.1.1, MBIST power run      passed: 101.2 mW, 0.771%
+own checks of both, equivalence     passed
+=================================== ============================================
+
+Its recorded figures equal those of the first run, and runs/signoff.csv is
+committed as both wrote it. The release runs judged the build of 6f20bad,
+whose files for both releases equal those of 87d2d44 but for the ECO's MBIST
+workload name, which a release run does not read:
+
+=================================== ============================================
+run                                 verdict
+=================================== ============================================
+release 2.1 (``--release``)         ``SIGNOFF PASS pectolite: 32 passed; not
+                                    applicable: frozen, levels``, faults 18 of
+                                    18, record 21 of 21, 2,379 s
+release 2.1.1 (``--release``)       ``SIGNOFF PASS pectolite_eco: 32 passed;
+                                    not applicable: rebuilt, levels``, faults 1
+                                    of 1, record 21 of 21, 4,468 s
+=================================== ============================================
+
+The two release runs ran beside the second ``make signoff``, and the memory
+in use on the 47 GB machine was seen at 44 GB.
 
 The whole sign-off figures of release 2.1 in that run: setup 0.000 ns (the
 borrow), hold +0.0985 ns, 71.3 mW at the peak window with 0.553% of static
