@@ -359,9 +359,11 @@ def check_layers(layout, settings, report):
         report.item("tracks", found == wanted, layer, f"pitches {sorted(found)} (wanted x {pitches['X']:g}, y {pitches['Y']:g})")
 
 
-def check_scan(layout, settings, report):
+def check_scan(layout, settings, spares, report):
     components, nets = layout["components"], layout["nets"]
-    plain = sorted(name for name, component in components.items() if PLAIN_FLOPS.match(component[0]))
+    # The spare flops are plain by design and join no chain.
+    plain = sorted(name for name, component in components.items()
+                   if PLAIN_FLOPS.match(component[0]) and name not in spares)
     scan = {name for name, component in components.items() if component[0].startswith("sg13g2_sdfrbp")}
     report.item("scan_flops", not plain and bool(scan), "flops",
                 f"{len(scan)} scan flops, {len(plain)} plain ones" + (f" such as {plain[0]}" if plain else ""))
@@ -400,7 +402,12 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan targets of the flow settings.")
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--spares", required=True, help="spare list (flow/spares.csv)")
     args = parser.parse_args()
+    with open(args.spares) as file:
+        spares = {line.split(",")[2] for line in file if line.strip() and not line.startswith(("#", "band,"))}
+    if not spares:
+        sys.exit(f"{args.spares}: no spare cells")
     settings = read_settings(args.settings)
     masters = library(settings)
     layout = read_def(args.layout)
@@ -411,7 +418,7 @@ def main():
     report_crossings(layout, settings, masters)
     check_pads(layout, settings, masters, report)
     check_layers(layout, settings, report)
-    check_scan(layout, settings, report)
+    check_scan(layout, settings, spares, report)
     failed = report.print()
     print(f"FLOORPLAN {'FAIL' if failed else 'PASS'}: {failed} of {len(report.checks)} checks failed")
     return 1 if failed else 0
