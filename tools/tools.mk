@@ -222,10 +222,10 @@ $(TESTER_HOLD): $(PECTOLITE_BUILD)/final.odb flow/tester_hold.tcl flow/views.tcl
 # FLOORPLAN CHECK
 
 check-floorplan: $(PECTOLITE_BUILD)/6_place.odb
-	python3 scripts/check_floorplan.py --def $(PECTOLITE_BUILD)/6_place.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(PECTOLITE_BUILD)/6_place.def --settings flow/settings.tcl --spares flow/spares.csv
 
 check-floorplan-bad: $(PECTOLITE_BUILD)/6_place.odb
 	sed -f tests/cases/floorplan_flipped_macro/edit.sed $(PECTOLITE_BUILD)/6_place.def > $(PECTOLITE_BUILD)/flipped_macro.def
-	! python3 scripts/check_floorplan.py --def $(PECTOLITE_BUILD)/flipped_macro.def --settings flow/settings.tcl \
+	! python3 scripts/check_floorplan.py --def $(PECTOLITE_BUILD)/flipped_macro.def --settings flow/settings.tcl --spares flow/spares.csv \
 		> $(PECTOLITE_BUILD)/flipped_macro.txt
 	grep -F -f tests/cases/floorplan_flipped_macro/expected.txt $(PECTOLITE_BUILD)/flipped_macro.txt
