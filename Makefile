@@ -11,7 +11,7 @@ include tools/tools.mk
 -include tools/metrics.mk
 -include tools/gatesim.mk
 -include tools/area_plan.mk
--include eco/eco.mk
+-include tools/bench.mk
 
 .PHONY: all layout picture test model cases cases-check ci ci-flow ci-layout ci-checks early own-checks own-checks-bad \
 	equiv-checks signoff signoff-quick clean
@@ -49,12 +49,12 @@ cases-check:
 # final netlist. Each also runs on a bad input that it must fail.
 own-checks: mutant-proofs reset-x reset-x-final mbist-clock metrics scan-shift mbist-netlist pad-list-check area-breakdown \
 	scan-quiet-rtl mbist-test-mode scan-quiet mbist-after-scan tracker-cases lockstep capture-faults \
-	clock-gate-groups shift-quiet-proof
+	clock-gate-groups shift-quiet-proof preset-offset preset-offset-netlist
 
 own-checks-bad: reset-x-bad mbist-clock-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
 	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad \
 	scan-quiet-rtl-bad mbist-test-mode-bad scan-quiet-bad mbist-after-scan-bad tracker-cases-bad lockstep-bad \
-	capture-faults-bad clock-gate-groups-bad shift-quiet-proof-bad mutant-proofs-bad
+	capture-faults-bad clock-gate-groups-bad shift-quiet-proof-bad mutant-proofs-bad preset-offset-bad
 
 # The final netlist against the RTL in capture and in normal operation, each
 # with its bad input. They take minutes each, so only make signoff runs them.
@@ -108,43 +108,27 @@ mbist-test-mode-bad: | scan-quiet-rtl-bad
 signoff-quick: finish
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff_quick
 
-# Release 2.1 is the layout of this checkout, and release 2.1.1 the ECO on
-# its routed database. The patched copy, its synthesis and the ECO stage are
-# made first, since two branches read them, and then three branches go side
-# by side: the whole sign-off and the MBIST power run of release 2.1; the ECO
-# stage, its GDS and the whole sign-off and MBIST power run of release 2.1.1;
-# and the own checks and equivalence runs of release 2.1 followed by those of
-# the ECO. Each branch writes its log to build/logs, and the target fails if
-# any step fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off and the MBIST power run go beside the own checks and the
+# equivalence runs. Each branch writes its log to build/logs, and the target
+# fails if any step fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_LOGS = build/logs
-ECO_CONFIG = signoff/pectolite_eco.toml
-ECO_MBIST_CONFIG = signoff/pectolite_eco_mbist.toml
 
-signoff: route gds eco-layout eco-synth eco-design
+signoff: route gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	( branch=0; \
 	  $(SIGNOFF) run $(CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || branch=1; \
 	  $(SIGNOFF) run $(MBIST_CONFIG) --only power,ir --out build/signoff_mbist || branch=1; \
-	  echo "release 2.1 sign-off branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
+	  echo "sign-off branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
 	  exit $$branch ) > $(SIGNOFF_LOGS)/signoff_runs.log 2>&1 & runs=$$!; \
-	( branch=0; \
-	  $(MAKE) eco-gds || branch=1; \
-	  $(SIGNOFF) run $(ECO_CONFIG) --out build/eco/signoff_full $(SIGNOFF_ARGS) || branch=1; \
-	  $(SIGNOFF) run $(ECO_MBIST_CONFIG) --only power,ir --out build/eco/signoff_mbist || branch=1; \
-	  echo "release 2.1.1 sign-off branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
-	  exit $$branch ) > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
 	( branch=0; \
 	  $(MAKE) own-checks own-checks-bad || branch=1; \
 	  $(MAKE) equiv-checks || branch=1; \
-	  $(MAKE) eco-preset-rtl eco-preset-base eco-preset-eco || branch=1; \
-	  $(MAKE) eco-equiv || branch=1; \
 	  echo "own-check branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
 	  exit $$branch ) > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & checks=$$!; \
 	wait $$runs || status=1; \
-	wait $$eco || status=1; \
 	wait $$checks || status=1; \
-	cat $(SIGNOFF_LOGS)/signoff_runs.log $(SIGNOFF_LOGS)/signoff_eco.log $(SIGNOFF_LOGS)/own_checks.log; \
+	cat $(SIGNOFF_LOGS)/signoff_runs.log $(SIGNOFF_LOGS)/own_checks.log; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 

@@ -134,7 +134,9 @@ def workload():
             f"and {fractional[-1]} have fractional offsets, pens {' and '.join(late)} also a "
             f"whole chip, all preset, and tracking runs with the reset settings. Pens 6 and 7 "
             f"overlap on both axes so that their sum saturates the 12-bit samples, and pen 0 "
-            f"lies next to X electrode 0, where every pen tracks in the first two frames.")
+            f"lies next to X electrode 0, which every pen's peak holds in the first two frames. "
+            f"Those frames leave the preset offsets as they are, and tracking starts in frame 2 "
+            f"on the peaks of frame 0.")
     return Case("workload", note,
                 register_writes(offsets=offsets), regular_stream(frames), clipped)
 
@@ -332,8 +334,8 @@ def markers():
             f"The marker at word {misplaced:,} is misplaced and aborts the first frame, and "
             f"the one due at word {misplaced + FRAME_WORDS:,} is missing, so that frame is "
             f"accumulated but not reported. The frames starting at words {misplaced:,} and "
-            f"{misplaced + 2 * FRAME_WORDS:,} are reported, and the second tracks on the X "
-            f"peaks of the first. Lane B has markers at words 0 and {FRAME_WORDS:,}, then a "
+            f"{misplaced + 2 * FRAME_WORDS:,} are reported. The first leaves the offsets at 0, "
+            f"and the second tracks on the X peaks of the first. Lane B has markers at words 0 and {FRAME_WORDS:,}, then a "
             f"misplaced one at word {lane_b_restart:,} inside the invalid frame, and the next "
             f"{FRAME_WORDS:,} words later, so both receivers report a marker error and the "
             f"reported frames are the same.")

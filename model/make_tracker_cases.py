@@ -121,6 +121,11 @@ def reset_case(name, soft, seed, ctrl, offsets, amplitudes, reset_word, note):
                 "the first two frames after the reset do not track on electrode 0")
     fail_unless(all(all(publication.inversion.valid) for publication in after.published[:2]), name,
                 "the first two frames after the reset have invalid pens")
+    fail_unless(not any(report.offset for publication in after.published[:2]
+                        for report in publication.reports), name,
+                "the first two frames after the reset move an offset")
+    fail_unless(any(report.offset for report in after.published[2].reports), name,
+                "the third frame after the reset does not track")
     return Case(name, note, writes, words, shown + after.published, reset_word, len(shown), clipped)
 
 
@@ -200,7 +205,7 @@ def peaks():
         (64.1, 40.1, 680, 160),
         (40.0, 60.2, 580, 32),
         (41.0, 118.4, 600, 180),
-        (42.0, 29.9, 620, 64),
+        (41.0, 29.9, 620, 64),
         (20.2, 80.3, 600, 100),
         (85.4, 3.2, 650, 0),
         (100.6, 47.7, 700, 150),
@@ -265,7 +270,8 @@ def write_readme(cases, folder):
         f"and the next accumulates, and the stream goes on to the next frame marker. The "
         f"{count_words(FRAMES_AFTER)} frames after the reset must match a model that starts at "
         f"that marker with every offset at 0 and every peak at electrode 0. The first two of "
-        f"them track on electrode 0 and the third on the peaks of the first.", 0)
+        f"them leave every offset at 0, since their peaks come from no report, and the third "
+        f"tracks on the peaks of the first.", 0)
     text = f"""Tracker cases
 =============
 

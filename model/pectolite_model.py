@@ -352,6 +352,7 @@ class Pectolite:
     def reset_datapath(self):
         self.offsets = [0] * PENS
         self.published = []
+        self.first_usable = 0
 
     def write(self, address, data):
         configurable = not self.enable
@@ -369,17 +370,21 @@ class Pectolite:
             self.codes[address - ADDRESS_CODE] = data & 0x3F
         elif ADDRESS_OFFSET <= address < ADDRESS_OFFSET + PENS:
             self.offsets[address - ADDRESS_OFFSET] = data & 0x3FFF
+            self.first_usable = len(self.published)
 
+    # The peaks and whether they come from a report published since the
+    # last reset or OFFSET write, which the loop update needs
     def peaks_at(self, start):
-        peaks = [0] * PENS
-        for publication in self.published:
+        peaks, fresh = [0] * PENS, False
+        for number, publication in enumerate(self.published):
             elapsed = start - publication.frame.last
             if PUBLISH_EARLIEST <= elapsed <= PUBLISH_LATEST:
                 raise ValueError(f"frame at word {start} starts while the reports of the frame "
                                  f"ending at word {publication.frame.last} may be published")
             if elapsed > PUBLISH_LATEST:
                 peaks = [report.x_peak for report in publication.reports]
-        return peaks
+                fresh = number >= self.first_usable
+        return peaks, fresh
 
     def run(self, words):
         words = np.asarray(words, dtype=np.int64)
@@ -395,7 +400,7 @@ class Pectolite:
         # an invalid frame leaves no trace, so it is not accumulated here
         if not frame.valid:
             return
-        peaks = self.peaks_at(frame.start)
+        peaks, fresh = self.peaks_at(frame.start)
         whole_chips = [offset >> 8 for offset in self.offsets]
         words = slice(frame.start, frame.start + FRAME_WORDS)
         samples_a = lane_a[words].reshape(CHIPS, AXIS_ELECTRODES)
@@ -404,7 +409,7 @@ class Pectolite:
         acc = correlate(samples_a, samples_b, self.codes)
         early, late = early_late_sums(samples_a, self.codes, peaks, whole_chips)
 
-        if self.track:
+        if self.track and fresh:
             self.offsets = loop_update(early, late, whole_chips, self.offsets, self.gain)
         matrix = build_matrix(self.codes, self.offsets)
         inversion = invert(matrix, self.pivot_floor)

@@ -1,0 +1,1 @@
+s/\.track        (track_gated),/.track        (track),/
