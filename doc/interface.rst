@@ -125,7 +125,8 @@ bits   field            meaning
 1      frame_err_b      lane B marker missing or misplaced
 2      overflow         a lane FIFO overflowed
 3      dropped          a valid frame met a busy processor
-4      busy             processing in progress (not sticky)
+4      busy             processing in progress (not sticky). 0 while mbist
+                        is 1; processing stopped by MBIST is abandoned
 5      mbist            MBIST holds the macros (not sticky)
 15:8   frame_seq        published frames, modulo 256
 ====== ================ ==================================================
@@ -312,4 +313,6 @@ functional access or MBIST run   cycle, the access is lost, the macro's
                                  test_mode low.
 MBIST start with test_mode high  Every macro fails at address 0 (Test mode,
                                  MBIST with test_mode high).
+SPI access during an MBIST run   While STATUS.mbist is 1, OFFSET writes are
+                                 ignored and report and OFFSET reads return 0.
 ================================ =============================================

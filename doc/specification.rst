@@ -45,7 +45,8 @@ Frame synchronisation
 
 Each receiver counts words from its last marker, modulo 8,192. A marker at any count other
 than 0 is a misplaced marker, a count of 0 without a marker is a missing
-marker. Both set the lane's sticky error bit in STATUS. The correlator keeps
+marker. Both set the lane's sticky error bit in STATUS. Nothing is flagged
+before a lane's first marker after rst_n. The correlator keeps
 its own word and chip counters and applies these rules, using lane A's marker
 (lane B's is only checked):
 
@@ -175,8 +176,16 @@ After the last sample of a valid frame, for each pen in turn:
    arithmetic shift.
 
 The loop is biased where a code's one-chip autocorrelation is not zero. With
-the default codes (up to 16 of 64) it settles up to about 85/256 of a chip
-from the true offset, which the matrix then carries as cross-talk. In
+the default codes (up to 16 of 64), a valid pen that is alone on its X peak
+electrode, and whose reported X peak stays there, settles up to about 85/256
+of a chip from the true offset, which the matrix then carries as cross-talk.
+The early and late sums are raw samples of that electrode, so the bound does
+not hold when another pen's signal reaches it (the loop is pulled by the
+one-chip cross-correlation of the two codes, up to 60 of 64 with the default
+codes), for an invalid pen (it tracks on electrode 0), or for a pen whose
+decorrelated peak falls on another pen. In these cases the offset can move a
+chip or more from the true delay, and the cross-talk that follows reaches
+every pen's report. In
 releases 2.0 and 2.1 the first two frames after reset also track on electrode
 0, before a peak is known. Release 2.1.1 skips their loop updates (Loop update
 gate, below).
@@ -292,7 +301,7 @@ zero unless stated:
 * pen 1 on code 1 half a chip late: its column is zero, pen 1 is invalid.
 * pen 2 on code 2 one chip late and pen 3 on code 3: columns 2 and 3 are equal,
   one pen is swept, the other is not, and the final check makes both invalid.
-* all pens one chip late: the matrix is orthogonal, but pens 2 and 3 have zeros
+* all pens one chip late, pen p on code p: the matrix is orthogonal, but pens 2 and 3 have zeros
   on the diagonal, so elimination in row order would divide by zero. Pivoting
   finds a full set of pivots and every pen stays valid.
 
@@ -438,8 +447,8 @@ never clears a request before the core has taken it.
 
 The soft reset (``CTRL.soft_reset``) clears the correlator, tracker, matrix
 unit, decorrelator, position unit, sequencer, divider, interrupt and
-``frame_seq``. The configuration registers, the SPI side, the receivers and the
-TAP and MBIST logic keep their state. After any reset of the core datapath, and
+``frame_seq``. The configuration registers, the SPI side, the receivers, the
+sticky STATUS bits 3:0 and the TAP and MBIST logic keep their state. After any reset of the core datapath, and
 after MBIST, T is written with zeros in all 64 words before tracking or report
 reads resume (64 cycles), which also sets every offset and peak to 0, and the correlator waits for the next frame marker.
 
@@ -600,7 +609,8 @@ checkerboard (``a[0] XOR b[0]``), row stripes (``a[0]``) and column stripes
 register two cycles later. Each collar keeps a fail flag and the first failing
 address. Leaving MBIST uses the same idle cycles around the fall of
 ``BIST_EN``. Both the frame in progress and the frame in processing are then
-invalid, T is cleared and the correlator waits for a frame marker.
+invalid, T is cleared and the correlator waits for a frame marker. The words
+that arrive during a run are discarded and set no overflow.
 
 The controller walks one 256-address sequence for every macro. Elements
 ``{up/down}`` run upwards, from address 0 to 255, and the two ``down``
