@@ -110,12 +110,7 @@ Out of reset enable and track are 1, so a frame can start at the first lane A
 marker before step 3 disables the correlator. That frame is processed and
 published with every offset at 0.
 
-In releases 2.0 and 2.1 the first two frames after reset track on electrode 0
-because no peak is known yet, and their reports carry that. Offsets written in
-step 3 are moved from the first frame after it, on electrode 0 or on the peaks
-of the frame published before the presets.
-
-In release 2.1.1 the offsets written in step 3 stay as written through the
+The offsets written in step 3 stay as written through the
 first two frames after the enable, and so do the reports' offset fields. The
 third frame tracks on the peaks of the first. The same holds after a soft
 reset or an MBIST run once the presets are written again, since MBIST clears

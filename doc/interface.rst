@@ -142,22 +142,19 @@ and read 0 while T is being cleared. An offset written there is used from the
 next frame on. With ``track`` at 0 the offsets stay as written, which serves to
 preset them or to hold them for a test.
 
-Release 2.1.1 also keeps presets with ``track`` at 1 until the loop tracks on
-peaks that were found after them (specification, Loop update gate). After an
-accepted OFFSET write, as after rst_n, a soft reset or an MBIST run, the
-offsets stay as written until a frame tracks on the peaks of a report
-published since then. With a continuous stream the host sees:
+Presets also stay with ``track`` at 1 until the loop tracks on peaks that were
+found after them (specification, Loop update gate). After an accepted OFFSET
+write, as after rst_n, a soft reset or an MBIST run, the offsets stay as
+written until a frame tracks on the peaks of a report published since then.
+With a continuous stream the host sees:
 
-===================== ============================== ==========================
-frame after the write release 2.0 and 2.1            release 2.1.1
-===================== ============================== ==========================
-0                     tracks on the peaks last       offsets and report offset
-                      loaded, or on electrode 0      fields as written
-1                     tracks as frame 0              offsets and report offset
-                                                     fields as written
-2 and later           tracks on the peaks of frame   tracks on the peaks of
-                      ``f-2``                        frame ``f-2``
-===================== ============================== ==========================
+===================== ==================================================
+frame after the write offsets
+===================== ==================================================
+0                     offsets and report offset fields as written
+1                     offsets and report offset fields as written
+2 and later           tracks on the peaks of frame ``f-2``
+===================== ==================================================
 
 A frame that was processed before the write, such as a frame 0 that started
 out of reset before the host disabled the correlator, does not count.

@@ -185,10 +185,9 @@ one-chip cross-correlation of the two codes, up to 60 of 64 with the default
 codes), for an invalid pen (it tracks on electrode 0), or for a pen whose
 decorrelated peak falls on another pen. In these cases the offset can move a
 chip or more from the true delay, and the cross-talk that follows reaches
-every pen's report. In
-releases 2.0 and 2.1 the first two frames after reset also track on electrode
-0, before a peak is known. Release 2.1.1 skips their loop updates (Loop update
-gate, below).
+every pen's report. The first two frames after an init would track on
+electrode 0, before a peak is known, so their loop updates are skipped (Loop
+update gate, below).
 
 An invalid frame leaves the offsets unchanged, and so does a frame processed
 with ``CTRL.track`` at 0. The offsets can also be written over SPI (OFFSET
@@ -199,13 +198,12 @@ after chip 1 at the latest.
 Loop update gate
 ~~~~~~~~~~~~~~~~
 
-Releases 2.0 and 2.1 run the loop update of every valid frame processed with
-``CTRL.track`` at 1. Release 2.1.1, a metal-only ECO on release 2.1, runs it
-only when the peaks that the frame tracked on were loaded from a report
-published since the last datapath init or accepted OFFSET register write.
-Reset, soft reset and an MBIST run all go through the init phase of the frame
-sequencer. The offset tracker itself is unchanged, and the rule acts on its
-``track`` input in the core through two flags:
+A valid frame processed with ``CTRL.track`` at 1 runs its loop update only
+when the peaks that it tracked on were loaded from a report published since
+the last datapath init or accepted OFFSET register write. Reset, soft reset
+and an MBIST run all go through the init phase of the frame sequencer. The
+rule acts on the offset tracker's ``track`` input in the core through two
+flags:
 
 ================== ========================= =================================
 flag               set                       cleared
@@ -222,8 +220,7 @@ leaves every offset as it is and signals its end in the next cycle, as with
 ``CTRL.track`` at 0. A frame's peak writes all come before its publish cycle,
 so from then on every ``next_peak`` word holds that report. A frame that
 starts in the publish cycle itself still counts the report as unpublished.
-The datapath reset clears both flags. They are spare flip-flops of the ECO and
-are not on the scan chains.
+The datapath reset clears both flags.
 
 With a continuous stream the rule gives:
 
@@ -234,7 +231,7 @@ With a continuous stream the rule gives:
   presets. The OFFSET write clears both flags, and the two frames that follow
   the presets leave them too.
 * Invalid and dropped frames run no loop update and publish nothing, so they
-  count for nothing, as before.
+  count for nothing.
 
 The chip-1 snapshot deadline and the peak-power window are unchanged, because
 the gate only skips work.
