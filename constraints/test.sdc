@@ -19,8 +19,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode bypasses the reset synchronizers, holds tdi and tms inside the chip
 # and turns the tdo enable off, so the JTAG pins carry no budget in scan test.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en selects the scan inputs of the flops and opens every clock gate.
-set_case_analysis $scan_shift [get_ports scan_en]
+if {$scan_shift} {
+    # The tester holds scan_en high through every shift pulse, which selects
+    # the scan inputs of the flops, opens every clock gate and keeps every
+    # latch array word closed. Capture leaves it free, so that its changes are
+    # timed below.
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 source constraints/environment.sdc
 source constraints/adc.sdc
@@ -30,7 +35,10 @@ source constraints/adc.sdc
 # With the synchronizers bypassed, rst_n and trst_n reach the flops directly.
 # The tester changes them, and the SPI inputs, only between capture pulses, so
 # they are bounded to half a test cycle instead of timed against a clock.
-set static_inputs [get_ports {rst_n trst_n spi_cs_n spi_mosi}]
+# scan_en changes with every clock at rest, between the last shift pulse and
+# the first capture pulse and back, and the same bound holds its tree to every
+# scan flop, clock gate and latch array word enable.
+set static_inputs [get_ports {rst_n trst_n spi_cs_n spi_mosi scan_en}]
 set_max_delay 20.0 -from $static_inputs
 set_false_path -hold -from $static_inputs
 
