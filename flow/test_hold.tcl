@@ -16,8 +16,9 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $test_hold_margin
 
-# In normal operation scan_en is a constant, so the scan enable tree and the
-# hold cells on it get their slew repair here, where shift mode sees it switch.
+# Design repair passes over nets that every mode holds constant. Capture
+# leaves scan_en free under its 20 ns bound, so the scan enable tree gets its
+# slew, load and fanout repair here, where capture sees it switch.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement
