@@ -84,12 +84,16 @@ tms, tdi           tck      input 40 ns max, 0 ns min      held inside the chip
 tdo                tck      output 40 ns max, 0 ns min,    not driven
                             launched on the falling edge
 rst_n, trst_n      none     asynchronous                   static, 20 ns from the pad
+scan_en            none     tied low                       high in shift, 20 ns from
+                                                           the pad into capture and
+                                                           back
 ================== ======== ============================== =========================
 
 The budgets of normal operation follow the interface description (Pads). The
 loads, the edge rate, the minimum budgets of the SPI, irq and JTAG pins and the
 scan test figures come from the constraints that R6 and L16 were signed off
-with.
+with, except the bound on scan_en. Those releases held scan_en constant in
+every mode (Test, Tester timing).
 
 tdo is driven only in Shift-IR and Shift-DR, and never in test_mode. The scan
 test constraints take the undriven pin as resting at 0, so the board or the
@@ -262,9 +266,25 @@ Tester timing
   16.5 ns budget) to the next rising edge, and are strobed in that window.
 * rst_n, trst_n, spi_cs_n and spi_mosi change only between capture pulses.
   They are bounded to 20 ns from the pad, not timed against a clock.
-* test_mode and scan_en are constants in the timing of each mode, so their
-  changes are not timed. scan_en is changed with every clock at rest. Its
-  settling time through the scan enable tree was not measured.
+* test_mode is a constant in the timing of every mode, so its changes are not
+  timed.
+* scan_en is changed with every clock at rest, after the last shift pulse and
+  after the last capture pulse, and at least 20 ns before the next rising
+  edge. The shift constraints hold it high. The capture constraints leave it
+  free and bound it to 20 ns from the pad like rst_n, so the scan enable
+  tree is timed to every load: the scan inputs of 4,425 flops, the test
+  enables of 232 clock gates and, inverted, the enables of the 133 latch
+  array word gates.
+* The settling time of scan_en is the latest arrival at any of these loads.
+  It is 9.85 ns at the slow corner (``u_core.u_sram_a4.dout[19]``), 10.15 ns
+  inside the bound, and 4.12 ns at the fast corner. The worst slack against
+  the bound, which also counts the clock latency, the 1.2 ns setup
+  uncertainty and the flop's setup time, is +10.76 ns
+  (``u_core.u_afe.afe_q[3]`` on adc_clk). We timed every path from the
+  scan_en pad in OpenROAD under the capture constraints, on sign-off's
+  extraction of the layout that the flow of commit 5bfe5c5 gives from the
+  hold stage on. Sign-off's slack and electrical checks on that layout pass
+  in capture at every corner.
 * The constraints take the clock pads as in phase with 0.05 ns of hold
   uncertainty. On release 2.1.1 the worst hold slack between two of the
   tester's pulsed clocks in shift and capture is +0.283 ns, at the fast
@@ -294,7 +314,7 @@ Scan procedure
    result is unloaded (1,258 in L16). At 25 MHz that is 29.52 us a load
    (computed).
 4. Lower scan_en, apply the capture pulses, and raise scan_en again before
-   the next shift.
+   the next shift, each change at least 20 ns before the next rising edge.
 5. To leave scan test in release 1.1 and 2.0, raise spi_cs_n, pull rst_n and trst_n
    low while test_mode is still high, lower test_mode and scan_en, and
    release the resets after at least 60 ns with core_clk and adc_clk
