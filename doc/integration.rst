@@ -107,8 +107,9 @@ Bring-up
    the frame number from IRQ bits 15:8.
 
 Out of reset enable and track are 1, so a frame can start at the first lane A
-marker before step 3 disables the correlator. That frame is processed and
-published with every offset at 0.
+marker before step 3 disables the correlator. That frame is lost unless its
+last word arrived before the disable, and is then published with every offset
+at 0.
 
 In releases 2.0 and 2.1 the first two frames after reset track on electrode 0
 because no peak is known yet, and their reports carry that. Offsets written in

@@ -106,7 +106,10 @@ CTRL fields:
 ====== ============ ======= =================================================
 bits   field        reset   meaning
 ====== ============ ======= =================================================
-0      enable       1       the correlator starts frames
+0      enable       1       the correlator starts frames. Clearing it ends
+                            the frame being accumulated, and nothing of that
+                            frame is processed or published. A frame whose
+                            last word has arrived is processed as usual.
 1      soft_reset   0       write 1 to reset the core datapath, reads 0
 4:2    xshift       2       right shift of accumulators into the decorrelator
 7:5    gain         2       loop update shift
@@ -125,17 +128,18 @@ bits   field            meaning
 1      frame_err_b      lane B marker missing or misplaced
 2      overflow         a lane FIFO overflowed
 3      dropped          a valid frame met a busy processor
-4      busy             processing in progress (not sticky)
+4      busy             from the last word of a valid frame until its
+                        publication (not sticky)
 5      mbist            MBIST holds the macros (not sticky)
 15:8   frame_seq        published frames, modulo 256
 ====== ================ ==================================================
 
 CODE, OFFSET, PIVOT_FLOOR, and CTRL's xshift, gain and track are written only
-while ``CTRL.enable`` is 0 and no processing is in progress (``STATUS.busy`` is
-0). Writes at other times are ignored, and the rule uses ``enable`` as it was
-before the write, so a CTRL write that clears ``enable`` leaves the other CTRL
-fields unchanged. This keeps every frame's correlation,
-loop update and processing on one set of settings. OFFSET reads and writes go
+while ``CTRL.enable`` and ``STATUS.busy`` are both 0. Writes at other times
+are ignored, and the rule uses ``enable`` as it was before the write, so a
+CTRL write that clears ``enable`` leaves the other CTRL fields unchanged. This
+keeps every frame's correlation, loop update and processing on one set of
+settings. OFFSET reads and writes go
 to the pen's offset word in T, so they also wait for T as report reads do,
 and read 0 while T is being cleared. An offset written there is used from the
 next frame on. With ``track`` at 0 the offsets stay as written, which serves to
@@ -158,8 +162,8 @@ frame after the write release 2.0 and 2.1            release 2.1.1
                       ``f-2``                        frame ``f-2``
 ===================== ============================== ==========================
 
-A frame that was processed before the write, such as a frame 0 that started
-out of reset before the host disabled the correlator, does not count.
+A frame that was processed before the write, such as a frame 0 whose last word
+arrived before the host disabled the correlator, does not count.
 
 Reports
 -------

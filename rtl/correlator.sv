@@ -37,6 +37,7 @@ module correlator (
   output logic         frame_start,
   output logic         frame_end,
   output logic         frame_valid,
+  output logic         frame_ending,
   output logic         smp_valid,
   output logic [6:0]   smp_elec,
   output logic [5:0]   smp_chip,
@@ -49,7 +50,6 @@ module correlator (
   localparam logic [12:0] LAST_WORD = 13'd8191;
 
   logic        running;        // inside a frame
-  logic        stopping;       // enable fell during the frame
   logic [12:0] word_pos;       // {chip, electrode} of the next lane A word
   logic        frame_ok;
   logic        last_ok;        // validity of the frame whose last group is in flight
@@ -94,31 +94,24 @@ module correlator (
   assign word_bad = a_rd_lost || b_rd_lost || b_rd_err;
 
   // A lane A marker starts a frame whether it was expected or misplaced. At
-  // the expected place a missing marker lets the counters run on, unless
-  // enable fell during the frame.
-  assign new_frame = fetch && !halt_req && enable && (a_rd_frame || (running && at_start && !stopping));
-  assign next_word = fetch && !halt_req && running && !at_start && !a_rd_frame;
+  // the expected place a missing marker lets the counters run on. Clearing
+  // enable ends the frame at once, and its last group never issues.
+  assign new_frame = fetch && !halt_req && enable && (a_rd_frame || (running && at_start));
+  assign next_word = fetch && !halt_req && enable && running && !at_start && !a_rd_frame;
   assign issue = new_frame || next_word;
   assign pos = new_frame ? '0 : word_pos;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      stopping <= 1'b0;
       word_pos <= '0;
       frame_ok <= 1'b0;
       last_ok <= 1'b0;
     end else begin
-      if (halt_req) begin
+      if (halt_req || !enable) begin
         running <= 1'b0;
       end else if (fetch) begin
         running <= issue;
-      end
-
-      if (new_frame || !running) begin
-        stopping <= 1'b0;
-      end else if (!enable) begin
-        stopping <= 1'b1;
       end
 
       if (issue) begin
@@ -241,6 +234,7 @@ module correlator (
       frame_start <= 1'b0;
       frame_end <= 1'b0;
       frame_valid <= 1'b0;
+      frame_ending <= 1'b0;
       halt_ack <= 1'b0;
     end else begin
       frame_start <= new_frame;
@@ -250,6 +244,13 @@ module correlator (
         acc_set <= !acc_set;
       end
       halt_ack <= halt_req && stage == '0;
+
+      // A valid frame's last group is in flight, up to its frame_end
+      if (next_word && pos == LAST_WORD) begin
+        frame_ending <= frame_ok && !word_bad;
+      end else if (frame_end) begin
+        frame_ending <= 1'b0;
+      end
     end
   end
 

@@ -71,6 +71,7 @@ module pectolite_core #(
   logic        overflow;
   logic        dropped;
   logic        busy;
+  logic        settings_busy;
   logic        publish;
   logic        init;
   logic        wr_start;
@@ -202,6 +203,7 @@ module pectolite_core #(
   logic         frame_start;
   logic         frame_end;
   logic         frame_valid;
+  logic         frame_ending;
   logic         smp_valid;
   logic [6:0]   smp_elec;
   logic [5:0]   smp_chip;
@@ -245,6 +247,7 @@ module pectolite_core #(
     .frame_start  (frame_start),
     .frame_end    (frame_end),
     .frame_valid  (frame_valid),
+    .frame_ending (frame_ending),
     .smp_valid    (smp_valid),
     .smp_elec     (smp_elec),
     .smp_chip     (smp_chip),
@@ -894,6 +897,10 @@ module pectolite_core #(
     .cg_pos_en      (cg_pos_en)
   );
 
+  // STATUS.busy and the settings gate also cover a valid frame's last
+  // groups, which come before its processing phases.
+  assign settings_busy = busy | frame_ending;
+
   // SPI AND REGISTERS
 
   logic        req_toggle;
@@ -942,7 +949,7 @@ module pectolite_core #(
     .err_b        (err_b),
     .overflow     (overflow),
     .dropped      (dropped),
-    .busy         (busy),
+    .busy         (settings_busy),
     .mbist        (hold),
     .publish      (publish),
     .wr_start     (wr_start),

@@ -4,7 +4,7 @@ QUIET = ("u_core.u_seq.phase_q=1 u_core.u_seq.cg_pos_en=0 u_core.u_seq.cg_mat_en
          "u_core.u_mbist.start_last=0 u_core.u_mbist.u_sync_start.stage1_q=0 u_core.u_mbist.u_sync_start.stage2_q=0")
 # correlator fetches a word pair at edge 1: with word_pos 0 it starts a frame, with 127 it issues electrode 127
 FETCH = ("u_core.u_rx_a.u_fifo.empty=0 u_core.u_rx_b.u_fifo.empty=0 u_core.u_corr.running=1 "
-         "u_core.u_corr.stopping=0 u_core.u_regs.enable=1 u_core.u_rx_a.u_fifo.rbin=0")
+         "u_core.u_regs.enable=1 u_core.u_rx_a.u_fifo.rbin=0")
 NO_FETCH = "u_core.u_rx_a.u_fifo.empty=1 u_core.u_corr.frame_start=0"
 RMW_HOLD = "u_core.u_trk.rmw_state=0 u_core.u_trk.job_pending=0"
 
