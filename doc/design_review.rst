@@ -146,9 +146,9 @@ Second round
        overwrite the one being read, and choosing the copy per access mixes
        frames.
      - serious
-     - The first report read of a transfer locks the newest copy for the
-       transfer. Frames are written to the other copy, and while a frame is
-       written to the newest copy it stops counting as newest.
+     - T holds three report copies per pen. The first report read of a
+       transfer locks the newest copy for the transfer, and a frame is
+       written to a copy that is neither the newest nor the locked one.
      - ``test=spi``: a 2 MHz read across frames returns one frame
    * - S5
      - A report interrupt rises and falls for every frame, so the irq register

@@ -172,11 +172,13 @@ Report halfword ``h`` of pen ``p`` is bits ``16h`` to ``16h+15`` of the pen's
 report word (specification, Reports): h 0 x_pos, 1 y_pos, 2 ``{valid, data,
 offset}``, 3 amplitude.
 
-A host reads a coherent set of reports in one transfer. The first report read
-of a transfer locks the newest published copy for the rest of that transfer,
-and every report read in the transfer comes from it. Frames published during
-the transfer go to the other copy. A report read in a later transfer locks the
-copy that is newest then.
+A host reads a coherent set of reports in one transfer. T holds three copies
+of every report. The first report read of a transfer locks the newest
+published copy for the rest of that transfer, and every report read in the
+transfer comes from it. A frame is written to a copy that is neither the
+newest published one nor the locked one, and its publication makes that copy
+the newest. Every transfer therefore reads one frame whole, the one that is
+newest at its first report read.
 
 Interrupt
 ---------
@@ -286,9 +288,9 @@ Where requests meet
 ================================ =============================================
 case                             outcome
 ================================ =============================================
-SPI report read against a report A frame is always written to the copy that
-write in T                       the transfer has not locked. The read sees
-                                 the locked copy whole.
+SPI report read against a report A frame is never written to the copy that
+write in T                       the transfer has locked, so the read sees
+                                 that copy whole.
 SPI reads and processing on T    T is arbitrated per cycle, SPI first after
                                  T clearing. Processing waits, and every
                                  read is answered before its first data edge.

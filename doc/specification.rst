@@ -159,7 +159,8 @@ The tracker estimates each pen's offset from its X peak electrode.
       E_p = sum over n of c_p(n - k_p) * x_p(n)
       L_p = sum over n of c_p(n - k_p - 1) * x_p(n)
 
-  with chip indices taken modulo 64. Both are stored in T.
+  with chip indices taken modulo 64. Both are stored in T beside the pen's
+  offset (Reports).
 
 Loop update
 ~~~~~~~~~~~
@@ -367,10 +368,21 @@ bits     field         meaning
 An invalid pen's report is still written. Its decorrelated values are all 0,
 so its positions, data bit and amplitude are 0.
 
-T holds two report copies per pen. A frame is written to one copy, and then
-published: that copy becomes the newest, ``frame_seq`` counts up and the
-interrupt is raised. A frame is always written to the copy that no SPI
-transfer has locked (doc/interface.rst, Reports).
+T holds each pen's offset, its early and late sums and three copies of its
+report:
+
+========== ======= ============================
+word       bits    content
+========== ======= ============================
+4p         13:0    offset
+4p         33:14   early sum ``E_p``
+4p         53:34   late sum ``L_p``
+4p+1 to 3  63:0    report copies 1 to 3
+========== ======= ============================
+
+A frame is written to one copy and then published. That copy becomes the
+newest, ``frame_seq`` counts up and the interrupt is raised. The copy for a
+frame is chosen against the SPI lock (interface, Reports).
 
 Processing schedule
 -------------------

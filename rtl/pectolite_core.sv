@@ -75,7 +75,7 @@ module pectolite_core #(
   logic        publish;
   logic        init;
   logic        wr_start;
-  logic        wr_copy;
+  logic [1:0]  wr_copy;
 
   // CLOCK GATES
 
@@ -550,6 +550,52 @@ module pectolite_core #(
   logic [5:0]  trk_t_addr;
   logic [63:0] trk_t_wdata;
   logic        trk_t_gnt;
+  logic [63:0] trk_t_rdata;
+
+  // T WORD MAP
+
+  // Pen p's offset word 4p holds the offset in bits 13:0 and the tracker's
+  // early and late sums in bits 53:14, and words 4p+1 to 4p+3 hold its three
+  // report copies. The position unit and the tracker keep their released
+  // addresses, so the map is made here: a report word of the position unit
+  // goes to the copy chosen for the frame, and the tracker's sums word folds
+  // into the offset word, with a bit mask on every write to it.
+  localparam logic [63:0] OFFSET_BITS = 64'h0000_0000_0000_3fff;
+  localparam logic [63:0] SUMS_BITS   = 64'h003f_ffff_ffff_c000;
+
+  logic [5:0]  pos_t_word;
+  logic        trk_sums;
+  logic [5:0]  trk_t_word;
+  logic [63:0] trk_t_data;
+  logic [1:0]  trk_sums_read;  // a granted sums read, one and two cycles back
+  logic [63:0] t_bm;
+
+  assign pos_t_word = pos_t_addr[1] ? {pos_t_addr[5:2], wr_copy} : pos_t_addr;
+  assign trk_sums   = trk_t_addr[1:0] == 2'b01;
+  assign trk_t_word = {trk_t_addr[5:2], 2'b00};
+
+  // The mask picks the field, so one data word carries both
+  assign trk_t_data = {10'd0, trk_t_wdata[39:0], trk_t_wdata[13:0]};
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      trk_sums_read <= '0;
+    else
+      trk_sums_read <= {trk_sums_read[0], trk_t_gnt && !trk_t_we && trk_sums};
+  end
+
+  // An offset read uses bits 13:0 alone, so only they need a select
+  assign trk_t_rdata = {24'd0, t_dout[53:28], trk_sums_read[1] ? t_dout[27:14] : t_dout[13:0]};
+
+  // Only the clearing of T writes an offset word whole
+  always_comb begin
+    if (t_addr[1:0] != 2'b00 || init_gnt)
+      t_bm = '1;
+    else if (trk_t_gnt && trk_sums)
+      t_bm = SUMS_BITS;
+    else
+      t_bm = OFFSET_BITS;
+  end
 
   t_arbiter u_tarb (
     .clk        (core_clk),
@@ -567,7 +613,7 @@ module pectolite_core #(
     .spi_gnt    (spi_t_gnt),
     .pos_req    (pos_t_req),
     .pos_we     (pos_t_we),
-    .pos_addr   (pos_t_addr),
+    .pos_addr   (pos_t_word),
     .pos_wdata  (pos_t_wdata),
     .pos_gnt    (pos_t_gnt),
     .mat_req    (mat_t_req),
@@ -577,8 +623,8 @@ module pectolite_core #(
     .mat_gnt    (mat_t_gnt),
     .trk_req    (trk_t_req),
     .trk_we     (trk_t_we),
-    .trk_addr   (trk_t_addr),
-    .trk_wdata  (trk_t_wdata),
+    .trk_addr   (trk_t_word),
+    .trk_wdata  (trk_t_data),
     .trk_gnt    (trk_t_gnt),
     .men        (t_men),
     .wen        (t_wen),
@@ -596,6 +642,7 @@ module pectolite_core #(
     .ren       (t_ren),
     .addr      (t_addr),
     .din       (t_din),
+    .bm        (t_bm),
     .dout      (t_dout),
     .bist_en   (bist_en),
     .bist_men  (bist_men[11]),
@@ -732,7 +779,7 @@ module pectolite_core #(
     .t_addr       (trk_t_addr),
     .t_wdata      (trk_t_wdata),
     .t_gnt        (trk_t_gnt),
-    .t_rdata      (t_dout),
+    .t_rdata      (trk_t_rdata),
     .div_start    (trk_div_start),
     .div_num      (trk_div_num),
     .div_den      (trk_div_den),
@@ -846,7 +893,7 @@ module pectolite_core #(
     .x_end        (dec_x_done),
     .y_end        (dec_done),
     .pen_valid    (pen_valid),
-    .wr_copy      (wr_copy),
+    .wr_copy      (1'b1),          // replaced in the T word map
     .wr_start     (wr_start),
     .done         (pos_done),
     .t_req        (pos_t_req),

@@ -38,7 +38,7 @@ module reg_file (
   // report copies
   input  logic        publish,
   input  logic        wr_start,
-  output logic        wr_copy,
+  output logic [1:0]  wr_copy,
   input  logic        init,
 
   // T requester
@@ -177,21 +177,31 @@ module reg_file (
 
   // REPORT COPY LOCK
 
-  logic lock;
-  logic read_copy;
-  logic newest;
-  logic write_copy;
-  logic copy_select;
+  // Copies 1 to 3 are T words 4p+1 to 4p+3. A frame goes to the copy that is
+  // neither the newest nor the one a transfer reads.
+  logic       lock;
+  logic [1:0] read_copy;
+  logic [1:0] newest;
+  logic [1:0] copy_select;
+  logic [1:0] free_copy;
 
   assign copy_select = lock ? read_copy : newest;
-  assign wr_copy     = lock ? ~read_copy : ~newest;
+
+  always_comb begin
+    if (newest != 2'd1 && copy_select != 2'd1)
+      free_copy = 2'd1;
+    else if (newest != 2'd2 && copy_select != 2'd2)
+      free_copy = 2'd2;
+    else
+      free_copy = 2'd3;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lock       <= 1'b0;
-      read_copy  <= 1'b0;
-      newest     <= 1'b0;
-      write_copy <= 1'b0;
+      lock      <= 1'b0;
+      read_copy <= 2'd1;
+      newest    <= 2'd1;
+      wr_copy   <= 2'd2;
     end else begin
       // A read after the end of its transfer uses the newest copy without locking.
       if (cs_sync) begin
@@ -201,12 +211,11 @@ module reg_file (
         read_copy <= newest;
       end
 
-      if (wr_start) begin
-        write_copy <= wr_copy;
-        newest     <= ~wr_copy;
-      end else if (publish) begin
-        newest <= write_copy;
-      end
+      if (wr_start)
+        wr_copy <= free_copy;
+
+      if (publish)
+        newest <= wr_copy;
     end
   end
 
@@ -214,7 +223,7 @@ module reg_file (
 
   always_comb begin
     if (is_report)
-      t_addr = {cmd_addr[5:2], 1'b1, copy_select};
+      t_addr = {cmd_addr[5:2], copy_select};
     else
       t_addr = {cmd_addr[3:0], 2'b00};
   end

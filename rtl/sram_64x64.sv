@@ -8,6 +8,7 @@ module sram_64x64 (
   input  logic        ren,
   input  logic [5:0]  addr,
   input  logic [63:0] din,
+  input  logic [63:0] bm,         // write bit mask, 1 writes the bit
   output logic [63:0] dout,
   input  logic        bist_en,
   input  logic        bist_men,
@@ -48,7 +49,7 @@ module sram_64x64 (
     .A_DIN       (din),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        (bm),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (macro_bist_en),
     .A_BIST_MEN  (macro_bist_men),
