@@ -111,8 +111,9 @@ Bring-up
    the frame number from IRQ bits 15:8.
 
 Out of reset enable and track are 1, so a frame can start at the first lane A
-marker before step 3 disables the correlator. That frame is processed and
-published with every offset at 0.
+marker before step 3 disables the correlator. That frame is lost unless its
+last word arrived before the disable, and is then published with every offset
+at 0.
 
 The offsets written in step 3 stay as written through the
 first two frames after the enable, and so do the reports' offset fields. The

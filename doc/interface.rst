@@ -106,7 +106,10 @@ CTRL fields:
 ====== ============ ======= =================================================
 bits   field        reset   meaning
 ====== ============ ======= =================================================
-0      enable       1       the correlator starts frames
+0      enable       1       the correlator starts frames. Clearing it ends
+                            the frame being accumulated, and nothing of that
+                            frame is processed or published. A frame whose
+                            last word has arrived is processed as usual.
 1      soft_reset   0       write 1 to reset the core datapath, reads 0
 4:2    xshift       2       right shift of accumulators into the decorrelator
 7:5    gain         2       loop update shift
@@ -125,18 +128,19 @@ bits   field            meaning
 1      frame_err_b      lane B marker missing or misplaced
 2      overflow         a lane FIFO overflowed
 3      dropped          a valid frame met a busy processor
-4      busy             processing in progress (not sticky). 0 while mbist
-                        is 1; processing stopped by MBIST is abandoned
+4      busy             from the last word of a valid frame until its
+                        publication (not sticky). 0 while mbist is 1;
+                        processing stopped by MBIST is abandoned
 5      mbist            MBIST holds the macros (not sticky)
 15:8   frame_seq        published frames, modulo 256
 ====== ================ ==================================================
 
 CODE, OFFSET, PIVOT_FLOOR, and CTRL's xshift, gain and track are written only
-while ``CTRL.enable`` is 0 and no processing is in progress (``STATUS.busy`` is
-0). Writes at other times are ignored, and the rule uses ``enable`` as it was
-before the write, so a CTRL write that clears ``enable`` leaves the other CTRL
-fields unchanged. This keeps every frame's correlation,
-loop update and processing on one set of settings. OFFSET reads and writes go
+while ``CTRL.enable`` and ``STATUS.busy`` are both 0. Writes at other times
+are ignored, and the rule uses ``enable`` as it was before the write, so a
+CTRL write that clears ``enable`` leaves the other CTRL fields unchanged. This
+keeps every frame's correlation, loop update and processing on one set of
+settings. OFFSET reads and writes go
 to the pen's offset word in T, so they also wait for T as report reads do,
 and read 0 while T is being cleared. An offset written there is used from the
 next frame on. With ``track`` at 0 the offsets stay as written, which serves to
@@ -156,8 +160,8 @@ frame after the write offsets
 2 and later           tracks on the peaks of frame ``f-2``
 ===================== ==================================================
 
-A frame that was processed before the write, such as a frame 0 that started
-out of reset before the host disabled the correlator, does not count.
+A frame that was processed before the write, such as a frame 0 whose last word
+arrived before the host disabled the correlator, does not count.
 
 Reports
 -------
@@ -166,11 +170,13 @@ Report halfword ``h`` of pen ``p`` is bits ``16h`` to ``16h+15`` of the pen's
 report word (specification, Reports): h 0 x_pos, 1 y_pos, 2 ``{valid, data,
 offset}``, 3 amplitude.
 
-A host reads a coherent set of reports in one transfer. The first report read
-of a transfer locks the newest published copy for the rest of that transfer,
-and every report read in the transfer comes from it. Frames published during
-the transfer go to the other copy. A report read in a later transfer locks the
-copy that is newest then.
+A host reads a coherent set of reports in one transfer. T holds three copies
+of every report. The first report read of a transfer locks the newest
+published copy for the rest of that transfer, and every report read in the
+transfer comes from it. A frame is written to a copy that is neither the
+newest published one nor the locked one, and its publication makes that copy
+the newest. Every transfer therefore reads one frame whole, the one that is
+newest at its first report read.
 
 Interrupt
 ---------
@@ -280,9 +286,9 @@ Where requests meet
 ================================ =============================================
 case                             outcome
 ================================ =============================================
-SPI report read against a report A frame is always written to the copy that
-write in T                       the transfer has not locked. The read sees
-                                 the locked copy whole.
+SPI report read against a report A frame is never written to the copy that
+write in T                       the transfer has locked, so the read sees
+                                 that copy whole.
 SPI reads and processing on T    T is arbitrated per cycle, SPI first after
                                  T clearing. Processing waits, and every
                                  read is answered before its first data edge.
