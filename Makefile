@@ -37,7 +37,7 @@ cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --output build/cases
 	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' -x 'hold_share_*' -x 'utilization_*' \
-		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' -x 'area_units_*' -x 'mbist_clock_*' -x 'tracker*' -x 'capture_*' -x 'lockstep_*' -x 'clock_gate_groups_*' \
+		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' -x 'area_units_*' -x 'mbist_clock_*' -x 'tracker*' -x 'capture_*' -x 'lockstep_*' -x 'clock_gate_groups_*' -x 'preset_offset_*' \
 		tests/cases build/cases
 	python3 model/make_tracker_cases.py --output build/cases/tracker
 	diff -r tests/cases/tracker build/cases/tracker

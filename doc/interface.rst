@@ -226,7 +226,9 @@ Test mode
 ``test_mode`` selects scan (integration notes, Test). It is a static pin and
 may change only while no macro is active: with rst_n low, or with no MBIST
 run in progress (MBIST_STATUS busy 0) and no functional traffic (``CTRL.enable``
-0, ``STATUS.busy`` 0, no SPI transfer).
+0 for 256 core cycles or more, ``STATUS.busy`` 0, no SPI transfer). The words
+that the correlator issued before enable fell still add their tracker sums to
+T for up to about 100 cycles.
 
 From release 1.1 (the ECO) every SRAM macro's enable pins (``MEN``, ``WEN``,
 ``REN``, ``BIST_EN``, ``BIST_MEN``, ``BIST_WEN``, ``BIST_REN``) are held low

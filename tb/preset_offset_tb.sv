@@ -471,13 +471,14 @@ module preset_offset_tb;
   endtask
 
   // Out of reset enable and track are 1, so frame 0 starts at the stream's
-  // first marker with every offset at 0. The host disables after that,
-  // waits for the publication and presets.
+  // first marker with every offset at 0. The host disables while frame 1 is
+  // accumulated, which abandons frame 1, waits for frame 0's publication and
+  // presets.
   task automatic test_late_disable();
     load_case("workload");
     adc.looping = 1'b1;
     adc.start();
-    wait_word(2000);
+    wait_word(8192 + 2000);
     reg_write(REG_CTRL, CTRL_RESET & ~16'h0001);
     ctrl_shadow = CTRL_RESET & ~16'h0001;
     note($sformatf("enable cleared at word %0d", adc.sent));
