@@ -7,6 +7,8 @@ module jtag_tap (
   output logic         tdo,
   output logic         tdo_en,
   output logic         mbist_start,
+  input  logic         mbist_start_ack,
+  input  logic         mbist_running,
   input  logic [125:0] mbist_status,
   input  logic         mbist_done
 );
@@ -93,9 +95,11 @@ module jtag_tap (
   // MBIST STATUS QUALIFIER
 
   logic done_sync;
+  logic running_sync;
+  logic ack_sync;
   logic start_pending;
-  logic started;
   logic status_valid;
+  logic status_busy;
 
   sync_bit u_sync_done (
     .clk   (tck),
@@ -104,9 +108,24 @@ module jtag_tap (
     .q     (done_sync)
   );
 
-  // After a start the old done is ignored until the core has cleared it,
-  // because the status bus changes from the moment the core takes the start.
+  sync_bit u_sync_running (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (mbist_running),
+    .q     (running_sync)
+  );
+
+  sync_bit u_sync_ack (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (mbist_start_ack),
+    .q     (ack_sync)
+  );
+
+  // After a start the old done is ignored until the core acknowledges the
+  // start, which it does only after it has cleared done.
   assign status_valid = done_sync && !start_pending;
+  assign status_busy  = start_pending || running_sync;
 
   // DATA REGISTERS
 
@@ -121,7 +140,7 @@ module jtag_tap (
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IR_IDCODE:       dr_shift <= {94'd0, IDCODE_VALUE};
-        IR_MBIST_STATUS: dr_shift <= status_valid ? mbist_status : {124'd0, started, 1'b0};
+        IR_MBIST_STATUS: dr_shift <= status_valid ? mbist_status : {124'd0, status_busy, 1'b0};
         default:         dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -134,15 +153,12 @@ module jtag_tap (
   end
 
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+    if (!trst_n)
       start_pending <= 1'b0;
-      started       <= 1'b0;
-    end else if (start_update) begin
+    else if (start_update)
       start_pending <= 1'b1;
-      started       <= 1'b1;
-    end else if (!done_sync) begin
+    else if (ack_sync)
       start_pending <= 1'b0;
-    end
   end
 
   // MBIST START PULSE

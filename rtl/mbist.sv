@@ -26,7 +26,9 @@ module mbist (
   input  logic [63:0]  dout_t,
 
   output logic [125:0] status,
-  output logic         done
+  output logic         done,
+  output logic         running,         // busy, a cycle late on the free clock
+  output logic         start_ack
 );
 
   // START DETECTION
@@ -37,7 +39,11 @@ module mbist (
   logic start_pending;
   logic take;
 
-  sync_bit u_sync_start (
+  // The synchronizer and the edge register leave rst_n at 1, so a start level
+  // that the TAP still holds across rst_n is no edge and starts no run.
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_start (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (start),
@@ -59,7 +65,7 @@ module mbist (
   // Kept on the free clock so that a start is seen while the gated clock is off.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_last    <= 1'b0;
+      start_last    <= 1'b1;
       start_pending <= 1'b0;
     end else begin
       start_last <= start_sync;
@@ -71,6 +77,22 @@ module mbist (
   end
 
   assign clock_enable = busy || release_pulse || start_pending;
+
+  // HANDSHAKE TO THE TAP
+
+  // The TAP synchronizes each bit on its own, so each changes a cycle after
+  // the one it must not overtake: running after done, the acknowledge after
+  // running. The acknowledge leaves rst_n high, because rst_n drops any start
+  // that the TAP still waits for.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running   <= 1'b0;
+      start_ack <= 1'b1;
+    end else begin
+      running   <= busy;
+      start_ack <= start_sync && (start_ack || running);
+    end
+  end
 
   // MARCH SEQUENCER
 

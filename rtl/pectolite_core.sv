@@ -257,6 +257,8 @@ module pectolite_core #(
   // MBIST CONTROLLER
 
   logic         mbist_start;
+  logic         mbist_start_ack;
+  logic         mbist_running;
   logic         mbist_done;
   logic [125:0] mbist_status;
   logic         seq_halt_ack;
@@ -295,7 +297,9 @@ module pectolite_core #(
     .dout_m        (m_dout),
     .dout_t        (t_dout),
     .status        (mbist_status),
-    .done          (mbist_done)
+    .done          (mbist_done),
+    .running       (mbist_running),
+    .start_ack     (mbist_start_ack)
   );
 
   // BANK MACROS
@@ -969,15 +973,17 @@ module pectolite_core #(
   assign tdo_en    = tap_tdo_en & ~test_mode;
 
   jtag_tap u_tap (
-    .tck          (tck),
-    .trst_n       (trst_n),
-    .tms          (tms_gated),
-    .tdi          (tdi_gated),
-    .tdo          (tdo),
-    .tdo_en       (tap_tdo_en),
-    .mbist_start  (mbist_start),
-    .mbist_status (mbist_status),
-    .mbist_done   (mbist_done)
+    .tck             (tck),
+    .trst_n          (trst_n),
+    .tms             (tms_gated),
+    .tdi             (tdi_gated),
+    .tdo             (tdo),
+    .tdo_en          (tap_tdo_en),
+    .mbist_start     (mbist_start),
+    .mbist_start_ack (mbist_start_ack),
+    .mbist_running   (mbist_running),
+    .mbist_status    (mbist_status),
+    .mbist_done      (mbist_done)
   );
 
 endmodule

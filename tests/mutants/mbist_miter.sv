@@ -12,6 +12,7 @@ module mbist_miter (
   // ORIGINAL
   logic         enable_a, gclk_a;
   logic         halt_req_a, hold_a, release_a, bist_en_a, bist_wen_a, bist_ren_a, done_a;
+  logic         running_a, start_ack_a;
   logic [7:0]   bist_addr_a;
   logic [11:0]  bist_men_a;
   logic [639:0] bist_din_bank_a;
@@ -27,12 +28,13 @@ module mbist_miter (
     .bist_en(bist_en_a), .bist_wen(bist_wen_a), .bist_ren(bist_ren_a), .bist_addr(bist_addr_a),
     .bist_men(bist_men_a), .bist_din_bank(bist_din_bank_a), .bist_din_m(bist_din_m_a),
     .bist_din_t(bist_din_t_a), .dout_bank(dout_bank), .dout_m(dout_m), .dout_t(dout_t),
-    .status(status_a), .done(done_a)
+    .status(status_a), .done(done_a), .running(running_a), .start_ack(start_ack_a)
   );
 
   // MUTANT
   logic         enable_b, gclk_b;
   logic         halt_req_b, hold_b, release_b, bist_en_b, bist_wen_b, bist_ren_b, done_b;
+  logic         running_b, start_ack_b;
   logic [7:0]   bist_addr_b;
   logic [11:0]  bist_men_b;
   logic [639:0] bist_din_bank_b;
@@ -48,14 +50,14 @@ module mbist_miter (
     .bist_en(bist_en_b), .bist_wen(bist_wen_b), .bist_ren(bist_ren_b), .bist_addr(bist_addr_b),
     .bist_men(bist_men_b), .bist_din_bank(bist_din_bank_b), .bist_din_m(bist_din_m_b),
     .bist_din_t(bist_din_t_b), .dout_bank(dout_bank), .dout_m(dout_m), .dout_t(dout_t),
-    .status(status_b), .done(done_b)
+    .status(status_b), .done(done_b), .running(running_b), .start_ack(start_ack_b)
   );
 
   // OUTPUTS
   // The enable itself drives only the gate, so it is left out.
-  assign bad = {halt_req_a, hold_a, release_a, bist_en_a, bist_wen_a, bist_ren_a, done_a, bist_addr_a,
-                bist_men_a, bist_din_bank_a, bist_din_m_a, bist_din_t_a, status_a}
-            != {halt_req_b, hold_b, release_b, bist_en_b, bist_wen_b, bist_ren_b, done_b, bist_addr_b,
-                bist_men_b, bist_din_bank_b, bist_din_m_b, bist_din_t_b, status_b};
+  assign bad = {halt_req_a, hold_a, release_a, bist_en_a, bist_wen_a, bist_ren_a, done_a, running_a, start_ack_a,
+                bist_addr_a, bist_men_a, bist_din_bank_a, bist_din_m_a, bist_din_t_a, status_a}
+            != {halt_req_b, hold_b, release_b, bist_en_b, bist_wen_b, bist_ren_b, done_b, running_b, start_ack_b,
+                bist_addr_b, bist_men_b, bist_din_bank_b, bist_din_m_b, bist_din_t_b, status_b};
 
 endmodule
