@@ -346,7 +346,7 @@ MBIST_STATUS is shifted out from bit 0:
 bits      field          meaning
 ========= ============== ===================================================
 0         done           the run has ended, and bits 125:2 are valid
-1         busy           a run is in progress
+1         busy           a start is pending or a run is in progress
 13:2      fail           one bit per macro, macro ``m`` at bit ``2 + m``
 109:14    first address  8 bits per macro, macro ``m`` at ``14 + 8m`` and up
 125:110   run length     core cycles from start to done, saturating
@@ -372,8 +372,8 @@ index macro words fail bit address bits
 A passing macro reports address 0, so address 0 is a failure only with the
 fail bit set. The first failing address is the first read in March order that
 miscompares. The March runs down as well as up, so this need not be the lowest
-failing address. Until a run has ended, a capture shows busy as 1 if the TAP
-has passed a start since its reset, and every other bit as 0.
+failing address. From a start until its run has ended, a capture shows busy
+as 1 and every other bit as 0. With no run since rst_n it shows 0.
 
 The run:
 
@@ -383,20 +383,31 @@ The run:
    of tms high. IDCODE can be read to check the TAP path.
 3. Load MBIST_START, shift a single 1 and pass through Update-DR. The run
    starts at the tck edge that leaves Update-DR. The TAP holds the start for
-   four tck cycles, and the core takes it through a synchronizer. A start
-   during a run is ignored.
+   four tck cycles, or longer if tck stops, and the core takes it through a
+   synchronizer, so tck may stop after that edge. A start during a run is
+   ignored.
 4. Load MBIST_STATUS and poll. A poll goes from Run-Test/Idle through
    Select-DR-Scan, Capture-DR and Shift-DR, takes bit 0 (done) from tdo as tms
    rises into Exit1-DR, and returns through Update-DR. That is six tck cycles,
    0.6 us at 10 MHz or 80 core cycles. Shifting two bits also shows busy.
 5. Once done is 1, shift all 126 bits and decode the fail bits and addresses.
-   The result holds until the next start.
+   The result holds until the next start or rst_n.
 
-The testbench polls back to back. A tester can as well wait the 10,248 core
-cycles of a run (76.86 us at 133.33 MHz) and poll from then on. The limit is
+The testbench polls back to back. A tester can as well stop tck, wait the
+10,248 core cycles of a run (76.86 us at 133.33 MHz) and poll from then on. A
+capture shows the end of the run from the fourth rising edge of tck after it
+on. The limit is
 25,000 core cycles from start to done (the specification's limit), or 187.5 us, and a run
 that is not done by then fails. A run stops the correlator and processing, and
 the frames it meets are not reported.
+
+rst_n ends a run and clears its result, and MBIST_STATUS then reads 0 until
+the next start. A start that the TAP still holds across rst_n, and any start
+whose Update-DR comes before the third rising edge of core_clk after rst_n
+rises, is dropped. No run follows rst_n without a new Update-DR with 1, so the
+first frame after rst_n starts at the next frame marker. trst_n, alone or tied
+to rst_n, never starts a run. rst_n in a run lowers BIST_EN while the macros
+are being accessed, so their contents are undefined afterwards.
 
 On the final netlist of R6, with core_clk at 133.33 MHz and tck at 10 MHz,
 in the same clean-checkout ``make signoff`` of f6c440b (the figures equal

@@ -214,7 +214,30 @@ bits      field
 ========= ========================================================
 
 Macro numbers: 0 to 4 are A0 to A4, 5 to 9 are B0 to B4, 10 is M, 11 is T. A
-passing macro reports address 0. The status holds until the next start.
+passing macro reports address 0.
+
+The run starts at the tck edge that leaves Update-DR, and tck may stop after
+that edge for any time. A start during a run is ignored. A capture reads:
+
+================================= ===== ===== ======================
+state                             done  busy  bits 125:2
+================================= ===== ===== ======================
+no run since rst_n                0     0     0
+a run pending or in progress      0     1     0
+the run has ended                 1     0     the run's result
+================================= ===== ===== ======================
+
+A capture shows the end of a run from the fourth rising edge of tck after it
+on, also when tck rested through the whole run. The result holds until the
+next start or rst_n.
+
+rst_n ends a run in progress and clears the result, so MBIST_STATUS reads 0
+after it until the next start. The TAP holds a start for four tck cycles after
+Update-DR, and for longer if tck stops. A start that it still holds when rst_n
+comes does not run after rst_n, and neither does a start whose Update-DR comes
+before the third rising edge of core_clk after rst_n rises. Only a new
+Update-DR with 1 starts the next run. trst_n, alone or tied to rst_n, never
+starts a run. Alone it leaves a run in progress and the result as they are.
 
 Test mode
 ---------

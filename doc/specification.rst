@@ -462,7 +462,9 @@ synchronizer wrapper (two flops):
 * SPI requests and responses: toggle handshakes with held address and data;
 * ``spi_cs_n`` into core_clk, for the end of a transfer;
 * the AFE control value: a held register with a toggle;
-* MBIST start (tck to core_clk) and status (held, qualified by ``done``);
+* MBIST start (tck to core_clk), its acknowledge and the ``done`` and
+  ``running`` levels (core_clk to tck), and the status (held, qualified by
+  ``done``);
 * the two reset synchronizers.
 
 Test modes
