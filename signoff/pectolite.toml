@@ -259,9 +259,9 @@ reason = "toggles of the SPI request and response, the AFE value and the MBIST s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist.done"]
-to = ["u_core.u_tap.u_sync_done.stage1_q"]
-reason = "the MBIST done level, into tck"
+from = ["u_core.u_mbist.done", "u_core.u_mbist.running", "u_core.u_mbist.start_ack"]
+to = ["u_core.u_tap.u_sync_done.stage1_q", "u_core.u_tap.u_sync_running.stage1_q", "u_core.u_tap.u_sync_ack.stage1_q"]
+reason = "the MBIST done and running levels and the start acknowledge, into tck"
 
 [[crossing]]
 scheme = "qualified"
