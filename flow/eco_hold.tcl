@@ -91,6 +91,30 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # and hold checked again.
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# USEFUL SKEW AT THE LAST SETUP MISSES
+
+# Paths that share a net with a scan-capture hold path keep their delay cells,
+# so repair can leave them short of the margin (the lane FIFO read into the
+# frame's last-word flag). Such a flip-flop, when its own paths have time to
+# spare, takes its clock through a delay cell, as at the latch reads, and hold
+# is mended once more. The list is long because some 400 latch inputs that
+# borrow sit at zero slack ahead of the flip-flops.
+set setup_skew_below 0.25                  ;# ns, rerouting and sign-off's extraction took up to 0.15 ns more
+set skewed 0
+foreach end [find_timing_paths -path_delay max -slack_max $setup_skew_below -group_path_count 2000 -endpoint_path_count 1] {
+    set register [get_property [get_property $end endpoint] instance]
+    if {![string match *dfrbp* [get_property [get_property $register liberty_cell] name]]} continue
+    set clock_pin [get_pins -of_objects $register -filter "direction == input && is_clock"]
+    if {[llength $clock_pin] != 1} continue
+    set onward [find_timing_paths -from $register -path_delay max]
+    if {[llength $onward] && [get_property [lindex $onward 0] slack] < $latch_skew_room} continue
+    insert_buffer -buffer_cell $latch_skew_cell -load_pins $clock_pin -buffer_name setup_skew -net_name setup_skew
+    puts [format "later clock at %s: setup %.3f ns" [get_full_name $register] [get_property $end slack]]
+    incr skewed
+}
+puts "registers with a later clock for setup: $skewed"
+repair_timing -hold -hold_margin $eco_hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
