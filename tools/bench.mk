@@ -59,3 +59,107 @@ $(addprefix preset-offset-bad-,$(PRESET_RUNS)): preset-offset-bad-%: $(PRESET_UN
 		$$(cat $<) flow/bond_pad.v $(KIT_MODELS) > $(BENCH_LOGS)/preset_bad_$*.log 2>&1; \
 		echo "$@: exit $$?"
 	$(call bench_bad_run,$(BENCH_LOGS)/preset_bad_$*.log,tests/cases/preset_offset_ungated/expected.txt)
+
+# HOST SEQUENCES
+
+# Benches of host sequences against the running chip, with the vectors of
+# model/make_host_cases.py in tests/cases/host. Each run is a target of its
+# own on one Poppy thread, so that make -j4 runs four side by side.
+BENCH_THREADS ?= 1
+BENCH_POPPY = poppy sim --seed $(SEED) -nospecify --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $(SIM_PROBE)
+HOST_TOP = +cases=tests/cases
+RTL_MODELS = $(SRAM_MODELS) flow/bond_pad.v $(KIT_MODELS)
+NETLIST_MODELS = $(GATE_LIBRARY) $(SRAM_MODELS) $(GATE_MODELS) $(FINAL_NETLIST)
+
+SETTINGS_RUNS = code offset
+SETTINGS_BENCH = tb/adc_source.sv tb/spi_host.sv tb/settings_frame_tb.sv
+REPORT_COPY_BENCH = tb/adc_source.sv tb/spi_host.sv tb/report_copy_tb.sv
+HANDSHAKE_RUNS = second_run rst_n
+HANDSHAKE_BENCH = tb/adc_source.sv tb/spi_host.sv tb/jtag_host.sv tb/mbist_handshake_tb.sv
+
+# A copy of the RTL with seven MAC lanes
+LANES7 = $(BENCH_LOGS)/lanes7
+
+# A copy of the RTL with a bad input's fault.patch applied
+FAULT_COPY = $(BENCH_LOGS)/fault
+
+.PHONY: settings-frame settings-frame-netlist settings-frame-bad report-copy report-copy-netlist report-copy-bad \
+	mbist-handshake mbist-handshake-netlist mbist-handshake-bad \
+	$(addprefix settings-frame-rtl-,$(SETTINGS_RUNS)) $(addprefix settings-frame-lanes7-,$(SETTINGS_RUNS)) \
+	$(addprefix settings-frame-netlist-,$(SETTINGS_RUNS)) $(addprefix settings-frame-bad-,$(SETTINGS_RUNS)) \
+	$(addprefix mbist-handshake-rtl-,$(HANDSHAKE_RUNS)) $(addprefix mbist-handshake-netlist-,$(HANDSHAKE_RUNS)) \
+	$(addprefix mbist-handshake-bad-,$(HANDSHAKE_RUNS))
+
+settings-frame: $(addprefix settings-frame-rtl-,$(SETTINGS_RUNS)) $(addprefix settings-frame-lanes7-,$(SETTINGS_RUNS))
+settings-frame-netlist: $(addprefix settings-frame-netlist-,$(SETTINGS_RUNS))
+settings-frame-bad: $(addprefix settings-frame-bad-,$(SETTINGS_RUNS))
+mbist-handshake: $(addprefix mbist-handshake-rtl-,$(HANDSHAKE_RUNS))
+mbist-handshake-netlist: $(addprefix mbist-handshake-netlist-,$(HANDSHAKE_RUNS))
+mbist-handshake-bad: $(addprefix mbist-handshake-bad-,$(HANDSHAKE_RUNS))
+
+# Poppy run: $(1) top, $(2) plusargs, $(3) bench files, $(4) design files, $(5) log
+define host_run
+	mkdir -p $(BENCH_LOGS)
+	timeout $(BENCH_TIMEOUT) $(BENCH_POPPY) --top $(1) $(HOST_TOP) $(2) $(3) $(4) > $(5) 2>&1; \
+		echo "$@: exit $$?"
+endef
+
+$(LANES7)/rtl.f: $(RTL_LIST) rtl/pectolite_core.sv
+	rm -rf $(@D) && mkdir -p $(@D)
+	sed 's/^  parameter int MAC_LANES = 4$$/  parameter int MAC_LANES = 7/' rtl/pectolite_core.sv > $(@D)/pectolite_core.sv
+	grep -qx '  parameter int MAC_LANES = 7' $(@D)/pectolite_core.sv
+	sed 's#^rtl/pectolite_core.sv$$#$(@D)/pectolite_core.sv#' $(RTL_LIST) > $@
+	grep -qx '$(@D)/pectolite_core.sv' $@
+
+# The patch is made against the project root, paths a/rtl/... and b/rtl/...
+$(FAULT_COPY)/%/rtl.f: tests/cases/%/fault.patch $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp --parents $$(cat $(RTL_LIST)) $(@D)
+	patch -s -d $(@D) -p1 --no-backup-if-mismatch < $<
+	sed 's#^#$(@D)/#' $(RTL_LIST) > $@
+
+# SETTINGS CHANGED WHILE A FRAME ACCUMULATES
+
+$(addprefix settings-frame-rtl-,$(SETTINGS_RUNS)): settings-frame-rtl-%: $(RTL_LIST)
+	$(call host_run,settings_frame_tb,+test=$*,$(SETTINGS_BENCH),$$(cat $(RTL_LIST)) $(RTL_MODELS),$(BENCH_LOGS)/settings_rtl_$*.log)
+	$(call bench_good_run,$(BENCH_LOGS)/settings_rtl_$*.log)
+
+$(addprefix settings-frame-lanes7-,$(SETTINGS_RUNS)): settings-frame-lanes7-%: $(LANES7)/rtl.f
+	$(call host_run,settings_frame_tb,+test=$*,$(SETTINGS_BENCH),$$(cat $<) $(RTL_MODELS),$(BENCH_LOGS)/settings_lanes7_$*.log)
+	$(call bench_good_run,$(BENCH_LOGS)/settings_lanes7_$*.log)
+
+$(addprefix settings-frame-netlist-,$(SETTINGS_RUNS)): settings-frame-netlist-%: $(FINAL_NETLIST)
+	$(call host_run,settings_frame_tb,+test=$*,$(SETTINGS_BENCH),$(NETLIST_MODELS),$(BENCH_LOGS)/settings_netlist_$*.log)
+	$(call bench_good_run,$(BENCH_LOGS)/settings_netlist_$*.log)
+
+$(addprefix settings-frame-bad-,$(SETTINGS_RUNS)): settings-frame-bad-%: $(FAULT_COPY)/settings_frame_fault/rtl.f
+	$(call host_run,settings_frame_tb,+test=$*,$(SETTINGS_BENCH),$$(cat $<) $(RTL_MODELS),$(BENCH_LOGS)/settings_bad_$*.log)
+	$(call bench_bad_run,$(BENCH_LOGS)/settings_bad_$*.log,tests/cases/settings_frame_fault/expected.txt)
+
+# REPORT COPIES
+
+report-copy: $(RTL_LIST)
+	$(call host_run,report_copy_tb,+test=spanning,$(REPORT_COPY_BENCH),$$(cat $(RTL_LIST)) $(RTL_MODELS),$(BENCH_LOGS)/report_copy_rtl.log)
+	$(call bench_good_run,$(BENCH_LOGS)/report_copy_rtl.log)
+
+report-copy-netlist: $(FINAL_NETLIST)
+	$(call host_run,report_copy_tb,+test=spanning,$(REPORT_COPY_BENCH),$(NETLIST_MODELS),$(BENCH_LOGS)/report_copy_netlist.log)
+	$(call bench_good_run,$(BENCH_LOGS)/report_copy_netlist.log)
+
+report-copy-bad: $(FAULT_COPY)/report_copy_fault/rtl.f
+	$(call host_run,report_copy_tb,+test=spanning,$(REPORT_COPY_BENCH),$$(cat $<) $(RTL_MODELS),$(BENCH_LOGS)/report_copy_bad.log)
+	$(call bench_bad_run,$(BENCH_LOGS)/report_copy_bad.log,tests/cases/report_copy_fault/expected.txt)
+
+# MBIST WITH TCK RESTING
+
+$(addprefix mbist-handshake-rtl-,$(HANDSHAKE_RUNS)): mbist-handshake-rtl-%: $(RTL_LIST)
+	$(call host_run,mbist_handshake_tb,+test=$*,$(HANDSHAKE_BENCH),$$(cat $(RTL_LIST)) $(RTL_MODELS),$(BENCH_LOGS)/handshake_rtl_$*.log)
+	$(call bench_good_run,$(BENCH_LOGS)/handshake_rtl_$*.log)
+
+$(addprefix mbist-handshake-netlist-,$(HANDSHAKE_RUNS)): mbist-handshake-netlist-%: $(FINAL_NETLIST)
+	$(call host_run,mbist_handshake_tb,+test=$*,$(HANDSHAKE_BENCH),$(NETLIST_MODELS),$(BENCH_LOGS)/handshake_netlist_$*.log)
+	$(call bench_good_run,$(BENCH_LOGS)/handshake_netlist_$*.log)
+
+$(addprefix mbist-handshake-bad-,$(HANDSHAKE_RUNS)): mbist-handshake-bad-%: $(FAULT_COPY)/mbist_handshake_fault/rtl.f
+	$(call host_run,mbist_handshake_tb,+test=$*,$(HANDSHAKE_BENCH),$$(cat $<) $(RTL_MODELS),$(BENCH_LOGS)/handshake_bad_$*.log)
+	$(call bench_bad_run,$(BENCH_LOGS)/handshake_bad_$*.log,tests/cases/mbist_handshake_fault/expected_$*.txt)
