@@ -51,7 +51,8 @@ cases-check:
 # final netlist. Each also runs on a bad input that it must fail.
 own-checks: mutant-proofs reset-x reset-x-final mbist-clock metrics scan-shift mbist-netlist pad-list-check area-breakdown \
 	scan-quiet-rtl mbist-test-mode scan-quiet mbist-after-scan tracker-cases lockstep capture-faults \
-	clock-gate-groups shift-quiet-proof preset-offset preset-offset-netlist
+	clock-gate-groups shift-quiet-proof preset-offset preset-offset-netlist settings-frame settings-frame-netlist \
+	report-copy report-copy-netlist mbist-handshake mbist-handshake-netlist
 
 own-checks-bad: reset-x-bad mbist-clock-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
 	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad \
