@@ -27,6 +27,12 @@ module report_copy_tb;
   localparam int  END_CYCLES   = 300;
   localparam int  SPREAD_CYCLES = 128;      // publications one frame apart, within SPI waits on T
 
+  // The reports are written in the last 700 cycles before a publication. The
+  // long read's end is judged against a publication time that SPI waits on T
+  // move, so it must fall 50 to 650 cycles before.
+  localparam int  END_EARLIEST = 650;
+  localparam int  END_LATEST   = 50;
+
   // CLOCKS AND PINS
   real  period_ns = 7.5;
   real  adc_phase_ns = 1.9;
@@ -321,6 +327,8 @@ module report_copy_tb;
     real         half_period;
     int          edges;
     int          newest;
+    int          rises;
+    bit          measured;
     logic [15:0] value;
 
     load_case("host/report_copy");
@@ -360,26 +368,38 @@ module report_copy_tb;
     if (cycles(spi.start_time - long_end) != cycles(50.0))
       fail($sformatf("spi_cs_n high for %0.1f ns between the reads", spi.start_time - long_end));
 
-    // C is published during the next read, so IRQ shows it, and the
-    // publication of the frame after it gives its time
+    // C is published during the next read or soon after it. Its time is
+    // taken from the publications on either side when irq stays high.
+    published_b = irq_rise_time[A + 1];
     reg_read(REG_IRQ, value);
     note($sformatf("IRQ reads %04h after the next read", value));
-    if (irq_rises < A + 2 || value !== {8'(A + 3), 8'h01}) begin
-      fail($sformatf("IRQ reads %04h after the next read, expected frame %0d published (%02h01)", value, A + 2,
-                     8'(A + 3)));
+    measured = 1'b0;
+    if (value === {8'(A + 2), 8'h01}) begin
+      reg_write(REG_IRQ, {8'(A + 2), 8'h00});
+      wait_irq_low(48, $sformatf("frame %0d", A + 1));
+      wait_publication(A + 3, $sformatf("frame %0d", A + 2));
+      if (irq_rises < A + 3)
+        return;
+      published_c = irq_rise_time[A + 2];
+      measured = 1'b1;
+      reg_read(REG_IRQ, value);
+    end
+    if (value !== {8'(A + 3), 8'h01}) begin
+      fail($sformatf("IRQ reads %04h, expected frame %0d published (%02h01)", value, A + 2, 8'(A + 3)));
       return;
     end
-    published_b = irq_rise_time[A + 1];
     spi.transfer({1'b1, REG_REPORT}, 64, 0);
     take_reports(0);
     check_read(A + 2, $sformatf("frame %0d", A + 2));
     reg_write(REG_IRQ, {8'(A + 3), 8'h00});
     wait_irq_low(48, $sformatf("frame %0d", A + 2));
-    wait_publication(A + 3, $sformatf("frame %0d", A + 3));
-    if (irq_rises < A + 3)
+    rises = irq_rises;
+    wait_publication(rises + 1, $sformatf("frame %0d", A + 3));
+    if (irq_rises <= rises)
       return;
-    published_d = irq_rise_time[A + 2];
-    published_c = published_b + (published_d - published_b) / 2.0;
+    published_d = irq_rise_time[rises];
+    if (!measured)
+      published_c = published_b + (published_d - published_b) / 2.0;
     if (cycles(published_d - published_b) < 2 * FRAME_CYCLES - SPREAD_CYCLES
         || cycles(published_d - published_b) > 2 * FRAME_CYCLES + SPREAD_CYCLES)
       fail($sformatf("frames %0d and %0d published %0d cycles apart", A + 1, A + 3,
@@ -388,8 +408,7 @@ module report_copy_tb;
                    (published_b - long_lock) / 1.0e3, A + 1, cycles(published_c - long_end), A + 2));
     if (published_b < long_lock || published_b > long_end)
       fail($sformatf("frame %0d was not published while the long read held its copy", A + 1));
-    if (cycles(published_c - long_end) < END_CYCLES - SPREAD_CYCLES
-        || cycles(published_c - long_end) > END_CYCLES + SPREAD_CYCLES)
+    if (cycles(published_c - long_end) < END_LATEST || cycles(published_c - long_end) > END_EARLIEST)
       fail($sformatf("the long read did not end while frame %0d's reports were written", A + 2));
 
     // the next read must not serve A again
