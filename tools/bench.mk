@@ -160,6 +160,7 @@ $(addprefix mbist-handshake-netlist-,$(HANDSHAKE_RUNS)): mbist-handshake-netlist
 	$(call host_run,mbist_handshake_tb,+test=$*,$(HANDSHAKE_BENCH),$(NETLIST_MODELS),$(BENCH_LOGS)/handshake_netlist_$*.log)
 	$(call bench_good_run,$(BENCH_LOGS)/handshake_netlist_$*.log)
 
-$(addprefix mbist-handshake-bad-,$(HANDSHAKE_RUNS)): mbist-handshake-bad-%: $(FAULT_COPY)/mbist_handshake_fault/rtl.f
+# Each run has a bad input of its own, one for each half of the handshake.
+$(addprefix mbist-handshake-bad-,$(HANDSHAKE_RUNS)): mbist-handshake-bad-%: $(FAULT_COPY)/mbist_%_fault/rtl.f
 	$(call host_run,mbist_handshake_tb,+test=$*,$(HANDSHAKE_BENCH),$$(cat $<) $(RTL_MODELS),$(BENCH_LOGS)/handshake_bad_$*.log)
-	$(call bench_bad_run,$(BENCH_LOGS)/handshake_bad_$*.log,tests/cases/mbist_handshake_fault/expected_$*.txt)
+	$(call bench_bad_run,$(BENCH_LOGS)/handshake_bad_$*.log,tests/cases/mbist_$*_fault/expected.txt)
