@@ -58,7 +58,7 @@ own-checks-bad: reset-x-bad mbist-clock-bad hold-share-bad utilization-bad scan-
 	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad \
 	scan-quiet-rtl-bad mbist-test-mode-bad scan-quiet-bad mbist-after-scan-bad tracker-cases-bad lockstep-bad \
 	capture-faults-bad clock-gate-groups-bad shift-quiet-proof-bad mutant-proofs-bad preset-offset-bad \
-	settings-frame-bad report-copy-bad
+	settings-frame-bad report-copy-bad mbist-handshake-bad
 
 # The final netlist against the RTL in capture and in normal operation, each
 # with its bad input. They take minutes each, so only make signoff runs them.
