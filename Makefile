@@ -84,6 +84,31 @@ mutant-proofs-bad:
 		> build/mutant_proofs/mbist_start_not_clocked.log 2>&1
 	grep -E 'Output 0 of miter .* was asserted in frame' build/mutant_proofs/mbist_start_not_clocked.log
 
+# SCAN ENABLE SETTLING
+
+# scan_en's latest arrival at its loads and its worst slack against the 20 ns
+# bound of capture, on the whole sign-off's netlist and parasitics. The bad
+# input holds scan_en in capture, so no path leaves the pad.
+SCAN_EN_SIGNOFF = build/signoff_full
+SCAN_EN_RUN = SCAN_EN_NETLIST=$(SCAN_EN_SIGNOFF)/layout/final.v timeout 900 sta -no_splash -exit scripts/scan_en_settling.tcl
+
+.PHONY: scan-en-settling scan-en-settling-bad
+
+scan-en-settling:
+	mkdir -p build/scan_en
+	SCAN_EN_SPEF=$(SCAN_EN_SIGNOFF)/parasitics/slow_1p08V_125C.spef SCAN_EN_SDC=constraints/capture.sdc SCAN_EN_CORNER=slow \
+		$(SCAN_EN_RUN) > build/scan_en/slow.log 2>&1 || { tail -5 build/scan_en/slow.log; exit 1; }
+	SCAN_EN_SPEF=$(SCAN_EN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef SCAN_EN_SDC=constraints/capture.sdc SCAN_EN_CORNER=fast \
+		$(SCAN_EN_RUN) > build/scan_en/fast.log 2>&1 || { tail -5 build/scan_en/fast.log; exit 1; }
+	grep -h '^scan_en ' build/scan_en/slow.log build/scan_en/fast.log
+
+scan-en-settling-bad:
+	mkdir -p build/scan_en
+	sed -f tests/cases/scan_en_settling_held/edit.sed constraints/capture.sdc > build/scan_en/held.sdc
+	! SCAN_EN_SPEF=$(SCAN_EN_SIGNOFF)/parasitics/slow_1p08V_125C.spef SCAN_EN_SDC=build/scan_en/held.sdc SCAN_EN_CORNER=slow \
+		$(SCAN_EN_RUN) > build/scan_en/held.log 2>&1
+	grep -F -f tests/cases/scan_en_settling_held/expected.txt build/scan_en/held.log
+
 # CONTINUOUS INTEGRATION
 
 # .ci/run runs make test beside the flow, and the checks of ci-flow and
@@ -122,6 +147,7 @@ signoff: route gds
 	status=0; \
 	( branch=0; \
 	  $(SIGNOFF) run $(CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || branch=1; \
+	  $(MAKE) scan-en-settling scan-en-settling-bad || branch=1; \
 	  $(SIGNOFF) run $(MBIST_CONFIG) --only power,ir --out build/signoff_mbist || branch=1; \
 	  echo "sign-off branch: $$([ $$branch -eq 0 ] && echo passed || echo failed)"; \
 	  exit $$branch ) > $(SIGNOFF_LOGS)/signoff_runs.log 2>&1 & runs=$$!; \
