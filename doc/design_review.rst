@@ -584,3 +584,72 @@ the routed database.
      - minor
      - The plan states 62.1 to 62.3%.
      - the own utilization check on the layout of release 2.1
+
+Review of the release 2.2 changes
+---------------------------------
+
+Release 2.2 lays out release 2.1.1's function in the RTL, with three report
+copies per pen in T, a settings gate that abandons the frame in progress,
+and a new MBIST start and done handshake. The changes were read against the
+interface and against the cases that had shown each fault, and each case is
+now a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The bring-up procedure writes CTRL with enable 0, reads busy 0 and
+       writes new codes while a frame is still being accumulated. That frame
+       runs on, and its chips after the write are correlated with the new
+       codes.
+     - serious
+     - Clearing enable abandons the frame in progress. busy covers a valid
+       frame from its last word until its publication.
+     - settings-frame runs (CODE and OFFSET, four and seven lanes), with a
+       bad input that lets the frame finish
+   * - U2
+     - With enable cleared, the tracker still writes the sums of the words
+       already issued into T for up to about 100 cycles, while busy is 0.
+     - minor
+     - The sums share the offset word under the macro's bit mask, so no
+       offset or report changes. The interface asks 256 cycles after enable
+       falls before test_mode changes.
+     - the locked bench and the settings-frame runs; the wait is not run
+       by a bench
+   * - U3
+     - A report read that locked a copy before one publication and ends
+       while the next frame's reports are written lets the next transfer
+       read the older frame again under a later frame_seq.
+     - serious
+     - Three copies. A frame goes to the copy that is neither newest nor
+       locked.
+     - report-copy run, with a bad input of the two-copy rule
+   * - U4
+     - tck stops one cycle after Update-DR. The core clears done and sets it
+       again while tck rests, so the TAP never sees done low and shows busy
+       for the second run forever.
+     - serious
+     - The TAP's pending start ends on the core's acknowledge, which rises
+       one core cycle after the run has started.
+     - MBIST handshake run second_run, with a bad input of the old TAP
+   * - U5
+     - rst_n clears the core's start synchronizer to 0 while the TAP still
+       holds the start level, so each rst_n starts a run.
+     - serious
+     - The synchronizer, its edge register and the acknowledge come out of
+       rst_n at 1. A start within three core cycles of rst_n rising is
+       dropped.
+     - MBIST handshake run rst_n, with a bad input of the old reset value
+   * - U6
+     - scan_en is a case value in every mode, so no mode times its tree, and
+       its pad net is left without slew repair (1.098 ns at the slow corner).
+     - serious
+     - Capture bounds scan_en to 20 ns from the pad like the other static
+       test inputs, so the hold stage repairs the net.
+     - sign-off's slack and electrical items; ``make scan-en-settling``

@@ -272,15 +272,13 @@ Tester timing
   enables of 232 clock gates and, inverted, the enables of the 133 latch
   array word gates.
 * The settling time of scan_en is the latest arrival at any of these loads.
-  It is 9.85 ns at the slow corner (``u_core.u_sram_a4.dout[19]``), 10.15 ns
-  inside the bound, and 4.12 ns at the fast corner. The worst slack against
-  the bound, which also counts the clock latency, the 1.2 ns setup
-  uncertainty and the flop's setup time, is +10.76 ns
-  (``u_core.u_afe.afe_q[3]`` on adc_clk). We timed every path from the
-  scan_en pad in OpenROAD under the capture constraints, on sign-off's
-  extraction of the layout that the flow of commit 5bfe5c5 gives from the
-  hold stage on. Sign-off's slack and electrical checks on that layout pass
-  in capture at every corner.
+  It is 6.11 ns at the slow corner and 2.62 ns at the fast corner (the word
+  gate enable of ``u_core.u_pos.u_right_array`` word 12), 13.89 ns inside
+  the bound. The worst slack against the bound, which also counts the clock
+  latency, the 1.2 ns setup uncertainty and the flop's setup time, is
+  +14.58 ns. ``make scan-en-settling`` times every path from the pad (4,746
+  loads) under the capture constraints on the whole sign-off's netlist and
+  parasitics; the figures are those of release 2.2's layout T3.
 * The constraints take the clock pads as in phase with 0.05 ns of hold
   uncertainty. On release 2.1.1 the worst hold slack between two of the
   tester's pulsed clocks in shift and capture is +0.283 ns, at the fast

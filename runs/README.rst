@@ -63,6 +63,14 @@ S7   S6 with tie nets renamed,      GDS      0.000     0      0.098    1161 edge
      ecc7fe5 and 090f8c1
 E2   release 2.1.1, ECO on S7: 12   GDS      0.000     0      0.098    n/a          0     1.81 mm2, 62 %
      spares rewired, 25 nets
+T0   release 2.1.1's change in the  GDS      -0.002    -0.002 0.094    n/a          0     n/a
+     RTL, no mend
+T1   settings gate, report copies,  GDS      -0.052    -0.08  0.096    n/a          0     n/a
+     scan_en timed in capture
+T2   later clock for the last       GDS      -0.052    -0.08  0.096    n/a          0     n/a
+     setup misses (none found)
+T3   MBIST handshake; the search    GDS      0.000     0      0.094    1648 edges   0     1.82 mm2, 62 %
+     past the borrowing latches
 ==== ============================== ======== ========= ====== ======== ============ ===== ===================
 
 L4 and L5 were stopped at the flow's report (slow corner, extracted), so
@@ -104,7 +112,9 @@ standard-cell area by unit behind the release 2.0 area plan) and
 ``floorplan_2_0.rst`` (the core trials for release 2.0, placed and
 globally routed only), ``closure_2_0.rst`` (R1 to R6, the derivative's
 layout and closure), ``closure_2_1.rst`` (S1 to S7, the spare islands and
-the closure of release 2.1), ``eco_2_1_1.rst`` (the ECO stage of release
+the closure of release 2.1), ``closure_2_2.rst`` (T0 to T3, the layout of
+release 2.2), ``settings_and_handshake_tests.rst`` (the benches of the
+settings gate, the report copies and the MBIST handshake), ``eco_2_1_1.rst`` (the ECO stage of release
 2.1.1 on S7), ``eco_2_1_1_function.rst`` (the function patches of the
 release 2.1.1 ECO and their runs), ``setup_slack_2_0.rst`` (what the setup
 slack of 0.000 ns is), ``mutants_2_1.rst`` (the six surviving mutants and
