@@ -142,6 +142,7 @@ set class_order {
     {hold buffers}        {^hold[0-9]+$}
     {latch read skew}     {^latch_skew[0-9]+$}
     {SRAM clock skew}     {^sram_skew[0-9]+$}
+    {setup skew}          {^setup_skew[0-9]+$}
     {antenna diodes}      {}
     {resizing}            {}
     {synthesis buffers removed} {}
