@@ -1,7 +1,8 @@
 QUIET = ("u_core.u_seq.phase_q=1 u_core.u_seq.cg_pos_en=0 u_core.u_seq.cg_mat_en=0 u_core.u_seq.cg_dec_en=0 "
          "u_core.u_corr.frame_end=0 u_core.u_corr.stage=0 u_core.u_mbist.halt_req=0 u_core.u_mbist.hold=0 "
          "u_core.u_mbist.busy=0 u_core.u_mbist.release_pulse=0 u_core.u_mbist.start_pending=0 "
-         "u_core.u_mbist.start_last=0 u_core.u_mbist.u_sync_start.stage1_q=0 u_core.u_mbist.u_sync_start.stage2_q=0")
+         "u_core.u_mbist.start_last=0 u_core.u_mbist.u_sync_start.stage1_q=0 u_core.u_mbist.u_sync_start.stage2_q=0 "
+         "u_core.u_corr.frame_ending=0")
 # correlator fetches a word pair at edge 1: with word_pos 0 it starts a frame, with 127 it issues electrode 127
 FETCH = ("u_core.u_rx_a.u_fifo.empty=0 u_core.u_rx_b.u_fifo.empty=0 u_core.u_corr.running=1 "
          "u_core.u_regs.enable=1 u_core.u_rx_a.u_fifo.rbin=0")
@@ -42,6 +43,10 @@ for reg in ("u_core.u_pos.peak_pen", "u_core.u_trk.defer_pen"):
 add("")
 
 # DELAYS
+# The sums sit in bits 53:14 of T's offset word, and the core passes bits 27:14
+# to the tracker two cycles after a sums read.
+SUMS_ONE = (1 << 14) | 1
+
 def k_two_writes(first_pen, second_pen, data, read_pen, fetch_pen=None):
     fetch_pen = read_pen if fetch_pen is None else fetch_pen
     low = data << 8
@@ -53,7 +58,7 @@ def k_two_writes(first_pen, second_pen, data, read_pen, fetch_pen=None):
             f"u_core.u_trk.a_target={high} u_core.u_trk.div_busy=0 "
             f"u_core.u_trk.back1_valid=0 u_core.u_trk.back2_valid=1 u_core.u_trk.back2_tag=2 "
             f"u_core.u_trk.fetch_state=0 u_core.u_trk.fetch_pen={fetch_pen} u_core.u_trk.next_valid=0 "
-            f"u_core.u_sram_t.dout=1")
+            f"u_core.trk_sums_read=2 u_core.u_sram_t.dout={SUMS_ONE}")
 
 add("# u_k: 3 captures, cur_k reads the word at edge 2 and rmw_k at edge 3")
 add("# Loop results write a value after edge 1 and its complement after edge 2, so a word")
