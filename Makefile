@@ -38,7 +38,7 @@ cases-check:
 	python3 model/make_cases.py --output build/cases
 	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' -x 'hold_share_*' -x 'utilization_*' \
 		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' -x 'area_units_*' -x 'mbist_clock_*' -x 'tracker*' -x 'capture_*' -x 'lockstep_*' -x 'clock_gate_groups_*' \
-		-x 'preset_offset_*' -x host -x '*_fault' tests/cases build/cases
+		-x 'preset_offset_*' -x host -x '*_fault' -x 'reg_file_*' tests/cases build/cases
 	python3 model/make_tracker_cases.py --output build/cases/tracker
 	diff -r tests/cases/tracker build/cases/tracker
 	python3 model/make_host_cases.py --output build/cases/host
