@@ -76,6 +76,7 @@ SETTINGS_BENCH = tb/adc_source.sv tb/spi_host.sv tb/settings_frame_tb.sv
 REPORT_COPY_BENCH = tb/adc_source.sv tb/spi_host.sv tb/report_copy_tb.sv
 HANDSHAKE_RUNS = second_run rst_n
 HANDSHAKE_BENCH = tb/adc_source.sv tb/spi_host.sv tb/jtag_host.sv tb/mbist_handshake_tb.sv
+REGISTER_READ_BENCH = tb/adc_source.sv tb/spi_host.sv tb/register_read_tb.sv
 
 # A copy of the RTL with seven MAC lanes
 LANES7 = $(BENCH_LOGS)/lanes7
@@ -83,8 +84,11 @@ LANES7 = $(BENCH_LOGS)/lanes7
 # A copy of the RTL with a bad input's fault.patch applied
 FAULT_COPY = $(BENCH_LOGS)/fault
 
+# A copy of the RTL with a patch of tests/mutants applied
+MUTANT_COPY = $(BENCH_LOGS)/mutant
+
 .PHONY: settings-frame settings-frame-netlist settings-frame-bad report-copy report-copy-netlist report-copy-bad \
-	mbist-handshake mbist-handshake-netlist mbist-handshake-bad \
+	mbist-handshake mbist-handshake-netlist mbist-handshake-bad register-read register-read-bad \
 	$(addprefix settings-frame-rtl-,$(SETTINGS_RUNS)) $(addprefix settings-frame-lanes7-,$(SETTINGS_RUNS)) \
 	$(addprefix settings-frame-netlist-,$(SETTINGS_RUNS)) $(addprefix settings-frame-bad-,$(SETTINGS_RUNS)) \
 	$(addprefix mbist-handshake-rtl-,$(HANDSHAKE_RUNS)) $(addprefix mbist-handshake-netlist-,$(HANDSHAKE_RUNS)) \
@@ -113,6 +117,12 @@ $(LANES7)/rtl.f: $(RTL_LIST) rtl/pectolite_core.sv
 
 # The patch is made against the project root, paths a/rtl/... and b/rtl/...
 $(FAULT_COPY)/%/rtl.f: tests/cases/%/fault.patch $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp --parents $$(cat $(RTL_LIST)) $(@D)
+	patch -s -d $(@D) -p1 --no-backup-if-mismatch < $<
+	sed 's#^#$(@D)/#' $(RTL_LIST) > $@
+
+$(MUTANT_COPY)/%/rtl.f: tests/mutants/%.patch $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp --parents $$(cat $(RTL_LIST)) $(@D)
 	patch -s -d $(@D) -p1 --no-backup-if-mismatch < $<
@@ -164,3 +174,15 @@ $(addprefix mbist-handshake-netlist-,$(HANDSHAKE_RUNS)): mbist-handshake-netlist
 $(addprefix mbist-handshake-bad-,$(HANDSHAKE_RUNS)): mbist-handshake-bad-%: $(FAULT_COPY)/mbist_%_fault/rtl.f
 	$(call host_run,mbist_handshake_tb,+test=$*,$(HANDSHAKE_BENCH),$$(cat $<) $(RTL_MODELS),$(BENCH_LOGS)/handshake_bad_$*.log)
 	$(call bench_bad_run,$(BENCH_LOGS)/handshake_bad_$*.log,tests/cases/mbist_$*_fault/expected.txt)
+
+# REGISTER READS WITH THE SETTINGS OPEN
+
+register-read: $(RTL_LIST)
+	$(call host_run,register_read_tb,+test=reads,$(REGISTER_READ_BENCH),$$(cat $(RTL_LIST)) $(RTL_MODELS),$(BENCH_LOGS)/register_read_rtl.log)
+	$(call bench_good_run,$(BENCH_LOGS)/register_read_rtl.log)
+
+# Sign-off's survivor 109, whose xshift follows the last written word
+# whenever the last request went to CTRL
+register-read-bad: $(MUTANT_COPY)/reg_file_register_write_high/rtl.f
+	$(call host_run,register_read_tb,+test=reads,$(REGISTER_READ_BENCH),$$(cat $<) $(RTL_MODELS),$(BENCH_LOGS)/register_read_bad.log)
+	$(call bench_bad_run,$(BENCH_LOGS)/register_read_bad.log,tests/cases/reg_file_register_write_high/expected.txt)
