@@ -52,13 +52,13 @@ cases-check:
 own-checks: mutant-proofs reset-x reset-x-final mbist-clock metrics scan-shift mbist-netlist pad-list-check area-breakdown \
 	scan-quiet-rtl mbist-test-mode scan-quiet mbist-after-scan tracker-cases lockstep capture-faults \
 	clock-gate-groups shift-quiet-proof preset-offset preset-offset-netlist settings-frame settings-frame-netlist \
-	report-copy report-copy-netlist mbist-handshake mbist-handshake-netlist
+	report-copy report-copy-netlist mbist-handshake mbist-handshake-netlist register-read
 
 own-checks-bad: reset-x-bad mbist-clock-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
 	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad \
 	scan-quiet-rtl-bad mbist-test-mode-bad scan-quiet-bad mbist-after-scan-bad tracker-cases-bad lockstep-bad \
 	capture-faults-bad clock-gate-groups-bad shift-quiet-proof-bad mutant-proofs-bad preset-offset-bad \
-	settings-frame-bad report-copy-bad mbist-handshake-bad
+	settings-frame-bad report-copy-bad mbist-handshake-bad register-read-bad
 
 # The final netlist against the RTL in capture and in normal operation, each
 # with its bad input. They take minutes each, so only make signoff runs them.
