@@ -38,7 +38,7 @@ cases-check:
 	python3 model/make_cases.py --output build/cases
 	diff -r -x README.rst -x 'floorplan_*' -x 'placed_*' -x 'reset_x_*' -x 'hold_share_*' -x 'utilization_*' \
 		-x 'scan_*' -x 'clock_insertion_*' -x 'mbist_netlist_*' -x 'pad_list_*' -x 'area_breakdown_*' -x 'area_units_*' -x 'mbist_clock_*' -x 'tracker*' -x 'capture_*' -x 'lockstep_*' -x 'clock_gate_groups_*' \
-		-x 'preset_offset_*' -x host -x '*_fault' tests/cases build/cases
+		-x 'preset_offset_*' -x host -x '*_fault' -x 'reg_file_*' tests/cases build/cases
 	python3 model/make_tracker_cases.py --output build/cases/tracker
 	diff -r tests/cases/tracker build/cases/tracker
 	python3 model/make_host_cases.py --output build/cases/host
@@ -52,13 +52,13 @@ cases-check:
 own-checks: mutant-proofs reset-x reset-x-final mbist-clock metrics scan-shift mbist-netlist pad-list-check area-breakdown \
 	scan-quiet-rtl mbist-test-mode scan-quiet mbist-after-scan tracker-cases lockstep capture-faults \
 	clock-gate-groups shift-quiet-proof preset-offset preset-offset-netlist settings-frame settings-frame-netlist \
-	report-copy report-copy-netlist mbist-handshake mbist-handshake-netlist
+	report-copy report-copy-netlist mbist-handshake mbist-handshake-netlist register-read
 
 own-checks-bad: reset-x-bad mbist-clock-bad hold-share-bad utilization-bad scan-chains-bad clock-insertion-bad \
 	scan-shift-bad mbist-netlist-bad pad-list-bad area-breakdown-bad \
 	scan-quiet-rtl-bad mbist-test-mode-bad scan-quiet-bad mbist-after-scan-bad tracker-cases-bad lockstep-bad \
 	capture-faults-bad clock-gate-groups-bad shift-quiet-proof-bad mutant-proofs-bad preset-offset-bad \
-	settings-frame-bad report-copy-bad mbist-handshake-bad
+	settings-frame-bad report-copy-bad mbist-handshake-bad register-read-bad
 
 # The final netlist against the RTL in capture and in normal operation, each
 # with its bad input. They take minutes each, so only make signoff runs them.
