@@ -118,7 +118,8 @@ settings gate, the report copies and the MBIST handshake), ``eco_2_1_1.rst`` (th
 2.1.1 on S7), ``eco_2_1_1_function.rst`` (the function patches of the
 release 2.1.1 ECO and their runs), ``setup_slack_2_0.rst`` (what the setup
 slack of 0.000 ns is), ``mutants_2_1.rst`` (the six surviving mutants and
-the proofs of two of them), ``ci_time.rst`` (where CI's time goes),
+the proofs of two of them), ``mutants_2_2.rst`` (survivor 109 and the
+register-read run that kills it), ``ci_time.rst`` (where CI's time goes),
 ``shift_quiet_proof.rst`` (the macro pins in shift, by proof) and
 ``clock_gate_groups.csv`` (the clock gates that
 synthesis adds, written by scripts/clock_gate_groups.py).
