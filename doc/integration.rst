@@ -33,11 +33,10 @@ Clocks and reset
 Board loads and timing
 ----------------------
 
-Release 2.1's layout S7 and release 2.1.1's ECO on it were signed off at
-the slow, typical and fast corners under the board conditions below
-(runs/closure_2_1.rst, runs/eco_2_1_1.rst), with the same constraints as
-release 2.0's layout R6 and release 1.x's layout L16, so the board must keep
-within them. Every
+Release 2.2's layout T3 is signed off at the slow, typical and fast corners
+under the board conditions below (runs/closure_2_2.rst), with the
+constraints of the earlier layouts and scan_en bounded in capture, so the
+board must keep within them. Every
 budget counts against the clock edge at its own pad.
 
 ============================= ===================================================
@@ -127,12 +126,10 @@ Test
 The die has six scan chains, and memory BIST for the twelve SRAM macros
 behind the TAP. The figures below are those of release 2.0's layout R6
 (commit f6c440b, final DEF) unless they name L16, the layout of releases
-1.0.1 and 1.1, or release 2.1. Release 2.1 stitches its chains before the
-spare islands are placed, with RTL, synthesis and every stage up to the
-stitch as they were for R6, and ``make scan-chains`` finds on S7 the same
-chains of 738 and 737 flops with 8 lockups. The chain table and lockup
-positions below were read from R6 and not compared flop by flop with S7. The spare flops are on no chain, and the two that release
-2.1.1 uses are not scanned. Pad numbers count clockwise from the south-west corner, 1 to
+1.0.1 and 1.1, or release 2.2. On release 2.2's layout T3 ``make
+scan-chains`` finds six chains of 731 flops with 8 lockups (chain 0 holds
+the tck, spi_sclk and adc_clk flops with three lockups). The chain table and lockup positions below were read from
+R6 and not compared flop by flop with T3. The spare flops are on no chain. Pad numbers count clockwise from the south-west corner, 1 to
 64, as in doc/pad_list.csv, which ``scripts/pad_list.py`` writes from R6's
 final DEF; every pad keeps the number that it had in L16.
 
@@ -280,19 +277,20 @@ Tester timing
   loads) under the capture constraints on the whole sign-off's netlist and
   parasitics; the figures are those of release 2.2's layout T3.
 * The constraints take the clock pads as in phase with 0.05 ns of hold
-  uncertainty. On release 2.1.1 the worst hold slack between two of the
-  tester's pulsed clocks in shift and capture is +0.283 ns, at the fast
-  corner from adc_clk into core_clk (``u_core.u_rx_b.u_fifo.storage[4][3]``
-  to ``u_core.u_corr.sample_b[3]``). ``make tester-hold`` measured it on the
-  ECO's final database and hand-off parasitics (``make eco-views``), for
-  every pair of clocks, one mode and corner a run (``tester_hold.txt`` in
-  the build folder). Skew between the tester's clock edges at the pads uses
-  up this margin once it exceeds the 0.05 ns, so it must stay below
-  0.333 ns (0.349 ns on R6, whose worst case was +0.299 ns, and 0.224 ns on
-  L16). The binding case is core_clk arriving after adc_clk. The smallest
-  slack of all pairs, +0.145 ns from spi_cs (the SPI hold latch's clock on
-  spi_cs_n) into spi_sclk, is a removal check on the SPI shift registers,
-  which does not switch while the tester holds spi_cs_n low.
+  uncertainty. On release 2.2's layout T3 the worst hold slack between two
+  of the tester's pulsed clocks in shift and capture is +0.308 ns, at the
+  fast corner from adc_clk into core_clk
+  (``u_core.u_rx_b.u_fifo.wgray[0]`` to the first stage of its write
+  pointer synchronizer). ``make tester-hold`` measured it on the final
+  database and hand-off parasitics (``make views``), for every pair of
+  clocks, one mode and corner a run (``tester_hold.txt`` in the build
+  folder). Skew between the tester's clock edges at the pads uses up this
+  margin once it exceeds the 0.05 ns, so it must stay below 0.358 ns (0.333
+  ns on release 2.1.1, 0.349 ns on R6 and 0.224 ns on L16). The binding
+  case is core_clk arriving after adc_clk. The smallest slack of all pairs,
+  +0.156 ns from spi_cs (the SPI hold latch's clock on spi_cs_n) into
+  spi_sclk, is a removal check on the SPI shift registers, which does not
+  switch while the tester holds spi_cs_n low.
 
 The scan shift testbench changes its scan inputs 10 ns before the rising edge
 and strobes 5 ns before it. It has no delays, so it checks the connections of
@@ -448,11 +446,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/pectolite/views``; at main they are release 2.1's (S7). The hand-off
-of release 2.1.1 is ``make eco-views``, which writes the ECO's views by the
-same rules into ``build/eco/pectolite/views``; its netlist views hold the
-twelve spares that the ECO uses, wired, and every other spare tied. Release
-2.0's views (R6) are made at commit f6c440b. Those of release 1.1 are made at its commit
+``build/pectolite/views``; at main they are release 2.2's (T3). The hand-off
+of release 2.1.1 is made at commit 87d2d44 by ``make eco-views``, which
+writes the ECO's views by the same rules into ``build/eco/pectolite/views``.
+Release 2.0's views (R6) are made at commit f6c440b. Those of release 1.1 are made at its commit
 (README, Releases), where ``make views`` writes the ECO's views into
 ``build/eco/views``, and its netlist views hold the ECO's 96 added cells.
 Each timing view is made in a run of its own with
