@@ -125,11 +125,9 @@ register-read run that kills it), ``ci_time.rst`` (where CI's time goes),
 synthesis adds, written by scripts/clock_gate_groups.py).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and is
-committed as written. Its pectolite rows are those of release 2.1's layout
-S7 and its pectolite_eco rows those of release 2.1.1, written by the
-clean-checkout ``make signoff`` of 6f20bad and written again, unchanged, by
-that of 87d2d44. The release runs of both matched them (record, 21 of 21
-each).
+committed as written. Its rows are those of release 2.2's layout T3, written
+by the clean-checkout ``make signoff`` of 88b19f1 and written again,
+unchanged, by that of f8d78db.
 
 Items of the reading of release 2.0
 -----------------------------------

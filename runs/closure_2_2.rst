@@ -87,5 +87,47 @@ Every edge still had free tracks, and the router ended with no violation. The
 build folders of T0 to T2 were not kept, so their area and route figures
 are not given.
 
-What was not run on T0 to T2: the whole sign-off. The whole sign-off of T3
-is in the README's status.
+What was not run on T0 to T2: the whole sign-off.
+
+Clean-checkout sign-off
+-----------------------
+
+Two clean-checkout ``make signoff SIGNOFF_ARGS=--record`` runs rebuilt T3
+(the final DEF of both, and of the build where T3 was first made, has one
+SHA-256). The first, of 88b19f1, failed in 4,096 s::
+
+    ERROR faults       15 of 16 items passed
+      error s4_report_copy_unlocked: patch exited with 1: 1 out of 1 hunk FAILED
+    FAIL area_breakdown unclassified 18: {setup_skew28097 (sg13g2_dlygate4sd1_1)} ...
+
+The planted fault S4 was written against the two-copy register file, and the
+area breakdown had no class for the new later-clock cells. A CI run beside
+it (68d9db5) found three more: the committed clock gate list was release
+2.1's, the tracker bad input with the delays kept through reset now first
+differs in frame 2 (the loop update gate skips frames 0 and 1), and the
+tracker's capture patterns left 9 faults of u_k undetected, because the core
+now passes the tracker its sums from bits 27:14 of T's offset word and the
+settings gate reads frame_ending, neither of which the patterns loaded. Each
+was mended (2f485a2, 1fd9409, a76b316, bd37543, 0ea3c0e); the sign-off items
+that ran all passed, and the equivalence runs passed.
+
+The second, of f8d78db, passed in 4,434 s::
+
+    SIGNOFF PASS pectolite: 31 passed; not applicable: frozen, levels, record
+    own-check branch: passed
+    make signoff: passed
+
+=============================== ===========
+figure (f8d78db)                T3
+=============================== ===========
+setup, sign-off                 0.000 ns
+hold, sign-off                  +0.0944 ns
+power at the peak window        71.7 mW
+IR drop, peak and MBIST         0.561%, 0.771%
+placed utilization              62.33%
+hold buffers                    0.98%
+scan chains                     731 x 6, 8 lockups
+adc_clk insertion               1.192 ns
+SRAM clock lead                 1.348 ns
+scan_en settling (slow, fast)   6.11 ns, 2.62 ns
+=============================== ===========
