@@ -989,6 +989,12 @@ writes have less than 0.3 ns in the routed repair, and whose reads keep
 1.0 ns, takes a delay cell in front of its own branch buffer, and the hold
 repair that follows sees the later clock (runs/closure_2_1.rst).
 
+After the last setup and hold repair on the routed wires, a flip-flop with
+less than 0.25 ns of setup, whose own paths keep 0.8 ns, also takes its clock
+through a delay cell, and hold is repaired again. This serves paths that
+share a net with a scan-capture hold path and so keep its delay cells, such
+as the lane FIFO read into the frame's last-word flag (runs/closure_2_2.rst).
+
 Spare cells
 ~~~~~~~~~~~
 
