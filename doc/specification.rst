@@ -606,8 +606,10 @@ test_mode, where the macros stay idle, and have no fault in the list.
 Memory BIST
 -----------
 
-The TAP starts a run. The controller asks the correlator to stop after the
-write-back that ends a four-cycle group and blocks the processing ports. Then
+The TAP starts a run. A start during the clearing of T waits for its end, up
+to 64 cycles, and the run length in MBIST_STATUS counts the wait. The
+controller asks the correlator to stop after the write-back that ends a
+four-cycle group and blocks the processing ports. Then
 ``MEN`` and ``BIST_MEN`` stay 0 for a cycle, ``BIST_EN`` rises, and after
 another idle cycle all 12 macros run March C- in parallel:
 
